@@ -109,11 +109,16 @@ handoff: partition-abstract top-all
 	cp $(PARTITION_FINAL)/6_final.gds $(HANDOFF)/dsc_partition/dsc_partition.gds
 	cp $(PARTITION_FINAL)/6_final.v $(HANDOFF)/dsc_partition/dsc_partition.v
 	cp $(PARTITION_FINAL)/dsc_partition.lef $(PARTITION_FINAL)/dsc_partition_*.lib $(HANDOFF)/dsc_partition/
-	cp $(PARTITION_FINAL)/6_final.spef $(HANDOFF)/dsc_partition/dsc_partition.spef
+	for corner in slow typ fast; do \
+	  cp $(PARTITION_FINAL)/6_final_$$corner.spef $(HANDOFF)/dsc_partition/dsc_partition_$$corner.spef || exit 1; \
+	done
 	cp flow/partition/func.sdc flow/partition/shift.sdc flow/partition/bist.sdc flow/partition/partition.sdc $(HANDOFF)/dsc_partition/
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/dsc_top/dsc_top.gds
 	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/dsc_top/dsc_top.v
-	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/dsc_top/dsc_top.spef
+	cp $(TOP_FINAL)/dsc_top.lef $(TOP_FINAL)/dsc_top_*.lib $(HANDOFF)/dsc_top/
+	for corner in slow typ fast; do \
+	  cp $(TOP_FINAL)/6_final_$$corner.spef $(HANDOFF)/dsc_top/dsc_top_$$corner.spef || exit 1; \
+	done
 	cp flow/top/func.sdc flow/top/shift.sdc flow/top/bist.sdc flow/top/common.sdc $(HANDOFF)/dsc_top/
 
 # ----------------------------------------------------------------------------

@@ -462,6 +462,12 @@ The skew margin is much smaller than the insertion margin. Buffers added to
 relieve IR drop must therefore be spread over whole branches rather than
 single leaves.
 
+The branches are balanced on the global-route estimate, which puts the
+trunk's long wires about 0.4 ns later than extraction does. After routing,
+the post-route ECO stage measures every sink on the extracted wires and
+puts delay cells in front of the trunk's centre buffer, which moves all
+sinks by the same amount into the window.
+
 Clock gates are ``sg13g2_slgcp_1`` behind ``dsc_clock_gate``, with the test
 enable driven by ``test_mode`` or ``scan_enable``. They gate the register
 file, the geometry registers, the packing holding registers and the BIST
@@ -586,6 +592,22 @@ run taken after the banks are filled. Hot spots are expected where the bank
 supply pins meet the Metal5 straps and near the clock root. They are cleared
 with added straps and vias and by spreading clock buffers, without losing
 timing, and IR maps are kept before and after the repair.
+
+6.5  Die and core area as built
+-------------------------------
+
+The following table gives the outlines of the routed levels, read from
+their final databases (runs R10 and R11).
+
+=============  ====================  ==========  ====================  ==========
+Level          Die (um)              Die (mm2)   Core (um)             Core (mm2)
+=============  ====================  ==========  ====================  ==========
+dsc_partition  1,556.64 x 1,602.72   2.495       1,521.12 x 1,564.92   2.380
+dsc_top        6,369.60 x 2,547.72   16.228      6,360.00 x 2,532.60   16.107
+=============  ====================  ==========  ====================  ==========
+
+The top's die holds the four placed partitions. Its own cells and SRAMs
+sit in the strip below them.
 
 
 7  Test

@@ -48,7 +48,7 @@ partition-final: partition-route
 	$(PARTITION_ORFS) finish
 
 partition-extract: partition-final
-	$(PARTITION_ORFS) run RUN_SCRIPT=flow/partition/extract.tcl \
+	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl \
 	  RUN_LOG_NAME_STEM=extract EXTRACT_STAGE=6_final
 
 partition-all: partition-abstract partition-report partition-image-final

@@ -12,6 +12,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: top-eco-net-names top-netlist top-synth top-floorplan top-place top-check-floorplan top-trial-route \
         top-image top-cts top-clock-report top-grt top-route top-finish top-all \
+        top-extract top-abstract top-report top-eco top-image-final \
         top-clean
 
 # ----------------------------------------------------------------------------
@@ -39,14 +40,46 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_ORFS) route
 
-top-finish: top-route
+# Post-route ECO on extracted parasitics: hold and design rules, as a stage
+# of its own between the filled route and the final stage. Its database
+# replaces the flow's 5_route.odb, so that 'finish' starts from it.
+$(TOP_RESULTS)/5_4_eco_edit.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/top/eco_timing.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_edit
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_4_eco_edit.odb flow/top/eco_route.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+top-eco: top-route
+	$(MAKE) --no-print-directory -f Makefile $(TOP_RESULTS)/5_4_eco.odb
+
+top-finish: top-eco
 	$(TOP_ORFS) finish
 
 # Net names of the first routed build, see the script
 top-eco-net-names:
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_net_names.tcl RUN_LOG_NAME_STEM=eco_net_names
 
-top-all: top-finish
+# Parasitics of the routed top per corner, as for the partition
+top-extract: top-finish
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/extract.tcl \
+	  RUN_LOG_NAME_STEM=extract EXTRACT_STAGE=6_final
+
+# LEF and Liberty of the top for chip integration, one session a corner
+top-abstract: top-extract
+	for corner in fast typ slow; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/top/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner || exit 1; \
+	done
+
+# Slack per mode, clock and corner of a stage (6_final on extraction)
+TOP_REPORT_STAGE ?= 6_final
+
+top-report: top-extract
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_report_$(TOP_REPORT_STAGE) REPORT_STAGE=$(TOP_REPORT_STAGE)
+
+top-all: top-abstract top-report top-image-final
 
 # ----------------------------------------------------------------------------
 # Checks and reports
@@ -75,6 +108,14 @@ top-image: top-place
 	  RUN_LOG_NAME_STEM=save_image \
 	  IMAGE_ODB=$(TOP_RESULTS)/3_place.odb \
 	  IMAGE_FILE=$(TOP_WORK)/dsc_top_place.png
+
+TOP_IMAGE ?= $(TOP_WORK)/dsc_top.png
+
+top-image-final: top-finish
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/save_image.tcl \
+	  RUN_LOG_NAME_STEM=save_image_final \
+	  IMAGE_ODB=$(TOP_RESULTS)/6_final.odb \
+	  IMAGE_FILE=$(TOP_IMAGE)
 
 top-clean:
 	rm -rf $(TOP_WORK)

@@ -6,7 +6,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLOCK_STAGE).odb $::env(CLOCK_STAGE).sdc
 source flow/top/clock_arrivals.tcl
 
-if {[grt::have_routes]} {
+set spef_stem $::env(RESULTS_DIR)/$::env(CLOCK_STAGE)
+if {[file exists ${spef_stem}_slow.spef] && [file exists ${spef_stem}_fast.spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${spef_stem}_$corner.spef
+  }
+  puts "Wires from the extracted parasitics of $::env(CLOCK_STAGE)"
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
   puts "Wires estimated from the global route"
 } else {

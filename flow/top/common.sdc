@@ -34,7 +34,10 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 # Port drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written without port drivers.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Budgets count from the mean clock arrival at the port registers, which

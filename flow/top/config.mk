@@ -134,3 +134,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Floorplan check
 # ----------------------------------------------------------------------------
 export FLOORPLAN_RULES = $(TOP_FLOW_DIR)/floorplan_rules.tcl
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The kit's OpenRCX rules, for the per-corner parasitics of the routed top
+export EXTRACT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -1,5 +1,5 @@
 #==============================================================================
-# extract.tcl : parasitics of the routed partition per corner
+# extract.tcl : parasitics of a routed level per corner
 #==============================================================================
 
 set results $::env(RESULTS_DIR)

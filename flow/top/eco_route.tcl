@@ -1,0 +1,51 @@
+# ============================================================================
+# eco_route.tcl  Routing of the nets that the top's timing ECO touched
+# ============================================================================
+
+# Reads the database that flow/top/eco_timing.tcl leaves, with its global
+# route updated for the new and moved cells.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_edit.odb 5_route.sdc
+set results $::env(RESULTS_DIR)
+set block   [ord::get_db_block]
+source $::env(FASTROUTE_TCL)
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets, fill and supply
+# ----------------------------------------------------------------------------
+# The detailed router does not route a partly routed top incrementally here:
+# with the untouched wires kept it read some of its own wires as diagonal
+# (DRT-1010, at the access points of off-grid macro and port pins), and with
+# those taken out it began from 166,000 violations against 6,756 in the
+# flow's own first pass. Every signal wire is therefore taken out, and the
+# top is routed again from the updated global route.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+utl::info FLW 64 "$rerouted signal nets routed again from their guides"
+
+proc route_all {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+set_propagated_clock [all_clocks]
+route_all
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  route_all
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+  utl::error FLW 62 "the ECO left unrouted nets"
+}
+orfs_write_db $results/5_4_eco.odb
