@@ -83,6 +83,36 @@ stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL declares the ports and ties the outputs low"
 
 # ----------------------------------------------------------------------------
+# Crossings (interface specification, clocks and crossings)
+# ----------------------------------------------------------------------------
+# Synthesis merges equal registers: the pixel-running flag is kept as
+# u_cordic.g_iteration[3].angle[0], and the idle register as
+# u_kernel_table.idle_at_accept.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_acq_in.acq_error", "u_config_cdc.ack", "u_config_cdc.commit_pending",
+          "u_config_cdc.transfer_id", "u_kernel_table.idle_at_accept",
+          "u_mbist.mbist_done", "u_mbist.mbist_fail", "u_cordic.g_iteration[3].angle[0]"]
+reason = "status levels into ring_clk and the request and acknowledge toggles of the configuration handshake each enter a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pix_rst_n", "acq_rst_n", "ring_rst_n"]
+to     = ["u_pix_reset_sync.stage", "u_acq_reset_sync.stage", "u_ring_reset_sync.stage"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchroniser in its own clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.transfer_tag", "u_config_cdc.transfer_kind",
+          "u_config_cdc.transfer_addr", "u_config_cdc.transfer_data"]
+reason = "the configuration payload is held from launch until the acknowledge returns, and pix_clk reads it only after the request toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.result_done"]
+reason = "the verdict is held once written, and ring_clk reads it only after the acknowledge toggle has passed its synchroniser"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # Each partition's power over the virus window, from its own sign-off run

@@ -114,6 +114,12 @@ export PIX_TRUNK_Y = 720
 export PIX_SINK_EARLIEST = 3.6
 export PIX_SINK_LATEST   = 4.2
 
+# Margins (%) of the post-route design-rule repair on the placement
+# estimate, against the slow corner's extracted capacitance (see
+# flow/top/eco_timing.tcl).
+export ECO_SLEW_MARGIN = 25
+export ECO_CAP_MARGIN  = 25
+
 # Port budgets count from the built tree, so the SDC is read again after CTS.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl

@@ -1,9 +1,9 @@
 # ============================================================================
-# eco_route.tcl  Routing of the nets that the top's timing ECO touched
+# eco_route.tcl  Routing of the top after its timing ECO
 # ============================================================================
 
-# Reads the database that flow/top/eco_timing.tcl leaves, with its global
-# route updated for the new and moved cells.
+# Reads the database that flow/top/eco_timing.tcl leaves, with its new
+# cells placed.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_edit.odb 5_route.sdc
 set results $::env(RESULTS_DIR)
@@ -11,21 +11,26 @@ set block   [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
 
 # ----------------------------------------------------------------------------
-# Routing of the touched nets, fill and supply
+# Routing, fill and supply
 # ----------------------------------------------------------------------------
 # The detailed router does not route a partly routed top incrementally here:
 # with the untouched wires kept it read some of its own wires as diagonal
 # (DRT-1010, at the access points of off-grid macro and port pins), and with
 # those taken out it began from 166,000 violations against 6,756 in the
-# flow's own first pass. Every signal wire is therefore taken out, and the
-# top is routed again from the updated global route.
+# flow's own first pass. An incremental global route of the 1,351 nets that
+# the design-rule repair touched did not end in 25 minutes. Every signal
+# wire is therefore taken out, and the top is routed again, globally with
+# the flow's settings and then in detail.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-utl::info FLW 64 "$rerouted signal nets routed again from their guides"
+utl::info FLW 64 "$rerouted signal wires taken out"
+
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+  -congestion_iterations 30 -verbose
 
 proc route_all {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -4,9 +4,9 @@
 
 # The flow repairs hold last on global-route parasitics. This stage reads the
 # routed and filled database, extracts it per corner as the final stage does,
-# repairs hold and design rules on those figures and places the new cells.
-# The nets whose pins were added or moved lose their wires, and
-# flow/top/eco_route.tcl routes them again.
+# repairs hold on those figures and design rules on the placement estimate,
+# and places the new cells.
+# flow/top/eco_route.tcl then routes the top again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
@@ -34,28 +34,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# ----------------------------------------------------------------------------
-# Pin signature of every net, to find the nets that the repair touches
-# ----------------------------------------------------------------------------
-proc net_signatures {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
-}
-
 # Fillers come out first, so that new cells can be legalised.
 remove_fillers
-set before [net_signatures]
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Pixel-clock leaf window on extracted wires
@@ -123,28 +103,21 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Hold is repaired on the extracted wires.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_design
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+
+# Slew and capacitance are repaired on the placement estimate, which covers
+# the nets that repair splits; extracted wires left such nets without
+# parasitics, and one round on them left 1.8 mm nets on single buffers. The
+# long broadcast nets to the partitions and request registers exceed the
+# limits by up to 48% on extraction at the slow corner, so the estimate is
+# given a margin.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 detailed_placement
 check_placement -verbose
-
-set touched 0
-set after [net_signatures]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-utl::info FLW 61 "ECO touched $touched nets"
-
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The edited database, routed by flow/top/eco_route.tcl
 orfs_write_db $results/5_4_eco_edit.odb
