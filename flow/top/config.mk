@@ -120,6 +120,10 @@ export PIX_SINK_LATEST   = 4.2
 export ECO_SLEW_MARGIN = 25
 export ECO_CAP_MARGIN  = 25
 
+# Setup margin (ns) of the post-route sizing, against the difference
+# between the flow's extraction and sign-off's on long reset wires.
+export ECO_SETUP_MARGIN = 0.6
+
 # Port budgets count from the built tree, so the SDC is read again after CTS.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl

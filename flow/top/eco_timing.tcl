@@ -2,11 +2,13 @@
 # eco_timing.tcl  Post-route timing ECO of the top on extracted parasitics
 # ============================================================================
 
-# The flow repairs hold last on global-route parasitics. This stage reads the
-# routed and filled database, extracts it per corner as the final stage does,
-# repairs hold on those figures and design rules on the placement estimate,
-# and places the new cells.
-# flow/top/eco_route.tcl then routes the top again.
+# The flow repairs last on global-route parasitics. This stage reads the
+# routed and filled database and extracts it per corner as the final stage
+# does. On those figures it moves the pixel clock into its leaf window,
+# splits clock buffers over the fanout limit, isolates clock pins with a
+# slow edge, and repairs setup and recovery by sizing and then hold. Slew
+# and capacitance are repaired on the placement estimate, and the new cells
+# are placed. flow/top/eco_route.tcl then routes the top again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
@@ -101,8 +103,84 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ----------------------------------------------------------------------------
+# Clock nets: fanout and slew
+# ----------------------------------------------------------------------------
+# The tree builder leaves a few buffers with 16 sinks against the Liberty
+# fanout limit of 8. Each gets a twin of its own size on the same input,
+# which takes the half of the sinks that lies east, so that both halves
+# keep the original delay.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+set split 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|pix_)} [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set loads [clock_loads $net]
+  if {[llength $loads] <= 8} continue
+  set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+  set east [lmap item [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $item 1}]
+  set name [$inst getName]_twin
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $east {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $east]}] [expr {$sum_y / [llength $east]}]
+  $twin setPlacementStatus PLACED
+  $twin setSourceType NETLIST
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block ${name}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm X] connect $twin_net
+  foreach iterm $east {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  utl::info FLW 68 "clock buffer [$inst getName]: [llength $loads] sinks split, [llength $east] to $name"
+  incr split
+}
+
+# A register clock pin at the end of a long clock wire is given a buffer of
+# its own beside it. The limit is 150 ps at the typical corner, which came
+# to about 195 ps at the slow corner on the same pin.
+sta::worst_slack_cmd max
+set isolated 0
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  if {[sta::time_sta_ui [$vertex slew rise max]] <= 0.18} continue
+  set name [get_full_name $pin]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [to_um $x] [to_um $y]] -buffer_name clkslew_$isolated
+  utl::info FLW 69 "clock pin $name given a buffer of its own"
+  incr isolated
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Setup and recovery are repaired by sizing alone, which keeps every net and
+# so every extracted wire. The reset tree's chains of single-strength
+# buffers missed recovery by 0.20 ns on the sign-off extraction and passed
+# by 0.26 ns on this one, so the margin covers the difference.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
+  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -repair_tns 100
+
 # Hold is repaired on the extracted wires.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap

@@ -4,7 +4,8 @@
 
 # Reads the stage's extracted parasitics where they exist, else the global
 # route or placement estimate, and prints worst and total slack per clock for
-# each of the three sign-off modes, then the design rule violators.
+# each of the three sign-off modes (recovery and removal as the group
+# 'asynchronous'), then the design rule violators.
 set results $::env(RESULTS_DIR)
 set stage   $::env(REPORT_STAGE)
 
@@ -31,17 +32,18 @@ if {[file exists $results/${stage}_slow.spef] && [file exists $results/${stage}_
 }
 set ::clock_tree_built 1
 
-puts [format "%-5s %-8s %-5s %-5s %9s %9s %6s" mode clock corner check wns_ns tns_ns failing]
+puts [format "%-5s %-12s %-5s %-5s %9s %9s %6s" mode group corner check wns_ns tns_ns failing]
 foreach mode {func shift bist} {
   read_sdc flow/top/$mode.sdc
   set_propagated_clock [all_clocks]
-  foreach clock {pix_clk acq_clk ring_clk} {
+  # Recovery and removal checks form the group 'asynchronous'.
+  foreach clock {pix_clk acq_clk ring_clk asynchronous} {
     foreach corner {slow fast} {
       foreach {check delay} {setup max hold min} {
         set worst [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay \
                      -group_path_count 1 -sort_by_slack]
         if {![llength $worst]} {
-          puts [format "%-5s %-8s %-5s %-5s %9s %9s %6s" $mode $clock $corner $check - - -]
+          puts [format "%-5s %-12s %-5s %-5s %9s %9s %6s" $mode $clock $corner $check - - -]
           continue
         }
         set wns [sta::time_sta_ui [[lindex $worst 0] slack]]
@@ -51,7 +53,7 @@ foreach mode {func shift bist} {
         foreach path $failing {
           set tns [expr {$tns + [sta::time_sta_ui [$path slack]]}]
         }
-        puts [format "%-5s %-8s %-5s %-5s %9.3f %9.3f %6d" $mode $clock $corner $check $wns $tns [llength $failing]]
+        puts [format "%-5s %-12s %-5s %-5s %9.3f %9.3f %6d" $mode $clock $corner $check $wns $tns [llength $failing]]
       }
     }
   }

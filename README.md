@@ -9,20 +9,25 @@ sixteen two-port bank SRAMs in four identical hardened partitions. The block
 is built in IHP SG13G2 with OpenROAD-flow-scripts, as two levels:
 `dsc_partition` (hardened once, placed four times) and `dsc_top`.
 
-![Top-level placement](doc/images/dsc_top_place.png)
+![Top-level layout](doc/images/dsc_top_route.png)
 
-The picture is the top's placement density with the four partitions in a row
-along the north edge and the top strip below them (run R7,
-runs/r07_top_route.rst).
+The picture is the routed top with the four partitions in a row along the
+north edge and the top strip below them (run R11,
+runs/r11_top_route_eco.rst).
 
 ## Status
 
 The design is **not signed off**. The partition level gives **SIGNOFF PASS**
-(29 checks, runs/r06_partition_signoff.rst). The top is routed to GDS, and
-its power and IR checks pass, but hold at the FIFO SRAM inputs and the
-pixel-clock leaf window are still missed and its complete sign-off run has
-not been made. The RTL is frozen and the testbench passes at both levels.
-Every open item stands in `signoff/pending` with its figure.
+(29 checks, rebuilt from an empty build folder in R10). The top is routed to
+GDS with a scripted post-route ECO stage, and its first complete sign-off
+run (R12) passes LVS, power, IR, timing corners, constraints, gate
+simulation, equivalence with synthesis, coverage and mutants, but fails
+electrical (slew, capacitance, clock-buffer fanout), clocks (one clock
+pin's slew), slack (recovery at 16 reset pins) and rtl (register
+correspondence with the RTL). The extended post-route stage of R13
+addresses the first three; its sign-off run is the next step. The RTL is
+frozen and the testbench passes at both levels. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -32,21 +37,22 @@ README.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3 |
-| Testbench on RTL | every run passes | 9 of 9 top runs, 6 of 6 partition runs | signoff bench, R3, R4 |
-| Coverage | 90% lines and branches | pass at both levels | signoff coverage, R4 |
-| Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 15 of 20; partition 28 of 30, 20 of 20 | signoff mutants, R4 |
-| Four-state check | no control output unknown after reset | pass on RTL and its elaboration | `make xcheck` |
-| Setup, every mode | met | partition +1.145 ns (sign-off extraction); top +2.17 ns (flow extraction) | R6, R7 |
-| Hold, slow and fast | met | partition +0.021 ns fast; top -0.69 ns slow | R6, R7 |
-| Pixel clock insertion | at most 5.1 ns with 5% late derate | 3.24 ns (routed top, flow extraction) | R7 |
-| Pixel clock skew | at most 0.8 ns | 0.61 ns slow, 0.31 ns fast | R7 |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | 2.71 to 3.08 ns, missed | R7 |
-| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.009% (VSS, with the partitions' current), about 1.30% in all at 1.25 times | R6, R9 |
-| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles) | R8 |
-| Scan | every chain shifts | 24 chains, 0 mismatches, at most 439 flops a chain | R8 |
-| DRC and LVS | clean | partition clean (sign-off); top: router 0 markers, KLayout not yet run | R6, R7 |
-| Cells placed | about 72,000 | about 98,900 (19,241 per partition, 21,962 at the top) | R5, R6, R7 |
+| Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3, R10 |
+| Testbench on RTL | every run passes | 9 of 9 top runs, 6 of 6 partition runs | signoff bench, R10, R12 |
+| Coverage | 90% lines and branches | pass at both levels | signoff coverage, R10, R12 |
+| Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 15 of 20; partition 28 of 30, 20 of 20 | signoff mutants, R10, R12 |
+| Four-state check | no control output unknown after reset | pass on RTL, its elaboration and the final netlists | `make xcheck`, R11 |
+| Setup, every mode | met | partition +1.145 ns (sign-off); top met in every mode and corner but recovery -0.204 ns on 16 reset pins (sign-off) | R10, R12 |
+| Hold, slow and fast | met | partition +0.021 ns fast (sign-off); top met (sign-off); flat +0.006 ns fast | R10, R12, R11 |
+| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast | `make flat-timing`, R11 |
+| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.384 ns (flat, slow) | `make clock-insertion`, R11 |
+| Pixel clock skew | at most 0.8 ns | 0.488 ns slow, 0.197 ns fast (flat) | `make clock-insertion`, R11 |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | top 3.75 to 4.05 ns, partition sinks 3.92 to 4.10 ns (mean internal latency) | R11 |
+| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.011% (VSS) and 0.955% (VDD) with the partitions' current | R10, R12 |
+| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles); test=mbist passes in the command's gate simulation | R11, R12 |
+| Scan | every chain shifts | 24 chains, 0 mismatches | R11 |
+| DRC and LVS | clean | partition clean (sign-off); top LVS clean (sign-off), DRC see R12 | R10, R12 |
+| Cells placed | about 72,000 | about 99,000 (19,241 per partition, about 22,000 at the top) | R5, R10, R11 |
 | Partition utilisation | 54% at floorplan | 53.90% | R1 |
 
 ## Tools
@@ -70,6 +76,10 @@ runs `make ci`. The main targets are:
 | `make ci` | vectors, model tests, four-state check, bench, coverage and mutants at both levels, partition through placement, early sign-off checks, floorplan check |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make partition-place`, `make top-place` | flow stages per level (see `flow/*.mk`) |
+| `make top-eco` | post-route ECO of the top (pixel-clock window, clock fanout and slew, sizing, hold, design rules, routing again) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels in `build/handoff` |
+| `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window |
 | `make xcheck`, `make scan-shift`, `make mbist-flat` | the project's own checks |
 
 Build output goes to `build/`, which is not part of the repository.
