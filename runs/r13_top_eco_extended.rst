@@ -1,0 +1,67 @@
+.. ----------------------------------------------------------------------
+.. r13_top_eco_extended.rst
+.. Top with the extended post-route stage
+.. ----------------------------------------------------------------------
+
+==================================================
+R13  Top with the extended post-route stage
+==================================================
+
+The post-route stage of commit 34d18a3 ran on the routed and filled top of
+R11 (``make top-all TOP_WORK=build/dsc_top_eco3 TOP_CORES=4``, 80 minutes
+for the stage, final report, extraction, views and picture). The figures
+are the flow's, on its own OpenRCX extraction per corner. A complete
+sign-off run on this layout was started after it; its result is not in
+this record.
+
+1  What the stage did
+=====================
+
+=============================================  ======================================
+Step                                           Result
+=============================================  ======================================
+Pixel clock to the window's middle             1 ``dlygate4sd1_1``, 3 ``buf_2`` at the
+                                               trunk centre (sinks +0.47 ns)
+Clock buffers over the fanout limit            3 split, 8 of 16 sinks to a twin each
+Register clock pins above 0.18 ns at slow      1 (``u_acq_in.wr_valid[1]``) given a
+                                               buffer of its own
+Setup and recovery sizing, 0.6 ns margin       16 endpoints below the margin, 1 cell
+                                               sized up
+Hold repair, 0.05 ns margin                    29 endpoints, 15 hold buffers
+Slew and capacitance on the placement          111 slew and 121 capacitance misses,
+estimate, 25% margin                           263 buffers in 217 nets, 1 cell resized
+Routing again (global and detailed)            0 overflow, 0 violations, 0 antenna
+                                               violations after 3 repair rounds;
+                                               2,516,056 um, 157,126 vias
+=============================================  ======================================
+
+An earlier attempt of the same stage, stopped by hand, wrote into the same
+routing log for its first minutes, so ``5_4_eco_route.log`` of this build
+mixes two runs; the final database is the later run's alone.
+
+2  Results
+==========
+
+The following table gives worst slack per group at the final stage (ns,
+functional mode; shift and bist as printed in the report).
+
+============  ==============  ==============
+Group         Setup slow/fast Hold slow/fast
+============  ==============  ==============
+pix_clk       +0.782 / +3.174 +0.135 / +0.033
+acq_clk       +8.293 / +9.530 +0.240 / +0.072
+ring_clk      +17.84 / +20.91 +0.239 / +0.072
+asynchronous  +1.110 / +6.623 +0.565 / +0.203
+============  ==============  ==============
+
+Pixel-clock sinks at slow before derate: top 3.757 to 4.072 ns, partition
+pins 3.013 to 3.212 ns, so partition sinks 3.93 to 4.12 ns with the
+partition's 0.912 ns middle latency; all inside 3.6 to 4.2 ns.
+
+The flow's report still shows these design-rule misses at slow: slew of
+2.57 ns against 2.51 ns on four pins (``place9555/A``,
+``partition_diode_40/A`` and ``_41/A``, ``place9557/A``), slew of 0.61 ns
+against 0.60 ns on two range-table data pins, and fanout above 8 on four
+signal drivers (``u_request.formed_range_addr[8]`` drives 15). Against R12
+the slew misses fell from 47 pins to 6 and the clock-buffer fanout misses
+from 3 to 0. The sign-off run decides which remain.
