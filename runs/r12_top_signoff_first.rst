@@ -45,8 +45,14 @@ rtl          145 registers' next states and 12 macro inputs differ from the
              and 5 netlist registers (``u_cordic.g_iteration[1].angle``,
              ``u_mbist.fifo_lsb``) have none in the RTL. The final netlist
              equals the synthesised one (``equiv`` passes) and the bench
-             passes on it (``gatesim`` passes); the cause, a register
-             merge in synthesis or a real difference, is not yet known.
+             passes on it (``gatesim`` passes). Every differing register
+             and macro input lies behind ``perform`` in
+             ``dsc_config_cdc``, which reads ``pix_running`` (reset to 0,
+             then always 1). Synthesis kept that register as
+             ``u_cordic.g_iteration[3].angle[0]``, as the crossings report
+             names it, so a merge of two constant-input registers that
+             the check cannot pair is the likely cause. It is not yet
+             proved, and a real difference is not ruled out.
 ===========  =================================================================
 
 The following checks passed: lock, design, size, bench (14 items), equiv,
