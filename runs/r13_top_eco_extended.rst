@@ -65,3 +65,30 @@ against 0.60 ns on two range-table data pins, and fanout above 8 on four
 signal drivers (``u_request.formed_range_addr[8]`` drives 15). Against R12
 the slew misses fell from 47 pins to 6 and the clock-buffer fanout misses
 from 3 to 0. The sign-off run decides which remain.
+
+3  Sign-off run
+===============
+
+The complete sign-off run on this layout (``signoff run
+signoff/dsc_top.toml -j 8``, with the crossings listed) started at the end
+of the stage. The following table gives the checks it had finished after
+49 minutes, when this record was written; DRC, which took over two hours
+on the top in R12 without ending, had not finished.
+
+============  =================================================================
+Check         Result
+============  =================================================================
+slack         every mode and corner met, recovery included (the only item
+              that failed is the pending row for slack, which no longer
+              applies and is removed)
+clocks        met (again only the stale pending row failed; removed)
+electrical    slew up to 2.571 ns against 2.507 ns on 4 pins on long nets to
+              the partitions, 0.606 ns against 0.595 ns on two range-table
+              data pins, capacitance 316 fF against 300 fF on 2 drivers, and
+              ``scan_out[16]``, ``scan_out[17]`` and ``scan_out[23]`` with no
+              port buffer; fanout met
+crossings     8 of 8
+passed        lock, design, size, bench, structure, equiv, coverage, gatesim,
+              antenna, placement, parasitics, corners, power, mutants, grid,
+              constrained, exceptions, sdc, ir
+============  =================================================================

@@ -19,15 +19,15 @@ runs/r11_top_route_eco.rst).
 
 The design is **not signed off**. The partition level gives **SIGNOFF PASS**
 (29 checks, rebuilt from an empty build folder in R10). The top is routed to
-GDS with a scripted post-route ECO stage, and its first complete sign-off
-run (R12) passes LVS, power, IR, timing corners, constraints, gate
-simulation, equivalence with synthesis, coverage and mutants, but fails
-electrical (slew, capacitance, clock-buffer fanout), clocks (one clock
-pin's slew), slack (recovery at 16 reset pins) and rtl (register
-correspondence with the RTL). The extended post-route stage of R13
-addresses the first three; its sign-off run is the next step. The RTL is
-frozen and the testbench passes at both levels. Every open item stands in
-`signoff/pending` with its figure.
+GDS with a scripted post-route ECO stage. Its first complete sign-off run
+(R12) failed electrical, clocks, slack (recovery) and rtl. On the layout of
+the extended ECO stage (R13), the sign-off run meets slack and clocks in
+every mode and corner; electrical still fails on 4 long-net pins, two SRAM
+data pins, 2 drivers' capacitance and 3 scan outputs without a port buffer,
+rtl fails on register correspondence behind a merged register, and top DRC
+has not completed within a session. The RTL is frozen and the testbench
+passes at both levels. Every open item stands in `signoff/pending` with
+its figure.
 
 ## Targets and results
 
@@ -42,16 +42,16 @@ README.
 | Coverage | 90% lines and branches | pass at both levels | signoff coverage, R10, R12 |
 | Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 15 of 20; partition 28 of 30, 20 of 20 | signoff mutants, R10, R12 |
 | Four-state check | no control output unknown after reset | pass on RTL, its elaboration and the final netlists | `make xcheck`, R11 |
-| Setup, every mode | met | partition +1.145 ns (sign-off); top met in every mode and corner but recovery -0.204 ns on 16 reset pins (sign-off) | R10, R12 |
-| Hold, slow and fast | met | partition +0.021 ns fast (sign-off); top met (sign-off); flat +0.006 ns fast | R10, R12, R11 |
+| Setup, every mode | met | partition +1.145 ns (sign-off); top met in every mode and corner, recovery included (sign-off; R12 missed recovery by 0.204 ns) | R10, R13 |
+| Hold, slow and fast | met | partition +0.021 ns fast (sign-off); top met (sign-off); flat +0.006 ns fast | R10, R13, R11 |
 | Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast | `make flat-timing`, R11 |
 | Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.384 ns (flat, slow) | `make clock-insertion`, R11 |
 | Pixel clock skew | at most 0.8 ns | 0.488 ns slow, 0.197 ns fast (flat) | `make clock-insertion`, R11 |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | top 3.75 to 4.05 ns, partition sinks 3.92 to 4.10 ns (mean internal latency) | R11 |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | top 3.76 to 4.07 ns, partition sinks 3.93 to 4.12 ns (mean internal latency) | R13 |
 | Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.011% (VSS) and 0.955% (VDD) with the partitions' current | R10, R12 |
 | Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles); test=mbist passes in the command's gate simulation | R11, R12 |
 | Scan | every chain shifts | 24 chains, 0 mismatches | R11 |
-| DRC and LVS | clean | partition clean (sign-off); top LVS clean (sign-off), DRC see R12 | R10, R12 |
+| DRC and LVS | clean | partition clean (sign-off); top LVS clean (sign-off, R12); top DRC not completed | R10, R12, R13 |
 | Cells placed | about 72,000 | about 99,000 (19,241 per partition, about 22,000 at the top) | R5, R10, R11 |
 | Partition utilisation | 54% at floorplan | 53.90% | R1 |
 
