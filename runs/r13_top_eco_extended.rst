@@ -92,3 +92,28 @@ passed        lock, design, size, bench, structure, equiv, coverage, gatesim,
               antenna, placement, parasitics, corners, power, mutants, grid,
               constrained, exceptions, sdc, ir
 ============  =================================================================
+
+4  Project checks on this layout
+================================
+
+=====================================  ======================================================
+Check                                  Result
+=====================================  ======================================================
+``make flat-timing`` (6 sessions)      PASS in every mode and corner; func slow setup
+                                       +0.633 ns, hold +0.050 ns; fast hold +0.006 ns (top on
+                                       the flow's nominal extraction, partition on its
+                                       sign-off extraction)
+``make clock-insertion``, slow         FAIL on the plan's leaf window only: sinks 3.714 to
+                                       4.211 ns before derate against 3.6 to 4.2 ns;
+                                       insertion 3.900 to 4.421 ns with the 5% derate
+                                       (limit 5.1 ns), skew 0.521 ns (limit 0.8 ns)
+``make clock-insertion``, fast         PASS; 1.787 to 1.989 ns, skew 0.202 ns
+=====================================  ======================================================
+
+The latest sink is a partition flop: the stage balanced the partition's
+sinks on the middle of its internal latency (0.912 ns), while its latest
+flop sits about 1.0 ns behind the pin, and routing again moved the pins
+about 0.08 ns later. Balancing on the partition's latest latency with a
+margin of 0.1 ns below the window's end would stop one ``buf_2`` earlier;
+that change was tried but its run did not finish within the session, so
+it is not in the flow.

@@ -24,8 +24,9 @@ GDS with a scripted post-route ECO stage. Its first complete sign-off run
 the extended ECO stage (R13), the sign-off run meets slack and clocks in
 every mode and corner; electrical still fails on 4 long-net pins, two SRAM
 data pins, 2 drivers' capacitance and 3 scan outputs without a port buffer,
-rtl fails on register correspondence behind a merged register, and top DRC
-has not completed within a session. The RTL is frozen and the testbench
+rtl fails on register correspondence behind a merged register, the flat
+pixel-clock leaf window is missed by 11 ps at one partition flop, and top
+DRC has not completed within a session. The RTL is frozen and the testbench
 passes at both levels. Every open item stands in `signoff/pending` with
 its figure.
 
@@ -44,10 +45,10 @@ README.
 | Four-state check | no control output unknown after reset | pass on RTL, its elaboration and the final netlists | `make xcheck`, R11 |
 | Setup, every mode | met | partition +1.145 ns (sign-off); top met in every mode and corner, recovery included (sign-off; R12 missed recovery by 0.204 ns) | R10, R13 |
 | Hold, slow and fast | met | partition +0.021 ns fast (sign-off); top met (sign-off); flat +0.006 ns fast | R10, R13, R11 |
-| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast | `make flat-timing`, R11 |
-| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.384 ns (flat, slow) | `make clock-insertion`, R11 |
-| Pixel clock skew | at most 0.8 ns | 0.488 ns slow, 0.197 ns fast (flat) | `make clock-insertion`, R11 |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | top 3.76 to 4.07 ns, partition sinks 3.93 to 4.12 ns (mean internal latency) | R13 |
+| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast | `make flat-timing`, R13 |
+| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.421 ns (flat, slow) | `make clock-insertion`, R13 |
+| Pixel clock skew | at most 0.8 ns | 0.521 ns slow, 0.202 ns fast (flat) | `make clock-insertion`, R13 |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | 3.714 to 4.211 ns flat, missed by 11 ps at a partition flop | `make clock-insertion`, R13 |
 | Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.011% (VSS) and 0.955% (VDD) with the partitions' current | R10, R12 |
 | Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles); test=mbist passes in the command's gate simulation | R11, R12 |
 | Scan | every chain shifts | 24 chains, 0 mismatches | R11 |
