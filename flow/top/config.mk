@@ -120,8 +120,8 @@ export PIX_SINK_LATEST   = 4.2
 export ECO_SLEW_MARGIN = 25
 export ECO_CAP_MARGIN  = 25
 
-# Setup margin (ns) of the post-route sizing, against the difference
-# between the flow's extraction and sign-off's on long reset wires.
+# Setup margin (ns) of the post-route sizing, wide enough for the recovery
+# miss that sign-off found and the flow's report did not show (run R12).
 export ECO_SETUP_MARGIN = 0.6
 
 # Port budgets count from the built tree, so the SDC is read again after CTS.

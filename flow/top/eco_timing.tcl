@@ -176,8 +176,9 @@ foreach pin [all_registers -clock_pins] {
 # ----------------------------------------------------------------------------
 # Setup and recovery are repaired by sizing alone, which keeps every net and
 # so every extracted wire. The reset tree's chains of single-strength
-# buffers missed recovery by 0.20 ns on the sign-off extraction and passed
-# by 0.26 ns on this one, so the margin covers the difference.
+# buffers missed recovery by 0.20 ns on the sign-off extraction, while the
+# worst setup-type slack read here was +0.26 ns; whether that figure held
+# the recovery checks was not established, so the margin is wide.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -repair_tns 100
 
