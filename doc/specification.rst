@@ -466,7 +466,13 @@ The branches are balanced on the global-route estimate, which puts the
 trunk's long wires about 0.4 ns later than extraction does. After routing,
 the post-route ECO stage measures every sink on the extracted wires and
 puts delay cells in front of the trunk's centre buffer, which moves all
-sinks by the same amount into the window.
+sinks by the same amount into the window. A partition's sinks are taken as
+its pin arrival plus the earliest and the latest clock tree path of its
+slow view, the latest corrected by the 0.114 ns by which flat timing found
+the latest partition flop later than that estimate. The stage then puts a
+buffer in front of each top region tap whose earliest sink lies within
+0.03 ns of the window's start, which moves the top's own sinks later
+without moving the partitions'.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``dsc_clock_gate``, with the test
 enable driven by ``test_mode`` or ``scan_enable``. They gate the register

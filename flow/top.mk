@@ -43,7 +43,8 @@ top-route: top-grt
 # Post-route ECO on extracted parasitics: hold and design rules, as a stage
 # of its own between the filled route and the final stage. Its database
 # replaces the flow's 5_route.odb, so that 'finish' starts from it.
-$(TOP_RESULTS)/5_4_eco_edit.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/top/eco_timing.tcl
+$(TOP_RESULTS)/5_4_eco_edit.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/top/eco_timing.tcl \
+                                  flow/top/clock_arrivals.tcl $(TOP_CONFIG)
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_edit
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_4_eco_edit.odb flow/top/eco_route.tcl

@@ -13,6 +13,14 @@ proc partition_latency {} {
   if {[info exists ::env(PARTITION_PIX_LATENCY)]} {
     return $::env(PARTITION_PIX_LATENCY)
   }
+  lassign [partition_latency_bounds] earliest latest
+  return [expr {($earliest + $latest) / 2.0}]
+}
+
+# The earliest and latest internal pix_clk latency of the partition at the
+# slow corner, in ns: the rising values of the min and max clock tree path
+# arcs in its slow view.
+proc partition_latency_bounds {} {
   foreach path $::env(ADDITIONAL_SLOW_LIBS) {
     if {[file tail $path] ne "dsc_partition_slow.lib"} continue
     set stream [open $path]
@@ -22,10 +30,12 @@ proc partition_latency {} {
     set times {}
     foreach kind {min max} {
       set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
-      regexp -start $at {values\("([0-9.]+)"\)} $text -> time
+      if {$start < 0 || $at < 0 || ![regexp -start $at {values\("([0-9.]+)"\)} $text -> time]} {
+        utl::error FLW 48 "no ${kind} clock tree path for pix_clk in $path"
+      }
       lappend times $time
     }
-    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    return $times
   }
   utl::error FLW 47 "no dsc_partition slow view among ADDITIONAL_SLOW_LIBS"
 }

@@ -114,11 +114,35 @@ export PIX_TRUNK_Y = 720
 export PIX_SINK_EARLIEST = 3.6
 export PIX_SINK_LATEST   = 4.2
 
-# Margins (%) of the post-route design-rule repair on the placement
-# estimate, against the slow corner's extracted capacitance (see
-# flow/top/eco_timing.tcl).
-export ECO_SLEW_MARGIN = 25
-export ECO_CAP_MARGIN  = 25
+# The post-route stage keeps the sinks this far (ns) inside the window's
+# ends. Routing again moved the partitions' pix_clk pins 0.08 to 0.24 ns
+# later than the stage's estimate on the layouts of runs R13 and R14, so
+# the stage adds PIX_PARTITION_LATE_ERROR (ns) to its latest partition sink.
+export PIX_WINDOW_MARGIN        = 0.03
+export PIX_PARTITION_LATE_ERROR = 0.15
+
+# Inputs whose nearest load lies farther than this (um) from the pin get a
+# buffer beside the pin (antenna rules; see flow/top/eco_timing.tcl).
+export ECO_PORT_REACH = 100
+
+# Margins (%) of the post-route design-rule repair, first on the extracted
+# wires and then on the placement estimate (see flow/top/eco_timing.tcl).
+# With 25% on the estimate alone, four pins on long nets from the
+# partitions were still 2.6% over the slew limit after routing, two SRAM
+# data pins 1.8% and two drivers 5% over the capacitance limit (run R13).
+export ECO_SPEF_MARGIN = 10
+export ECO_SLEW_MARGIN = 40
+export ECO_CAP_MARGIN  = 40
+
+# Partition outputs whose slowest load sees more than this slew (ns, slow
+# corner, extracted wires) are buffered beside their pin. On R13, 33 outputs
+# were above 1.5 ns and the worst at 2.57 ns against 2.51 ns.
+export ECO_PARTITION_SLEW = 1.5
+
+# SRAM inputs whose slew exceeds this (ns, slow corner, extracted wires) get
+# a buffer beside them; the SRAMs' limit is 0.595 ns. On the layout of the
+# first stage of R14, 13 data pins of the two table SRAMs were above 0.45 ns.
+export ECO_MACRO_PIN_SLEW = 0.45
 
 # Setup margin (ns) of the post-route sizing, wide enough for the recovery
 # miss that sign-off found and the flow's report did not show (run R12).

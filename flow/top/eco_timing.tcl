@@ -48,7 +48,13 @@ remove_fillers
 # the spread stays and the window is met by its middle.
 source flow/top/clock_arrivals.tcl
 
-proc pix_sink_range {latency} {
+# Sinks at the slow corner, earliest and latest: the top's own clock pins,
+# and each partition's pix_clk pin plus the partition's earliest or latest
+# internal latency. The latest is corrected by PIX_PARTITION_LATE_ERROR,
+# for the partition pins that routing again moved later than this stage's
+# estimate.
+proc pix_sink_range {bounds late_error} {
+  lassign $bounds inside_early inside_late
   set times {}
   dict for {branch pins} [pix_sink_groups] {
     lassign [arrival_spread $pins slow] low high
@@ -56,43 +62,110 @@ proc pix_sink_range {latency} {
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "dsc_partition"} continue
-    lappend times [expr {[pix_arrival [get_pins [$inst getName]/pix_clk] slow] + $latency}]
+    set pin_time [pix_arrival [get_pins [$inst getName]/pix_clk] slow]
+    lappend times [expr {$pin_time + $inside_early}] \
+                  [expr {$pin_time + $inside_late + $late_error}]
   }
   list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
 
-set latency  [partition_latency]
-set earliest $::env(PIX_SINK_EARLIEST)
-set latest   $::env(PIX_SINK_LATEST)
-set centre   [expr {($earliest + $latest) / 2.0}]
+# Puts one padding cell in front of the named buffer, on its input net.
+proc pad_in_front {target cell name} {
+  set inst [[ord::get_db_block] findInst $target]
+  lassign [$inst getLocation] x y
+  set input_net [[$inst findITerm A] getNet]
+  insert_buffer -buffer_cell $cell -net [get_nets [$input_net getName]] \
+    -load_pins [get_pins $target/A] \
+    -location [list [to_um $x] [expr {[to_um $y] - 4.0}]] -buffer_name $name
+}
+
+proc pick_pad_cell {needed pad_cells} {
+  foreach {cell delay} $pad_cells {
+    if {$needed >= 0.6 * $delay} { return $cell }
+  }
+  return ""
+}
+
 set pad_cells {
   sg13g2_dlygate4sd3_1 1.00
   sg13g2_dlygate4sd1_1 0.45
   sg13g2_buf_2         0.12
 }
 unset_timing_derate
+
+# First, the partitions' pix_clk pins are balanced: each partition leaf
+# whose pin the clock reaches before the latest partition pin gets delay
+# cells in front of it. Each cell is the largest whose delay at the slow
+# corner in place is at most 1/0.6 times what is still needed. On the first
+# layout of run R14 the partition pins spread over 0.38 ns after routing.
+sta::worst_slack_cmd max
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dsc_partition"} { lappend partitions [$inst getName] }
+}
+set pin_latest [tcl::mathfunc::max {*}[lmap part $partitions {pix_arrival [get_pins $part/pix_clk] slow}]]
+foreach part $partitions {
+  regexp {(\d+)$} $part -> index
+  for {set step 0} {$step < 4} {incr step} {
+    sta::worst_slack_cmd max
+    set pin_time [pix_arrival [get_pins $part/pix_clk] slow]
+    set cell [pick_pad_cell [expr {$pin_latest - $pin_time}] $pad_cells]
+    utl::info FLW 76 [format "pix_clk pin of %s at %.3f ns at slow, %.3f ns before the latest partition pin" \
+                        $part $pin_time [expr {$pin_latest - $pin_time}]]
+    if {$cell eq ""} break
+    pad_in_front pix_trunk_part$index $cell pix_pad_part${index}_eco_$step
+  }
+}
+
+# Then delay cells go in front of the trunk's centre buffer while the
+# sinks' middle lies before the window's middle, and only while the latest
+# sink stays PIX_WINDOW_MARGIN inside the window's end, by the same rule.
+set bounds     [partition_latency_bounds]
+set late_error $::env(PIX_PARTITION_LATE_ERROR)
+set earliest   $::env(PIX_SINK_EARLIEST)
+set latest     $::env(PIX_SINK_LATEST)
+set margin     $::env(PIX_WINDOW_MARGIN)
+set centre     [expr {($earliest + $latest) / 2.0}]
 set count 0
 while {$count < 6} {
-  lassign [pix_sink_range $latency] low high
-  set needed [expr {min($centre - ($low + $high) / 2.0, $latest - $high)}]
-  set cell ""
-  foreach {candidate delay} $pad_cells {
-    if {$needed >= 0.6 * $delay} {
-      set cell $candidate
-      break
-    }
-  }
-  utl::info FLW 63 [format "pix_clk sinks %.3f to %.3f ns at slow, %.3f ns to the window's middle" \
-                      $low $high [expr {$centre - ($low + $high) / 2.0}]]
+  lassign [pix_sink_range $bounds $late_error] low high
+  set needed [expr {min($centre - ($low + $high) / 2.0, $latest - $margin - $high)}]
+  set cell [pick_pad_cell $needed $pad_cells]
+  utl::info FLW 63 [format "pix_clk sinks %.3f to %.3f ns at slow, %.3f ns to the window's middle, %.3f ns to its end" \
+                      $low $high [expr {$centre - ($low + $high) / 2.0}] [expr {$latest - $high}]]
   if {$cell eq ""} break
-  set target [$block findInst pix_trunk_centre]
-  lassign [$target getLocation] x y
-  set input_net [[$target findITerm A] getNet]
-  insert_buffer -buffer_cell $cell -net [get_nets [$input_net getName]] \
-    -load_pins [get_pins pix_trunk_centre/A] \
-    -location [list [to_um $x] [expr {[to_um $y] - 4.0}]] \
-    -buffer_name pix_pad_eco_$count
+  pad_in_front pix_trunk_centre $cell pix_pad_eco_$count
   incr count
+}
+
+# Last, each of the top's region taps whose earliest sink lies within
+# PIX_WINDOW_MARGIN of the window's start gets a buffer in front of it, as
+# long as its latest sink stays as far inside the window's end. This moves
+# the top's own sinks later without moving the partitions'.
+set round 0
+while {$round < 3} {
+  set taps {}
+  dict for {branch pins} [pix_sink_groups] {
+    regsub {^(gated_|sram_)+} $branch {} tap
+    lassign [arrival_spread $pins slow] low high
+    if {[dict exists $taps $tap]} {
+      lassign [dict get $taps $tap] other_low other_high
+      set low  [expr {min($low, $other_low)}]
+      set high [expr {max($high, $other_high)}]
+    }
+    dict set taps $tap [list $low $high]
+  }
+  set padded 0
+  dict for {tap range} $taps {
+    lassign $range low high
+    utl::info FLW 75 [format "pix_clk branch %s: %.3f to %.3f ns at slow" $tap $low $high]
+    if {![string match tap_region* $tap] || $low >= $earliest + $margin} continue
+    if {$high + 0.12 > $latest - $margin} continue
+    pad_in_front pix_$tap sg13g2_buf_2 pix_pad_${tap}_eco_$round
+    incr padded
+  }
+  if {!$padded} break
+  incr round
 }
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -172,6 +245,104 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # ----------------------------------------------------------------------------
+# Output ports
+# ----------------------------------------------------------------------------
+# Every output that switches leaves through a buffer of its own. Scan
+# stitching ends some chains on a register whose output net also feeds
+# logic, so the port shares that net (scan_out[16], [17] and [23] in run
+# R13). Such a port gets a buffer beside its pin, on a net of the port's
+# name.
+set db [ord::get_db]
+set port_buffer [$db findMaster sg13g2_buf_1]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set driver NULL
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr loads
+    }
+  }
+  if {$driver eq "NULL" || [llength [$net getBTerms]] != 1} continue
+  set master [[$driver getInst] getMaster]
+  if {$loads == 0 && [string match {sg13g2_buf_*} [$master getName]]} continue
+  if {[string match {sg13g2_tie*} [$master getName]]} continue
+  set name [$bterm getName]
+  # The net that keeps the register's loads gives up the port's name.
+  if {[$net getName] eq $name} { $net rename portbuf_${buffered}_in }
+  set net_name $name
+  if {[$block findNet $net_name] ne "NULL"} { set net_name portbuf_${buffered}_out }
+  set inst [odb::dbInst_create $block $port_buffer portbuf_$buffered]
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} { utl::error FLW 71 "output $name has no pin shape" }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setSourceType NETLIST
+  set port_net [odb::dbNet_create $block $net_name]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $port_net
+  utl::info FLW 72 "output $name: buffer portbuf_$buffered on [$net getName]"
+  incr buffered
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Input ports
+# ----------------------------------------------------------------------------
+# An input port's wire has no driver inside the block, so only diodes
+# protect the gates on it while it is etched. Some input buffers sit about
+# 1 mm from their pins, and on the first layout of run R14 one such wire
+# (scan_in[13], Metal2) kept an antenna violation through three repair
+# rounds. Each input but the clocks whose nearest load lies more than
+# ECO_PORT_REACH (um) from its pin gets a buffer beside the pin, which
+# drives all of its loads.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_property $source full_name] }
+}
+set core [$block getCoreArea]
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports} continue
+  lassign [$bterm getFirstPinLocation] found px py
+  if {!$found} { utl::error FLW 77 "input $name has no pin shape" }
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+  if {$nearest eq "" || [to_um $nearest] <= $::env(ECO_PORT_REACH)} continue
+  set x [expr {min(max($px, [$core xMin] + 2000), [$core xMax] - 2000)}]
+  set y [expr {min(max($py, [$core yMin] + 2000), [$core yMax] - 2000)}]
+  set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] portin_$input_buffers]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setSourceType NETLIST
+  set load_net [odb::dbNet_create $block portin_${input_buffers}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $load_net
+  utl::info FLW 78 [format "input %s: nearest load %.0f um away, buffer portin_%d" \
+                      $name [to_um $nearest] $input_buffers]
+  incr input_buffers
+}
+global_connect
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Setup and recovery are repaired by sizing alone, which keeps every net and
@@ -186,7 +357,75 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 
-# Slew and capacitance are repaired on the placement estimate, which covers
+# ----------------------------------------------------------------------------
+# Long nets from the partitions
+# ----------------------------------------------------------------------------
+# A net that a partition output drives cannot be repaired by sizing its
+# driver. On R13's layout, 33 partition outputs had a load above 1.5 ns at
+# slow, and four load pins on two of them were 2.6% over the slew limit;
+# repair on the extracted wires did not buffer them either. Each
+# partition output whose slowest load sees more than ECO_PARTITION_SLEW (ns)
+# on the extracted wires gets a buffer beside its pin, which drives all of
+# the net's loads.
+set partition_buffers 0
+foreach pin [get_pins u_part*/*] {
+  if {[get_property $pin direction] ne "output"} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {![llength $loads]} continue
+  set worst 0.0
+  foreach load $loads {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  if {$worst <= $::env(ECO_PARTITION_SLEW)} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+    -location [list [to_um $x] [expr {[to_um $y] - 6.0}]] -buffer_name partbuf_$partition_buffers
+  utl::info FLW 73 [format "partition output %s: %.3f ns at its slowest load, buffer partbuf_%d" \
+                      [get_full_name $pin] $worst $partition_buffers]
+  incr partition_buffers
+}
+
+# ----------------------------------------------------------------------------
+# SRAM inputs at the end of long wires
+# ----------------------------------------------------------------------------
+# The SRAMs' inputs allow 0.595 ns at slow, and their drivers sit in the
+# logic up to 1 mm away. After R13's stage two range-table data pins were
+# 1.7% over that limit, and after the first stage of R14 one, which neither
+# repair round mended. Each SRAM input but the clocks whose slew on the
+# extracted wires exceeds ECO_MACRO_PIN_SLEW (ns) gets a buffer beside it.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "dsc_partition"} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[string match *CLK [get_property $pin lib_pin_name]]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $::env(ECO_MACRO_PIN_SLEW)} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pin \
+      -location [list [to_um $x] [to_um $y]] -buffer_name macrobuf_$macro_buffers
+    utl::info FLW 74 [format "SRAM input %s: %.3f ns, buffer macrobuf_%d" \
+                        [get_full_name $pin] $slew $macro_buffers]
+    incr macro_buffers
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+# Slew and capacitance are first repaired on the extracted wires, with a
+# small margin: this finds the nets that routing made longer than the
+# placement estimate gives. Nets that repair creates have no extracted
+# wires yet, so the second round repairs on the placement estimate.
+repair_design -slew_margin $::env(ECO_SPEF_MARGIN) -cap_margin $::env(ECO_SPEF_MARGIN)
+report_check_types -max_slew -max_capacitance -violators
+
+# Slew and capacitance are then repaired on the placement estimate, which covers
 # the nets that repair splits; extracted wires left such nets without
 # parasitics, and one round on them left 1.8 mm nets on single buffers. The
 # long broadcast nets to the partitions and request registers exceed the
