@@ -94,7 +94,8 @@ Routing                                     0 overflow, 0 violations; 1 antenna 
                                             three repair rounds, on ``scan_in[13]`` (Metal2 area
                                             ratio 1,030 against 200 at ``input624/A``, which lies
                                             about 1 mm from its pin)
-Flow timing, all modes and corners          met; func pix_clk hold +0.014 ns fast
+Flow timing, all modes and corners          met; func pix_clk setup +0.713 ns slow, hold +0.014 ns
+                                            fast
 Design rules (flow's report)                slew met; one driver at 0.32 pF against 0.30 pF
                                             (``place9346/X``)
 ``make clock-insertion`` (flat), slow       FAIL: 3.660 to 4.255 ns before derate, 55 ps after the
