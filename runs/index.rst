@@ -32,10 +32,12 @@ R11    top          post-route ECO      +0.808    0         +0.157 / +0.021  0  
 R12    top          complete sign-off   -0.204    -2.028    met              n/a       open   16.23       r12_top_signoff_first.rst
 R13    top          extended ECO        +0.782    0         +0.135 / +0.033  0         0      16.23        r13_top_eco_extended.rst
 R14    top          trial ECO layouts   +0.713    0         +0.115 / +0.014  0         0      16.23        r14_top_eco_layouts.rst
+R15    top          complete sign-off   +0.708    0         met              0         0      16.23        r15_top_signoff.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
-estimates of the floorplan and grid only. R6, R10 and R12 figures are the
-sign-off command's, on its own extraction; R12's WNS is a recovery check.
+estimates of the floorplan and grid only. R6, R10, R12 and R15 figures are
+the sign-off command's, on its own extraction; R12's WNS is a recovery check,
+and R15's DRC count is that of the kit's main rules.
 R7, R11, R13 and R14 figures are the flow's, on OpenRCX extraction, and their
 DRC count is the router's; R14 gives the worst of its two trial layouts.

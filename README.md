@@ -12,23 +12,21 @@ is built in IHP SG13G2 with OpenROAD-flow-scripts, as two levels:
 ![Top-level layout](doc/images/dsc_top_route.png)
 
 The picture is the routed top with the four partitions in a row along the
-north edge and the top strip below them (run R11,
-runs/r11_top_route_eco.rst).
+north edge and the top strip below them (run R15,
+runs/r15_top_signoff.rst).
 
 ## Status
 
 The design is **not signed off**. The partition level gives **SIGNOFF PASS**
-(29 checks, rebuilt from an empty build folder in R10). The top is routed to
-GDS with a scripted post-route ECO stage. Its first complete sign-off run
-(R12) failed electrical, clocks, slack (recovery) and rtl. On the layout of
-the extended ECO stage (R13), the sign-off run meets slack and clocks in
-every mode and corner; electrical still fails on 4 long-net pins, two SRAM
-data pins, 2 drivers' capacitance and 3 scan outputs without a port buffer,
-rtl fails on register correspondence behind a merged register, the flat
-pixel-clock leaf window is missed by 11 ps at one partition flop, and top
-DRC has not completed within a session. The RTL is frozen and the testbench
-passes at both levels. Every open item stands in `signoff/pending` with
-its figure.
+(29 checks, R10). The top is routed to GDS with a scripted post-route ECO
+stage. Its complete sign-off run on that layout (R15, 140 minutes) ends
+SIGNOFF FAIL with 28 checks passed, DRC (the kit's main rules) and LVS
+among them; clocks failed and electrical is open. Open at the top: two
+drivers at 312 fF against 300 fF (electrical), one acq_clk register pin with a 242 ps clock slew at the typical corner against
+150 ps (clocks), and the plan's pixel-clock leaf window, missed by 57 ps at
+the latest partition flop (the project's flat check). The RTL is frozen and
+the testbench passes at both levels. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -39,21 +37,21 @@ README.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3, R10 |
-| Testbench on RTL | every run passes | 9 of 9 top runs, 6 of 6 partition runs | signoff bench, R10, R12 |
-| Coverage | 90% lines and branches | pass at both levels | signoff coverage, R10, R12 |
-| Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 15 of 20; partition 28 of 30, 20 of 20 | signoff mutants, R10, R12 |
-| Four-state check | no control output unknown after reset | pass on RTL, its elaboration and the final netlists | `make xcheck`, R11 |
-| Setup, every mode | met | partition +1.145 ns (sign-off); top met in every mode and corner, recovery included (sign-off; R12 missed recovery by 0.204 ns) | R10, R13 |
-| Hold, slow and fast | met | partition +0.021 ns fast (sign-off); top met (sign-off); flat +0.006 ns fast | R10, R13, R11 |
-| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast | `make flat-timing`, R13 |
-| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.421 ns (flat, slow) | `make clock-insertion`, R13 |
-| Pixel clock skew | at most 0.8 ns | 0.521 ns slow, 0.202 ns fast (flat) | `make clock-insertion`, R13 |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | 3.714 to 4.211 ns flat, missed by 11 ps at a partition flop | `make clock-insertion`, R13 |
-| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.011% (VSS) and 0.955% (VDD) with the partitions' current | R10, R12 |
-| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles); test=mbist passes in the command's gate simulation | R11, R12 |
-| Scan | every chain shifts | 24 chains, 0 mismatches | R11 |
-| DRC and LVS | clean | partition clean (sign-off); top LVS clean (sign-off, R12); top DRC not completed | R10, R12, R13 |
-| Cells placed | about 72,000 | about 99,000 (19,241 per partition, about 22,000 at the top) | R5, R10, R11 |
+| Testbench on RTL | every run passes | 9 of 9 top runs, 6 of 6 partition runs | signoff bench, R10, R15 |
+| Coverage | 90% lines and branches | pass at both levels | signoff coverage, R10, R15 |
+| Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 15 of 20; partition 28 of 30, 20 of 20 | signoff mutants, R10, R15 |
+| Four-state check | no control output unknown after reset | pass on RTL, its elaboration and the final netlists | `make xcheck`, R11, R15 |
+| Setup, every mode | met | partition +1.145 ns (sign-off); top met in every mode and corner, recovery included (sign-off, 60 of 60 items) | R10, R15 |
+| Hold, slow and fast | met | partition +0.021 ns fast (sign-off); top met (sign-off); flat +0.006 ns fast | R10, R15 |
+| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast; func slow setup +0.478 ns | `make flat-timing`, R15 |
+| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.470 ns (flat, slow) | `make clock-insertion`, R15 |
+| Pixel clock skew | at most 0.8 ns | 0.596 ns slow, 0.253 ns fast (flat) | `make clock-insertion`, R15 |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | 3.689 to 4.257 ns flat, missed by 57 ps at a partition flop | `make clock-insertion`, R15 |
+| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.01% (VSS) and 0.96% (VDD) with the partitions' current | R10, R15 |
+| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles); test=mbist passes in the command's gate simulation | R15 |
+| Scan | every chain shifts | 24 chains, 0 mismatches | R15 |
+| DRC and LVS | clean | partition clean (sign-off); top DRC clean with the kit's main rules (extra rules left out, as at a release) and LVS clean (sign-off) | R10, R15 |
+| Cells placed | about 72,000 | about 98,700 (19,241 per partition, 21,749 at the top, fill and antenna cells left out) | R5, R10, R15 |
 | Partition utilisation | 54% at floorplan | 53.90% | R1 |
 
 ## Tools
