@@ -75,7 +75,7 @@ runs `make ci`. The main targets are:
 | `make ci` | vectors, model tests, four-state check, bench, coverage and mutants at both levels, partition through placement, early sign-off checks, floorplan check |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make partition-place`, `make top-place` | flow stages per level (see `flow/*.mk`) |
-| `make top-eco` | post-route ECO of the top (pixel-clock window, clock fanout and slew, sizing, hold, design rules, routing again) |
+| `make top-eco` | post-route ECO of the top (pixel-clock window and partition balance, clock fanout and slew, port, partition-output and SRAM-input buffers, sizing, hold, design rules, routing again) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels in `build/handoff` |
 | `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window |
