@@ -22,8 +22,8 @@ The design is **not signed off**. The partition level gives **SIGNOFF PASS**
 stage. Its complete sign-off run on that layout (R15, 140 minutes) ends
 SIGNOFF FAIL with 28 checks passed, DRC (the kit's main rules) and LVS
 among them; clocks failed and electrical is open. Open at the top: two
-drivers at 312 fF against 300 fF (electrical), one acq_clk register pin with a 242 ps clock slew at the typical corner against
-150 ps (clocks), and the plan's pixel-clock leaf window, missed by 57 ps at
+drivers at 312 fF against 300 fF (electrical), one acq_clk register pin
+with a 242 ps clock slew at the typical corner against 150 ps (clocks), and the plan's pixel-clock leaf window, missed by 57 ps at
 the latest partition flop (the project's flat check). The RTL is frozen and
 the testbench passes at both levels. Every open item stands in
 `signoff/pending` with its figure.
