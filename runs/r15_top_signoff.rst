@@ -65,10 +65,13 @@ electrical     OPEN, 25 of 28 items: capacitance 312.1 fF and 311.7 fF
                and port buffers met
 clocks         FAIL, 30 of 33 items: the clock pin of
                ``u_acq_in.wr_valid[3]`` has 241.9 ps of slew at the typical
-               corner against 150 ps in each mode. Its acq_clk branch was
-               split by the stage's repair on the extracted wires
-               (``wire10595``, a ``buf_16`` 1.3 mm from the register), after
-               the stage's own isolation of slow clock pins had run
+               corner against 150 ps in each mode. Its driver is
+               ``wire10595``, a ``buf_16`` 1.4 mm away. (Corrected in R16:
+               that buffer and its wire were already in R11's routed
+               database, from the clock-tree stage; the stage's repair did
+               not make them. Routing again doubled the wire's capacitance,
+               0.116 to 0.251 pF, while on the extraction that the stage
+               read the pin was below its 0.18 ns threshold.)
 rtl            PASS, 7 of 7 items, with the CORDIC's constant angle registers
                and ``pix_running`` under ``[[retimed]]``; 36 of 11,375
                compare points rest on random cycles

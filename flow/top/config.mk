@@ -118,12 +118,24 @@ export PIX_SINK_LATEST   = 4.2
 # ends. Routing again moved the partitions' pix_clk pins 0.08 to 0.24 ns
 # later than the stage's estimate on the layouts of runs R13 and R14, so
 # the stage adds PIX_PARTITION_LATE_ERROR (ns) to its latest partition sink.
+# On run R15 the latest partition sink of the flat clock-insertion check
+# came 0.218 ns after the stage's estimate without that addition.
 export PIX_WINDOW_MARGIN        = 0.03
-export PIX_PARTITION_LATE_ERROR = 0.15
+export PIX_PARTITION_LATE_ERROR = 0.22
 
 # Inputs whose nearest load lies farther than this (um) from the pin get a
 # buffer beside the pin (antenna rules; see flow/top/eco_timing.tcl).
 export ECO_PORT_REACH = 100
+
+# Register clock pins whose clock driver lies farther than this (um) away
+# get a buffer beside them (clock slew after routing again; see
+# flow/top/eco_timing.tcl).
+export ECO_CLOCK_PIN_REACH = 300
+
+# Drivers whose load on the extracted wires exceeds their capacitance limit
+# less this margin (%) are sized up. On run R15 two drivers went from 299 fF
+# on the stage's extraction to 312 fF (limit 300 fF) after routing again.
+export ECO_CAP_SIZE_MARGIN = 15
 
 # Margins (%) of the post-route design-rule repair, first on the extracted
 # wires and then on the placement estimate (see flow/top/eco_timing.tcl).

@@ -4,11 +4,13 @@
 
 # The flow repairs last on global-route parasitics. This stage reads the
 # routed and filled database and extracts it per corner as the final stage
-# does. On those figures it moves the pixel clock into its leaf window,
-# splits clock buffers over the fanout limit, isolates clock pins with a
-# slow edge, and repairs setup and recovery by sizing and then hold. Slew
-# and capacitance are repaired on the placement estimate, and the new cells
-# are placed. flow/top/eco_route.tcl then routes the top again.
+# does. On those figures it sizes up drivers near their capacitance limit,
+# moves the pixel clock into its leaf window, splits clock buffers over the
+# fanout limit, isolates clock pins with a slow edge or a far driver,
+# buffers ports, and repairs setup and recovery by sizing and then hold.
+# Slew and capacitance are repaired on the extracted wires and then on the
+# placement estimate, and the new cells are placed. flow/top/eco_route.tcl
+# then routes the top again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
@@ -35,6 +37,77 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Drivers near their capacitance limit on the extracted wires
+# ----------------------------------------------------------------------------
+# Routing again changes a net's capacitance by more than the repair margins
+# allow for: two sg13g2_buf_1 drivers were at 299 fF on the extraction that
+# this stage read for run R15 and at 312 fF against 300 fF after routing
+# again, while the placement estimate of the same nets was far below the
+# limit. repair_design splits such nets but does not size their drivers.
+# Every driver whose load on the extracted wires exceeds its limit less
+# ECO_CAP_SIZE_MARGIN (%) is sized up until it does not. The slow corner
+# reads a copy of the extraction with its capacitance raised by that
+# margin, so that the slow corner's limit check lists them; the netlist is
+# still the routed one here, so every net has its extracted wires.
+proc capacitance_violators {} {
+  with_output_to_variable text { report_check_types -max_capacitance -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst pin]} {
+      lappend pins [list $inst $pin]
+    }
+  }
+  if {![llength $pins] && ![regexp {max capacitance} $text] && [string trim $text] ne ""} {
+    utl::error FLW 80 "capacitance report not understood: [string range $text 0 200]"
+  }
+  return $pins
+}
+
+# The next stronger cell of the same function: the same name with a larger
+# drive suffix, or "" if there is none.
+proc stronger_cell {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> base size]} { return "" }
+  set best ""
+  foreach lib_cell [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $lib_cell]
+    if {![regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> other]} continue
+    if {[lsearch -glob $::env(DONT_USE_CELLS) $name] >= 0} continue
+    if {$other > $size && ($best eq "" || $other < [lindex $best 1])} { set best [list $name $other] }
+  }
+  return [lindex $best 0]
+}
+
+set stress [expr {1.12 / (1.0 - $::env(ECO_CAP_SIZE_MARGIN) / 100.0)}]
+set file [open ${stem}_stress.spef w]
+puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $stress PF"]
+close $file
+read_spef -corner slow ${stem}_stress.spef
+set sized 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  foreach item [capacitance_violators] {
+    lassign $item inst_name pin_name
+    set inst [sta::find_instance $inst_name]
+    if {$inst eq "NULL" || $inst eq ""} { utl::error FLW 81 "no instance $inst_name" }
+    set master [get_property $inst ref_name]
+    set db_master [[ord::get_db] findMaster $master]
+    if {$db_master ne "NULL" && [$db_master isBlock]} continue
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+      utl::warn FLW 82 "$inst_name ($master) is near its capacitance limit and has no stronger cell"
+      continue
+    }
+    replace_cell $inst $stronger
+    utl::info FLW 79 "driver $inst_name/$pin_name near its capacitance limit: $master to $stronger"
+    incr sized
+    incr changed
+  }
+  if {!$changed} break
+}
+utl::info FLW 83 "$sized drivers sized up for capacitance on the extracted wires"
+read_spef -corner slow ${stem}_slow.spef
 
 # Fillers come out first, so that new cells can be legalised.
 remove_fillers
@@ -117,33 +190,33 @@ foreach part $partitions {
   }
 }
 
-# Then delay cells go in front of the trunk's centre buffer while the
-# sinks' middle lies before the window's middle, and only while the latest
-# sink stays PIX_WINDOW_MARGIN inside the window's end, by the same rule.
+# Then the top's region taps are aligned with the partitions. Each region
+# tap gets a buffer in front of it while its earliest sink lies more than
+# half a buffer's delay before the partitions' earliest sink, and only while
+# its latest sink stays before the partitions' latest. This moves the top's
+# own sinks later without moving the partitions', so that all sinks span
+# little more than the partitions' own spread. On run R15 the top's
+# earliest sinks lay 0.25 ns before the partitions', and the window was
+# missed at its end by 57 ps with a spread of 0.568 ns in 0.6 ns.
 set bounds     [partition_latency_bounds]
 set late_error $::env(PIX_PARTITION_LATE_ERROR)
-set earliest   $::env(PIX_SINK_EARLIEST)
-set latest     $::env(PIX_SINK_LATEST)
-set margin     $::env(PIX_WINDOW_MARGIN)
-set centre     [expr {($earliest + $latest) / 2.0}]
-set count 0
-while {$count < 6} {
-  lassign [pix_sink_range $bounds $late_error] low high
-  set needed [expr {min($centre - ($low + $high) / 2.0, $latest - $margin - $high)}]
-  set cell [pick_pad_cell $needed $pad_cells]
-  utl::info FLW 63 [format "pix_clk sinks %.3f to %.3f ns at slow, %.3f ns to the window's middle, %.3f ns to its end" \
-                      $low $high [expr {$centre - ($low + $high) / 2.0}] [expr {$latest - $high}]]
-  if {$cell eq ""} break
-  pad_in_front pix_trunk_centre $cell pix_pad_eco_$count
-  incr count
+set buffer_delay [dict get $pad_cells sg13g2_buf_2]
+proc partition_sink_bounds {bounds} {
+  lassign $bounds inside_early inside_late
+  set early {}
+  set late {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "dsc_partition"} continue
+    set pin_time [pix_arrival [get_pins [$inst getName]/pix_clk] slow]
+    lappend early [expr {$pin_time + $inside_early}]
+    lappend late  [expr {$pin_time + $inside_late}]
+  }
+  list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
 }
-
-# Last, each of the top's region taps whose earliest sink lies within
-# PIX_WINDOW_MARGIN of the window's start gets a buffer in front of it, as
-# long as its latest sink stays as far inside the window's end. This moves
-# the top's own sinks later without moving the partitions'.
 set round 0
-while {$round < 3} {
+while {$round < 4} {
+  sta::worst_slack_cmd max
+  lassign [partition_sink_bounds $bounds] part_early part_late
   set taps {}
   dict for {branch pins} [pix_sink_groups] {
     regsub {^(gated_|sram_)+} $branch {} tap
@@ -158,14 +231,34 @@ while {$round < 3} {
   set padded 0
   dict for {tap range} $taps {
     lassign $range low high
-    utl::info FLW 75 [format "pix_clk branch %s: %.3f to %.3f ns at slow" $tap $low $high]
-    if {![string match tap_region* $tap] || $low >= $earliest + $margin} continue
-    if {$high + 0.12 > $latest - $margin} continue
+    utl::info FLW 75 [format "pix_clk branch %s: %.3f to %.3f ns at slow, partition sinks %.3f to %.3f ns" \
+                        $tap $low $high $part_early $part_late]
+    if {![string match tap_region* $tap]} continue
+    if {$low + $buffer_delay / 2.0 >= $part_early || $high + $buffer_delay > $part_late} continue
     pad_in_front pix_$tap sg13g2_buf_2 pix_pad_${tap}_eco_$round
     incr padded
   }
   if {!$padded} break
   incr round
+}
+
+# Last, delay cells go in front of the trunk's centre buffer while the
+# sinks' middle lies before the window's middle, and only while the latest
+# sink stays PIX_WINDOW_MARGIN inside the window's end, by the same rule.
+set earliest   $::env(PIX_SINK_EARLIEST)
+set latest     $::env(PIX_SINK_LATEST)
+set margin     $::env(PIX_WINDOW_MARGIN)
+set centre     [expr {($earliest + $latest) / 2.0}]
+set count 0
+while {$count < 6} {
+  lassign [pix_sink_range $bounds $late_error] low high
+  set needed [expr {min($centre - ($low + $high) / 2.0, $latest - $margin - $high)}]
+  set cell [pick_pad_cell $needed $pad_cells]
+  utl::info FLW 63 [format "pix_clk sinks %.3f to %.3f ns at slow, %.3f ns to the window's middle, %.3f ns to its end" \
+                      $low $high [expr {$centre - ($low + $high) / 2.0}] [expr {$latest - $high}]]
+  if {$cell eq ""} break
+  pad_in_front pix_trunk_centre $cell pix_pad_eco_$count
+  incr count
 }
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -228,19 +321,34 @@ foreach inst [$block getInsts] {
 
 # A register clock pin at the end of a long clock wire is given a buffer of
 # its own beside it. The limit is 150 ps at the typical corner, which came
-# to about 195 ps at the slow corner on the same pin.
+# to about 195 ps at the slow corner on the same pin. Routing again changes
+# such a wire: on run R15, u_acq_in.wr_valid[3] sat 1.4 mm from its driver
+# (a long-wire buffer of the tree builder), was below 0.18 ns here, and had
+# 242 ps at typical after routing again, with twice the wire capacitance.
+# So a clock pin whose driver lies farther than ECO_CLOCK_PIN_REACH (um)
+# away is given a buffer too, whatever its slew on the extracted wires.
 sta::worst_slack_cmd max
 set isolated 0
 foreach pin [all_registers -clock_pins] {
   set vertex [lindex [$pin vertices] 0]
-  if {[sta::time_sta_ui [$vertex slew rise max]] <= 0.18} continue
-  set name [get_full_name $pin]
+  set slew [sta::time_sta_ui [$vertex slew rise max]]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] isBlock]} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set reach 0.0
+  if {[llength $driver] == 1} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    set reach [to_um [expr {abs($x - $dx) + abs($y - $dy)}]]
+  }
+  if {$slew <= 0.18 && $reach <= $::env(ECO_CLOCK_PIN_REACH)} continue
+  set name [get_full_name $pin]
   lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pin \
     -location [list [to_um $x] [to_um $y]] -buffer_name clkslew_$isolated
-  utl::info FLW 69 "clock pin $name given a buffer of its own"
+  utl::info FLW 69 [format "clock pin %s (slew %.3f ns at slow, driver %.0f um away) given a buffer of its own" \
+                      $name $slew $reach]
   incr isolated
 }
 
