@@ -33,11 +33,13 @@ R12    top          complete sign-off   -0.204    -2.028    met              n/a
 R13    top          extended ECO        +0.782    0         +0.135 / +0.033  0         0      16.23        r13_top_eco_extended.rst
 R14    top          trial ECO layouts   +0.713    0         +0.115 / +0.014  0         0      16.23        r14_top_eco_layouts.rst
 R15    top          complete sign-off   +0.708    0         met              0         0      16.23        r15_top_signoff.rst
+R16    top          SIGNOFF PASS        +0.466    0         +0.140 / +0.004  0         0      16.23        r16_top_signoff.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
-estimates of the floorplan and grid only. R6, R10, R12 and R15 figures are
-the sign-off command's, on its own extraction; R12's WNS is a recovery check,
-and R15's DRC count is that of the kit's main rules.
+estimates of the floorplan and grid only. R6, R10, R12, R15 and R16 figures
+are the sign-off command's, on its own extraction; the WNS of R12 and R16 is
+a recovery check, and the DRC count of R15 and R16 is that of the kit's main
+rules.
 R7, R11, R13 and R14 figures are the flow's, on OpenRCX extraction, and their
 DRC count is the router's; R14 gives the worst of its two trial layouts.

@@ -18,16 +18,16 @@ dsc_partition,wire_length_um,867038
 dsc_top,bench_frame_cycles,480000
 dsc_top,bench_virus_end_ns,5.46414e+06
 dsc_top,bench_virus_start_ns,664145
-dsc_top,cell_area_um2,417577
+dsc_top,cell_area_um2,417599
 dsc_top,core_area_um2,1.61073e+07
 dsc_top,die_area_um2,1.6228e+07
-dsc_top,excepted_endpoints,7556
+dsc_top,excepted_endpoints,7562
 dsc_top,exceptions,23
-dsc_top,hold_slack_ns,0.008961
+dsc_top,hold_slack_ns,0.003526
 dsc_top,max_delays_ns,30
 dsc_top,period_ns,10
-dsc_top,power_mw,156.031
-dsc_top,setup_slack_ns,0.707662
+dsc_top,power_mw,156.099
+dsc_top,setup_slack_ns,0.466422
 dsc_top,synth_cells,17253
-dsc_top,timed_endpoints,31114
-dsc_top,wire_length_um,2.53541e+06
+dsc_top,timed_endpoints,31117
+dsc_top,wire_length_um,2.53315e+06

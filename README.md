@@ -12,46 +12,51 @@ is built in IHP SG13G2 with OpenROAD-flow-scripts, as two levels:
 ![Top-level layout](doc/images/dsc_top_route.png)
 
 The picture is the routed top with the four partitions in a row along the
-north edge and the top strip below them (run R15,
-runs/r15_top_signoff.rst).
+north edge and the top strip below them (run R16,
+runs/r16_top_signoff.rst).
 
 ## Status
 
-The design is **not signed off**. The partition level gives **SIGNOFF PASS**
-(29 checks, R10). The top is routed to GDS with a scripted post-route ECO
-stage. Its complete sign-off run on that layout (R15, 140 minutes) ends
-SIGNOFF FAIL with 28 checks passed, DRC (the kit's main rules) and LVS
-among them; clocks failed and electrical is open. Open at the top: two
-drivers at 312 fF against 300 fF (electrical), one acq_clk register pin
-with a 242 ps clock slew at the typical corner against 150 ps (clocks), and the plan's pixel-clock leaf window, missed by 57 ps at
-the latest partition flop (the project's flat check). The RTL is frozen and
-the testbench passes at both levels. Every open item stands in
-`signoff/pending` with its figure.
+Both levels give **SIGNOFF PASS**: the partition in R10 (29 checks) and the
+top in R16 (30 checks, 153 minutes), each in a complete run of the sign-off
+command. The top's DRC runs the kit's main rules without its extra rules,
+as a release run does for a design of over 10,000 cells (own row
+`top-extra-rules`). The project's own checks pass on the same layouts: flat
+timing in every mode and corner, pixel-clock insertion, skew and leaf
+window, scan shift through every chain, flat memory BIST and the four-state
+check. The RTL is frozen and the testbench passes at both levels.
+
+The top's post-route stage routes the whole top again, and three figures of
+R16 pass with little to spare: fast-corner hold (+3.5 ps), the leaf window's
+start (3 ps) and one driver's capacitance (295 fF against 300 fF). Open
+items stand in `signoff/pending`: the locked cell limits, which are twice
+the requirements' estimates, the design's cell count (about 98,700 against
+about 72,000), and the extra DRC rules at the top.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`. The
-figures come from commits of 2026-12-20 up to the one that carries this
-README.
+figures come from commits of 2026-12-20 and 2026-12-21 up to the one that
+carries this README.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3, R10 |
-| Testbench on RTL | every run passes | 9 of 9 top runs, 6 of 6 partition runs | signoff bench, R10, R15 |
-| Coverage | 90% lines and branches | pass at both levels | signoff coverage, R10, R15 |
-| Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 15 of 20; partition 28 of 30, 20 of 20 | signoff mutants, R10, R15 |
-| Four-state check | no control output unknown after reset | pass on RTL, its elaboration and the final netlists | `make xcheck`, R11, R15 |
-| Setup, every mode | met | partition +1.145 ns (sign-off); top met in every mode and corner, recovery included (sign-off, 60 of 60 items) | R10, R15 |
-| Hold, slow and fast | met | partition +0.021 ns fast (sign-off); top met (sign-off); flat +0.006 ns fast | R10, R15 |
-| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast; func slow setup +0.478 ns | `make flat-timing`, R15 |
-| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.470 ns (flat, slow) | `make clock-insertion`, R15 |
-| Pixel clock skew | at most 0.8 ns | 0.596 ns slow, 0.253 ns fast (flat) | `make clock-insertion`, R15 |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | 3.689 to 4.257 ns flat, missed by 57 ps at a partition flop | `make clock-insertion`, R15 |
-| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.01% (VSS) and 0.96% (VDD) with the partitions' current | R10, R15 |
-| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles); test=mbist passes in the command's gate simulation | R15 |
-| Scan | every chain shifts | 24 chains, 0 mismatches | R15 |
-| DRC and LVS | clean | partition clean (sign-off); top DRC clean with the kit's main rules (extra rules left out, as at a release) and LVS clean (sign-off) | R10, R15 |
-| Cells placed | about 72,000 | about 98,700 (19,241 per partition, 21,749 at the top, fill and antenna cells left out) | R5, R10, R15 |
+| Testbench on RTL | every run passes | 9 of 9 top runs, 6 of 6 partition runs | signoff bench, R10, R16 |
+| Coverage | 90% lines and branches | pass at both levels | signoff coverage, R10, R16 |
+| Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 15 of 20; partition 28 of 30, 20 of 20 | signoff mutants, R10, R16 |
+| Four-state check | no control output unknown after reset | pass on RTL, its elaboration and the final netlists | `make xcheck`, R11, R16 |
+| Setup, every mode | met | partition +1.145 ns (sign-off); top +0.647 ns setup and +0.466 ns recovery at slow (sign-off, 60 of 60 items) | R10, R16 |
+| Hold, slow and fast | met | partition +0.021 ns fast (sign-off); top +0.0035 ns fast (sign-off); flat +0.006 ns fast | R10, R16 |
+| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast; func slow setup +0.535 ns | `make flat-timing`, R16 |
+| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.318 ns (flat, slow) | `make clock-insertion`, R16 |
+| Pixel clock skew | at most 0.8 ns | 0.535 ns slow, 0.247 ns fast (flat) | `make clock-insertion`, R16 |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | 3.603 to 4.112 ns (flat) | `make clock-insertion`, R16 |
+| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.014% (VSS) and 0.958% (VDD) with the partitions' current | R10, R16 |
+| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles); test=mbist passes in the command's gate simulation | R16 |
+| Scan | every chain shifts | 24 chains, 0 mismatches | R16 |
+| DRC and LVS | clean | partition clean (sign-off); top DRC clean with the kit's main rules (extra rules left out, as at a release) and LVS clean (sign-off) | R10, R16 |
+| Cells placed | about 72,000 | about 98,700 (19,241 per partition, 21,727 at the top, fill and antenna cells left out) | R5, R10, R16 |
 | Partition utilisation | 54% at floorplan | 53.90% | R1 |
 
 ## Tools
@@ -75,7 +80,7 @@ runs `make ci`. The main targets are:
 | `make ci` | vectors, model tests, four-state check, bench, coverage and mutants at both levels, partition through placement, early sign-off checks, floorplan check |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make partition-place`, `make top-place` | flow stages per level (see `flow/*.mk`) |
-| `make top-eco` | post-route ECO of the top (pixel-clock window and partition balance, clock fanout and slew, port, partition-output and SRAM-input buffers, sizing, hold, design rules, routing again) |
+| `make top-eco` | post-route ECO of the top (driver sizing for capacitance, partition balance, region alignment and pixel-clock window, clock fanout, slew and far clock pins, port, partition-output and SRAM-input buffers, sizing, hold, design rules, routing again) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels in `build/handoff` |
 | `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window |
