@@ -1403,6 +1403,14 @@ module dsc_tb;
     // converter running
     program_geometry(geometry, "virus");
     load_tables("virus");
+
+    // over-long table write with the tables loaded, which must not reach them
+    request = make_frame(8'h00, CMD_TABLE, 8'd32, ~table_data[32][63:0], 8);
+    request[12] = 8'h00;
+    ring_expect_dropped(request, 13, "13-byte table write after the table load");
+    status_check(1 << ST_FRAME_ERROR, 1 << ST_FRAME_ERROR, "FRAME_ERROR after a 13-byte table write");
+    reg_write(REG_STATUS, 16'h0200, DONE, "FRAME_ERROR clear");
+
     commit("virus");
     wait_beams(fill_base, BEAMS + 1, "bank fill");
     enable("virus");
