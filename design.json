@@ -87,6 +87,7 @@
     "plusargs": [
       "+test=virus",
       "+test=mbist",
+      "+test=mbist_pattern",
       "+test=backpressure",
       "+test=reset_pix",
       "+test=reset_acq",

@@ -732,6 +732,9 @@ Run                       Purpose
 ``+test=mbist``           BIST on all 19 SRAMs, entered and left by the
                           mode-change rule with acquisition streaming before and
                           after
+``+test=mbist_pattern``   BIST with acquisition stopped, then the first lines of
+                          a frame read from the banks as BIST left them, through
+                          tables that pass the sample at (b0, r0) unchanged
 ``+test=backpressure``    output stalls and FIFO credit, no pixel lost or repeated
 ``+test=reset_pix``       pixel reset alone in mid-traffic, access in the first
                           cycle after it

@@ -169,6 +169,8 @@ module dsc_tb;
   bit     in_frame = 1'b0;
   int     window_frame = -1;
   bit     virus_window = 1'b0;
+  bit     pattern_only = 1'b0;
+  longint pattern_pixels = 0;
 
   // output ready pattern
   int     ready_percent = 100;
@@ -179,6 +181,7 @@ module dsc_tb;
   int     acq_beam = 0;
   int     acq_range = 0;
   int     acq_junk_beam = -1;
+  int     acq_stop_beam = -1;
   longint acq_cycle = 0;
   longint acq_accepted = 0;
   longint acq_beams_done = 0;
@@ -319,7 +322,16 @@ module dsc_tb;
     expected = (mon_frame >= b_from_frame) ? expect_b[index] : expect_a[index];
     source   = (mon_frame >= b_from_frame) ? "update" : "first";
     pixels_checked++;
-    if (m_pix_tdata !== expected[15:0]) begin
+    if (pattern_only) begin
+      if (m_pix_tdata !== 16'h0000 && m_pix_tdata !== 16'h5555 && m_pix_tdata !== 16'hAAAA) begin
+        pixel_errors++;
+        fail($sformatf("frame %0d pixel (%0d,%0d): got 0x%04h, expected 0x0000, 0x5555 or 0xAAAA after BIST",
+                       mon_frame, x, y, m_pix_tdata));
+      end
+      else if (m_pix_tdata !== 16'h0000)
+        pattern_pixels++;
+    end
+    else if (m_pix_tdata !== expected[15:0]) begin
       pixel_errors++;
       fail($sformatf("frame %0d pixel (%0d,%0d): got 0x%04h, expected 0x%04h from the %s geometry",
                      mon_frame, x, y, m_pix_tdata, expected[15:0], source));
@@ -435,6 +447,8 @@ module dsc_tb;
       if (acq_range == RANGES - 1) begin
         if (acq_beam == acq_junk_beam)
           acq_junk_beam = -1;
+        if (acq_beam == acq_stop_beam)
+          acq_streaming = 1'b0;
         acq_range = 0;
         acq_beam  = (acq_beam + 1) % BEAMS;
         acq_beams_done++;
@@ -1051,6 +1065,53 @@ module dsc_tb;
   endtask
 
   // ==========================================================================
+  // Run: mbist_pattern
+  // ==========================================================================
+  // Both tables pass the sample at (b0, r0) through unchanged, so after BIST
+  // every in-sector pixel is one half of the checkerboard. The geometry puts
+  // ranges 247 to 255 of beams 60 to 63, whose last words stay in the write
+  // registers, into the first ten lines.
+  localparam logic [63:0] PASS_WORD = 64'h0000_0000_4000_0000;
+
+  task automatic run_mbist_pattern();
+    logic [16:0] far_geometry [0:4] = '{17'd400, 17'h0FED4, 17'd8192, 17'h0D99A, 17'd6773};
+    longint      limit_cycle;
+    watchdog_ns = 2.0e6;
+    load_case("virus", 1'b0);
+    power_on();
+
+    // beam 59 realigns, beams 60 to 63 are written
+    @(negedge acq_clk);
+    acq_beam      = 59;
+    acq_range     = 0;
+    acq_stop_beam = 63;
+    acq_streaming = 1'b1;
+    fill_base     = acq_beams_done;
+    wait_beams(fill_base, 5, "beams before BIST");
+
+    // March C- with acquisition stopped
+    change_mode(1'b1);
+    limit_cycle = pix_cycle + 100000;
+    while (mbist_done !== 1'b1 && pix_cycle < limit_cycle)
+      @(posedge pix_clk);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+      fail($sformatf("BIST before the pattern frame: mbist_done %0b, mbist_fail %0b", mbist_done, mbist_fail));
+    change_mode(1'b0);
+
+    // banks as BIST left them
+    pattern_only = 1'b1;
+    program_geometry(far_geometry, "pattern");
+    for (int word = 0; word < TABLE_WORDS; word++)
+      table_write(word, PASS_WORD, DONE, $sformatf("pattern: table word %0d", word));
+    commit("pattern");
+    enable("pattern");
+    wait_line(next_frame, 15, "frame after BIST");
+    note($sformatf("%0d in-sector pixels in lines 0 to 15 after BIST", pattern_pixels));
+    if (pattern_pixels < 1000)
+      fail($sformatf("only %0d in-sector pixels in lines 0 to 15 after BIST", pattern_pixels));
+  endtask
+
+  // ==========================================================================
   // Run: backpressure
   // ==========================================================================
   task automatic run_backpressure();
@@ -1463,16 +1524,17 @@ module dsc_tb;
       test_name = "";
     note($sformatf("test %s", test_name));
     case (test_name)
-      "virus":        run_virus();
-      "mbist":        run_mbist();
-      "backpressure": run_backpressure();
-      "reset_pix":    run_reset_pix();
-      "reset_acq":    run_reset_acq();
-      "reset_ring":   run_reset_ring();
-      "ring":         run_ring();
-      "sector":       run_case_lines("sector", HEIGHT - 1);
-      "limits":       run_case_lines("limits", 99);
-      default:        fail($sformatf("unknown test '%s'", test_name));
+      "virus":         run_virus();
+      "mbist":         run_mbist();
+      "mbist_pattern": run_mbist_pattern();
+      "backpressure":  run_backpressure();
+      "reset_pix":     run_reset_pix();
+      "reset_acq":     run_reset_acq();
+      "reset_ring":    run_reset_ring();
+      "ring":          run_ring();
+      "sector":        run_case_lines("sector", HEIGHT - 1);
+      "limits":        run_case_lines("limits", 99);
+      default:         fail($sformatf("unknown test '%s'", test_name));
     endcase
     end_run();
   end
