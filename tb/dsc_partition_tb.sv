@@ -1144,6 +1144,25 @@ module dsc_partition_tb;
       return;
     end
 
+    // Pixel reset alone in BIST mode. The write presented for the edge on
+    // which the partition leaves reset must be ignored, so address 0 keeps
+    // its checkerboard word and the reads that follow find no mismatch.
+    #(2.2);
+    pix_reset_assert();
+    pix_cycles(3);
+    pix_reset_release();
+    bist_write = 1'b1;
+    bist_addr = 10'd5;
+    bist_checker = 1'b1;
+    bist_invert = 1'b1;
+    bist_op(1'b0, 1'b0, 0, 1'b0, 1'b0);
+    bist_op(1'b0, 1'b1, 5, 1'b1, 1'b0);
+    bist_op(1'b0, 1'b1, 0, 1'b1, 1'b0);
+    bist_op(1'b0, 1'b0, 0, 1'b0, 1'b0);
+    pix_cycles(8);
+    if (bist_fail !== 4'h0)
+      fail($sformatf("bist_fail is %b after a BIST write in the last cycle of pixel reset", bist_fail));
+
     // Functional reads see the last March pattern
     mode_change(1'b0);
     image_after_march();
