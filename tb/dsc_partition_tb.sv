@@ -1145,8 +1145,8 @@ module dsc_partition_tb;
     end
 
     // Pixel reset alone in BIST mode. The write presented for the edge on
-    // which the partition leaves reset must be ignored, so address 0 keeps
-    // its checkerboard word and the reads that follow find no mismatch.
+    // which the partition leaves reset must be ignored, so every word still
+    // holds the checkerboard when it is read back.
     #(2.2);
     pix_reset_assert();
     pix_cycles(3);
@@ -1156,8 +1156,8 @@ module dsc_partition_tb;
     bist_checker = 1'b1;
     bist_invert = 1'b1;
     bist_op(1'b0, 1'b0, 0, 1'b0, 1'b0);
-    bist_op(1'b0, 1'b1, 5, 1'b1, 1'b0);
-    bist_op(1'b0, 1'b1, 0, 1'b1, 1'b0);
+    for (int a = 0; a < WORDS; a++)
+      bist_op(1'b0, 1'b1, a, 1'b1, 1'b0);
     bist_op(1'b0, 1'b0, 0, 1'b0, 1'b0);
     pix_cycles(8);
     if (bist_fail !== 4'h0)
