@@ -1069,7 +1069,7 @@ module dsc_tb;
   // ==========================================================================
   // Both tables pass the sample at (b0, r0) through unchanged, so after BIST
   // every in-sector pixel is one half of the checkerboard. The geometry puts
-  // ranges 247 to 255 of beams 60 to 63, whose last words stay in the write
+  // ranges 247 to 254 of beams 60 to 63, whose last words stay in the write
   // registers, into the first ten lines.
   localparam logic [63:0] PASS_WORD = 64'h0000_0000_4000_0000;
 
