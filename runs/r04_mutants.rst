@@ -75,3 +75,99 @@ bank model. With it the draw catches 28 of 30 and 20 of 20. The two
 survivors are registers without reset (``bist_write_e1``,
 ``lateral_coef_e3``) whose stale value cannot reach an output, which the bench
 showed by comparing every output in every cycle against the unmutated design.
+
+
+4  Survivors revisited
+======================
+
+The survivors of both configurations were traced to the mutants that the
+check names and judged against the specification. A survivor whose outputs
+can break a rule of the specification under a legal stimulus at the ports
+got that stimulus and a check in a testbench. The others are equivalent
+under the specification. The following table gives each survivor, by its
+number in the draw, and the answer.
+
+==========================================================  ==========================================
+Survivor                                                    Answer
+==========================================================  ==========================================
+top 22: ``u_part3`` bank 2 flag ``stage[1]`` stuck at 1     caught by the new run
+                                                            ``+test=mbist_pattern``. BIST runs with
+                                                            acquisition stopped, and the frame after it
+                                                            goes through tables that pass the sample at
+                                                            (b0, r0) unchanged. The write register
+                                                            still holds the last word of beam 63, which
+                                                            the mutant shows in line 4 in place of the
+                                                            checkerboard.
+top 103: ``u_part3`` bank 0 copy enable inverted            equivalent. The copy then follows the write
+                                                            register until the edge on which the
+                                                            synchronised flag rises, two pixel edges
+                                                            after the register loaded, so it holds the
+                                                            new word for the whole window. It differs
+                                                            only in a window still open when a pixel
+                                                            reset ends, and no read reaches the banks
+                                                            before ENABLE is written again.
+top 95: ``launch`` inverted for ``transfer_kind``           equivalent. The kind then copies the
+                                                            node's command register in every ring cycle
+                                                            but the launch, and that register keeps the
+                                                            launched command for at least two ring
+                                                            edges. The pixel side takes the kind within
+                                                            three pixel cycles, and the ring side's
+                                                            copy update at the third ring edge still
+                                                            sees the launched command.
+top 94: ``u_part1.u_acq_reset.stage`` never reset           equivalent. Partition 1's acquisition
+                                                            logic then ignores the reset, but the top
+                                                            clears its write bus, so at most the sample
+                                                            in the partition's input register and a
+                                                            word already in a write register are still
+                                                            written. The interface specification leaves
+                                                            open whether a reset stops such a write,
+                                                            and every tap still returns a whole sample.
+top 97: ``u_out_fifo.read_pending`` never reset             equivalent. It loads ``read_issue``, which
+                                                            is 0 while both pointers are held in reset,
+                                                            and the pixel reset inside the block lasts
+                                                            at least three clock edges. It is therefore
+                                                            0 before the reset ends, and
+                                                            ``capture_valid`` is held by its own reset
+                                                            until then.
+top 111: ``frame_active`` kept by ``frame_too_long``        caught by the ring run. A 13-byte table
+                                                            write for this node, sent after the tables
+                                                            are loaded, must be dropped whole. The
+                                                            mutant keeps the frame active, carries the
+                                                            write out at the frame's end, and the frame
+                                                            check finds the changed phase in line 0.
+partition 13: ``bist_write_e1`` never reset                 caught by ``dsc_partition_tb``,
+                                                            ``+test=bist``. A pixel reset alone in BIST
+                                                            mode ends with a BIST write presented for
+                                                            the edge on which the partition leaves
+                                                            reset. The mutant takes it and writes a
+                                                            word, which the read pass over every
+                                                            address then reports in ``bist_fail``.
+partition 20: ``lateral_coef_e3`` never reset               equivalent. It loads the cleared
+                                                            ``lateral_coef_e2`` at the first edge of
+                                                            every reset, which the partition's reset
+                                                            register always provides. The pipeline slot
+                                                            that could carry a stale value also has its
+                                                            range coefficients and samples cleared, so
+                                                            its range sum and partial are 0.
+==========================================================  ==========================================
+
+The following table gives the catch counts before and after the new tests.
+The top's figures before come from ``signoff run signoff/dsc_top.toml -j 3
+--only coverage,mutants`` on commit f75fa7e, and the partition's are those
+of section 3, on the same RTL and benches. The figures after come from the
+same command on commit 51694bf at the top and on commit f2611fd with
+signoff/dsc_partition.toml. Coverage passed in every run.
+
+=====================  ===========  ===========  ======
+Set                    Before       After        Bar
+=====================  ===========  ===========  ======
+top, all modules       29 of 30     30 of 30     26
+top, control logic     15 of 20     16 of 20     14
+partition, all         28 of 30     29 of 30     26
+partition, control     20 of 20     20 of 20     14
+=====================  ===========  ===========  ======
+
+The four remaining survivors at the top are equivalent as given above, and
+the check cannot prove them within its time, so they stay in its count. The
+new run adds 0.51 ms of simulated time to the top bench, which now has ten
+runs and took 41 s in the bench check against 39 s before.
