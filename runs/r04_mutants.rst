@@ -171,3 +171,8 @@ The four remaining survivors at the top are equivalent as given above, and
 the check cannot prove them within its time, so they stay in its count. The
 new run adds 0.51 ms of simulated time to the top bench, which now has ten
 runs and took 41 s in the bench check against 39 s before.
+
+The command's gate simulation then ran the new benches on the final
+netlists of R16 and R10 (``--only gatesim``, commit f11f786 with the
+layouts of R16): 20 of 20 items passed at the top and 20 of 20 at the
+partition.

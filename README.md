@@ -42,9 +42,9 @@ carries this README.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3, R10 |
-| Testbench on RTL | every run passes | 9 of 9 top runs, 6 of 6 partition runs | signoff bench, R10, R16 |
+| Testbench on RTL | every run passes | 10 of 10 top runs, 6 of 6 partition runs (R16's sign-off ran 9 top runs, before `+test=mbist_pattern`) | signoff bench, R4, R10, R16 |
 | Coverage | 90% lines and branches | pass at both levels | signoff coverage, R10, R16 |
-| Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 15 of 20; partition 28 of 30, 20 of 20 | signoff mutants, R10, R16 |
+| Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 16 of 20; partition 29 of 30, 20 of 20 (R4, `--only coverage,mutants`); in R16's complete run, before the new tests, top 29 of 30, 15 of 20 | signoff mutants, R4, R16 |
 | Four-state check | no control output unknown after reset | pass on RTL, its elaboration and the final netlists | `make xcheck`, R11, R16 |
 | Setup, every mode | met | partition +1.145 ns (sign-off); top +0.647 ns setup and +0.466 ns recovery at slow (sign-off, 60 of 60 items) | R10, R16 |
 | Hold, slow and fast | met | partition +0.021 ns fast (sign-off); top +0.0035 ns fast (sign-off); flat +0.006 ns fast | R10, R16 |
