@@ -29,7 +29,7 @@ R8     both         own final checks    n/a       n/a       n/a              n/a
 R9     top          power and IR        n/a       n/a       n/a              n/a       n/a    16.23        r09_top_power_ir.rst
 R10    partition    SIGNOFF PASS        +1.145    0         +0.24 / +0.021   0         0      2.495        r10_partition_rebuild.rst
 R11    top          post-route ECO      +0.808    0         +0.157 / +0.021  0         0      16.23        r11_top_route_eco.rst
-R12    top          complete sign-off   -0.204    -2.028    met              n/a       open   16.23       r12_top_signoff_first.rst
+R12    top          complete sign-off   -0.204    -2.028    met              n/a       open   16.23        r12_top_signoff_first.rst
 R13    top          extended ECO        +0.782    0         +0.135 / +0.033  0         0      16.23        r13_top_eco_extended.rst
 R14    top          trial ECO layouts   +0.713    0         +0.115 / +0.014  0         0      16.23        r14_top_eco_layouts.rst
 R15    top          complete sign-off   +0.708    0         met              0         0      16.23        r15_top_signoff.rst

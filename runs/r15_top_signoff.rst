@@ -3,9 +3,9 @@
 .. Top with the post-route stage of commit 9965c73, and its complete sign-off run
 .. ----------------------------------------------------------------------
 
-======================================================================
+=========================================================================
 R15  Top with the post-route stage of commit 9965c73 and its sign-off run
-======================================================================
+=========================================================================
 
 The post-route stage of commit 9965c73 ran on the routed and filled top of
 R11 (``make top-all TOP_WORK=build/dsc_top_eco9 TOP_CORES=8``, 54 minutes
@@ -19,30 +19,30 @@ sign-off extraction.
 1  What the stage did
 =====================
 
-=============================================  ======================================
-Step                                           Result
-=============================================  ======================================
-Partition pins balanced                        ``u_part2`` 2 cells, ``u_part3`` 1 cell;
-                                               pins within 0.07 ns in the stage's
-                                               estimate
-Pixel clock to the window                      1 ``dlygate4sd1_1`` and 2 ``buf_2`` at
-                                               the trunk centre (estimate 3.604 to
-                                               4.189 ns with the 0.15 ns correction)
-Region taps at the window's start              2 ``buf_2`` in front of
-                                               ``pix_tap_region2``
-Clock buffers over the fanout limit            3 split
-Register clock pins above 0.18 ns at slow      1 (``u_acq_in.wr_valid[1]``)
-Output ports sharing a net with logic          7 buffered (``scan_out[16]`` to ``[19]``,
-                                               ``[21]`` to ``[23]``)
-Input ports with loads over 100 um away        41 buffered beside their pins
-Partition outputs above 1.5 ns                 33 buffered beside their pins
-SRAM inputs above 0.45 ns                      13 buffered beside their pins
-Hold repair, 0.05 ns margin                    16 hold buffers
-Slew and capacitance, extracted wires (10%)    82 buffers
-Slew and capacitance, placement estimate (40%) 443 buffers
-Routing again                                  0 overflow, 0 violations, 0 antenna
-                                               violations after 2 repair rounds
-=============================================  ======================================
+===============================================  ======================================
+Step                                             Result
+===============================================  ======================================
+Partition pins balanced                          ``u_part2`` 2 cells, ``u_part3`` 1 cell;
+                                                 pins within 0.07 ns in the stage's
+                                                 estimate
+Pixel clock to the window                        1 ``dlygate4sd1_1`` and 2 ``buf_2`` at
+                                                 the trunk centre (estimate 3.604 to
+                                                 4.189 ns with the 0.15 ns correction)
+Region taps at the window's start                2 ``buf_2`` in front of
+                                                 ``pix_tap_region2``
+Clock buffers over the fanout limit              3 split
+Register clock pins above 0.18 ns at slow        1 (``u_acq_in.wr_valid[1]``)
+Output ports sharing a net with logic            7 buffered (``scan_out[16]`` to ``[19]``,
+                                                 ``[21]`` to ``[23]``)
+Input ports with loads over 100 um away          41 buffered beside their pins
+Partition outputs above 1.5 ns                   33 buffered beside their pins
+SRAM inputs above 0.45 ns                        13 buffered beside their pins
+Hold repair, 0.05 ns margin                      16 hold buffers
+Slew and capacitance, extracted wires (10%)      82 buffers
+Slew and capacitance, placement estimate (40%)   443 buffers
+Routing again                                    0 overflow, 0 violations, 0 antenna
+                                                 violations after 2 repair rounds
+===============================================  ======================================
 
 2  Sign-off run
 ===============

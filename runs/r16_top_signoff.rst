@@ -47,39 +47,39 @@ The three misses of R15 were traced on its databases before the change:
 2  What the stage did
 =====================
 
-=============================================  ======================================
-Step                                           Result
-=============================================  ======================================
-Drivers above 85% of their capacitance limit   77 sized up (``buf_1`` to ``buf_2``,
-on the extracted wires (new)                   ``buf_2`` to ``buf_4``, ``buf_4`` to
-                                               ``buf_8``, ``sdfrbpq_1`` to
-                                               ``sdfrbpq_2``); 4 flops had no
-                                               stronger cell and were left to the
-                                               repairs
-Partition pins balanced                        ``u_part2`` 2 cells, ``u_part3`` 1 cell
-Region taps aligned with the partitions (new)  6 ``buf_2``: ``pix_tap_region2`` 3,
-                                               ``pix_tap_region1`` 2,
-                                               ``pix_tap_region3`` 1
-Pixel clock to the window                      1 ``dlygate4sd1_1`` at the trunk centre;
-                                               estimate 3.613 to 4.118 ns with the
-                                               0.22 ns correction (R15: 3.604 to
-                                               4.189 ns with 0.15 ns)
-Clock buffers over the fanout limit            3 split
-Register clock pins above 0.18 ns at slow, or  30 buffered: 29 ``u_acq_in`` registers
-with a driver over 300 um away (new)           beside the acquisition inputs and
-                                               partition pins, and
-                                               ``u_sum.marker_eol``
-Output ports sharing a net with logic          7 buffered
-Input ports with loads over 100 um away        41 buffered beside their pins
-Partition outputs above 1.5 ns                 33 buffered beside their pins
-SRAM inputs above 0.45 ns                      44 buffered beside them
-Setup and recovery sizing, 0.6 ns margin       no endpoint below the margin
-Hold repair, 0.05 ns margin                    14 hold buffers
-Slew and capacitance, extracted wires (10%)    28 buffers
-Slew and capacitance, placement estimate (40%) 446 buffers, 37 resized
-Routing again                                  0 overflow, 0 violations, 0 antenna
-                                               violations after 2 repair rounds
-=============================================  ======================================
+===============================================  ======================================
+Step                                             Result
+===============================================  ======================================
+Drivers above 85% of their capacitance limit     77 sized up (``buf_1`` to ``buf_2``,
+on the extracted wires (new)                     ``buf_2`` to ``buf_4``, ``buf_4`` to
+                                                 ``buf_8``, ``sdfrbpq_1`` to
+                                                 ``sdfrbpq_2``); 4 flops had no
+                                                 stronger cell and were left to the
+                                                 repairs
+Partition pins balanced                          ``u_part2`` 2 cells, ``u_part3`` 1 cell
+Region taps aligned with the partitions (new)    6 ``buf_2``: ``pix_tap_region2`` 3,
+                                                 ``pix_tap_region1`` 2,
+                                                 ``pix_tap_region3`` 1
+Pixel clock to the window                        1 ``dlygate4sd1_1`` at the trunk centre;
+                                                 estimate 3.613 to 4.118 ns with the
+                                                 0.22 ns correction (R15: 3.604 to
+                                                 4.189 ns with 0.15 ns)
+Clock buffers over the fanout limit              3 split
+Register clock pins above 0.18 ns at slow, or    30 buffered: 29 ``u_acq_in`` registers
+with a driver over 300 um away (new)             beside the acquisition inputs and
+                                                 partition pins, and
+                                                 ``u_sum.marker_eol``
+Output ports sharing a net with logic            7 buffered
+Input ports with loads over 100 um away          41 buffered beside their pins
+Partition outputs above 1.5 ns                   33 buffered beside their pins
+SRAM inputs above 0.45 ns                        44 buffered beside them
+Setup and recovery sizing, 0.6 ns margin         no endpoint below the margin
+Hold repair, 0.05 ns margin                      14 hold buffers
+Slew and capacitance, extracted wires (10%)      28 buffers
+Slew and capacitance, placement estimate (40%)   446 buffers, 37 resized
+Routing again                                    0 overflow, 0 violations, 0 antenna
+                                                 violations after 2 repair rounds
+===============================================  ======================================
 
 The flow's report on its extraction of the final database
 (``make top-report``): setup +0.651 ns (func, pix_clk, slow), recovery
@@ -88,7 +88,7 @@ partitions' antenna cells as loads, as it did on R15, where sign-off's
 fanout check passed.
 
 3  Sign-off run
-==============
+===============
 
 A first complete run on this layout was stopped after 66 minutes. Its
 electrical and clocks checks had passed every item and failed only on the
@@ -163,3 +163,30 @@ top flop, so the 3 ps rest on the top's own tree.
 The IR maps in ``doc/images`` (``ir_top_vdd.png``, ``ir_top_vss.png``) are
 this run's (``make ir-maps``), before any hot-spot repair; none was made.
 The layout picture in the README is this layout's.
+
+5  Rebuild from the committed scripts
+=====================================
+
+R16's stage started from R11's routed database. To see whether the
+committed scripts still give that database, the top was built again from
+synthesis (``make top-route TOP_WORK=build/dsc_top_rebuild
+TOP_CORES=8``, the thread count of R11). The following table compares each
+stage's database with R11's by SHA-1.
+
+====================  ==========================================================
+Stage                 Result
+====================  ==========================================================
+``1_2_yosys.v``       identical
+``1_synth.odb``       identical
+``2_floorplan.odb``   identical
+``3_place.odb``       identical
+``4_cts.odb``         identical
+``5_1_grt.odb``       differs; the two stage logs are identical line by line
+                      but for the build folder's name, so the difference is
+                      likely the stored report paths, which was not proved
+``5_2_route.odb``     identical
+``5_3_fillcell.odb``  identical, so the post-route stage's input is the same
+====================  ==========================================================
+
+The rebuild took 96 minutes to the filled route beside other runs. The
+post-route stage and the final stages were not run on it.

@@ -24,7 +24,10 @@ as a release run does for a design of over 10,000 cells (own row
 `top-extra-rules`). The project's own checks pass on the same layouts: flat
 timing in every mode and corner, pixel-clock insertion, skew and leaf
 window, scan shift through every chain, flat memory BIST and the four-state
-check. The RTL is frozen and the testbench passes at both levels.
+check. The RTL is frozen and the testbench passes at both levels. R16's
+complete run used the top bench before `+test=mbist_pattern` was added; the
+bench with that run has passed the command's bench, coverage, mutants and
+gate-simulation checks in partial runs (R4).
 
 The top's post-route stage routes the whole top again, and three figures of
 R16 pass with little to spare: fast-corner hold (+3.5 ps), the leaf window's
