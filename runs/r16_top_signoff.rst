@@ -96,7 +96,7 @@ rule that a pending row must hold a miss: the rows ``dsc_top:electrical``
 and ``dsc_top:clocks`` from R15 no longer matched anything. Those two rows
 and the project's own ``clock-insertion`` row were taken out of
 ``signoff/pending``, and the complete run was started again
-(``signoff run signoff/dsc_top.toml -j 8 --record``, 153 minutes).
+(``signoff run signoff/dsc_top.toml -j 8 --record``, 151 minutes).
 
 It ends ``SIGNOFF PASS dsc_top``: 30 checks passed; frozen, rebuilt,
 faults and record had nothing to judge. The run wrote its 16 main figures

@@ -18,7 +18,7 @@ runs/r16_top_signoff.rst).
 ## Status
 
 Both levels give **SIGNOFF PASS**: the partition in R10 (29 checks) and the
-top in R16 (30 checks, 153 minutes), each in a complete run of the sign-off
+top in R16 (30 checks, 151 minutes), each in a complete run of the sign-off
 command. The top's DRC runs the kit's main rules without its extra rules,
 as a release run does for a design of over 10,000 cells (own row
 `top-extra-rules`). The project's own checks pass on the same layouts: flat
