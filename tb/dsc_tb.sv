@@ -1016,9 +1016,17 @@ module dsc_tb;
     acq_rst_n = 1'b1;
   endtask
 
+  localparam int MBIST_LIMIT_CYCLES = 100000;
+
+  task automatic wait_mbist_done(output longint cycles);
+    longint start_cycle = pix_cycle;
+    while (mbist_done !== 1'b1 && pix_cycle < start_cycle + MBIST_LIMIT_CYCLES)
+      @(posedge pix_clk);
+    cycles = pix_cycle - start_cycle;
+  endtask
+
   task automatic run_mbist();
-    longint start_cycle;
-    longint limit_cycle;
+    longint bist_cycles;
     longint refill_base;
     watchdog_ns = 4.0e6;
     start_and_enable("virus");
@@ -1026,17 +1034,14 @@ module dsc_tb;
 
     // enter BIST
     change_mode(1'b1);
-    start_cycle = pix_cycle;
-    limit_cycle = pix_cycle + 100000;
-    while (mbist_done !== 1'b1 && pix_cycle < limit_cycle)
-      @(posedge pix_clk);
+    wait_mbist_done(bist_cycles);
     if (mbist_done !== 1'b1)
-      fail($sformatf("mbist_done not raised within %0d pixel cycles", limit_cycle - start_cycle));
+      fail($sformatf("mbist_done not raised within %0d pixel cycles", MBIST_LIMIT_CYCLES));
     else begin
-      note($sformatf("BIST done after %0d pixel cycles", pix_cycle - start_cycle));
-      if (pix_cycle - start_cycle < 20000)
+      note($sformatf("BIST done after %0d pixel cycles", bist_cycles));
+      if (bist_cycles < 20000)
         fail($sformatf("BIST done after %0d pixel cycles, March C- with two backgrounds takes 20,480 accesses",
-                       pix_cycle - start_cycle));
+                       bist_cycles));
       if (mbist_fail !== 1'b0)
         fail("BIST reports a failure (mbist_fail high)");
     end
@@ -1075,7 +1080,7 @@ module dsc_tb;
 
   task automatic run_mbist_pattern();
     logic [16:0] far_geometry [0:4] = '{17'd400, 17'h0FED4, 17'd8192, 17'h0D99A, 17'd6773};
-    longint      limit_cycle;
+    longint      bist_cycles;
     watchdog_ns = 2.0e6;
     load_case("virus", 1'b0);
     power_on();
@@ -1091,9 +1096,7 @@ module dsc_tb;
 
     // March C- with acquisition stopped
     change_mode(1'b1);
-    limit_cycle = pix_cycle + 100000;
-    while (mbist_done !== 1'b1 && pix_cycle < limit_cycle)
-      @(posedge pix_clk);
+    wait_mbist_done(bist_cycles);
     if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
       fail($sformatf("BIST before the pattern frame: mbist_done %0b, mbist_fail %0b", mbist_done, mbist_fail));
     change_mode(1'b0);
@@ -1348,6 +1351,11 @@ module dsc_tb;
     end
   endtask
 
+  task automatic frame_error_clear(input string check_what, input string clear_what = "FRAME_ERROR clear");
+    status_check(1 << ST_FRAME_ERROR, 1 << ST_FRAME_ERROR, check_what);
+    reg_write(REG_STATUS, 1 << ST_FRAME_ERROR, DONE, clear_what);
+  endtask
+
   task automatic error_check(input frame_t request, input int length, input string what);
     frame_t reply;
     int     reply_length;
@@ -1358,8 +1366,7 @@ module dsc_tb;
     check_reply(request, length, reply, reply_length, 1'b0, what);
     if (reply_length == length && reply[length - 1] !== ERROR)
       fail($sformatf("%s: STATUS byte 0x%02h, expected 0x%02h", what, reply[length - 1], ERROR));
-    status_check(1 << ST_FRAME_ERROR, 1 << ST_FRAME_ERROR, {what, ": FRAME_ERROR"});
-    reg_write(REG_STATUS, 16'h0200, DONE, {what, ": FRAME_ERROR clear"});
+    frame_error_clear({what, ": FRAME_ERROR"}, {what, ": FRAME_ERROR clear"});
   endtask
 
   task automatic run_ring();
@@ -1441,25 +1448,21 @@ module dsc_tb;
 
     // STATUS is write-one-to-clear
     reg_write(REG_STATUS, 16'h0000, DONE, "STATUS write of zero");
-    status_check(1 << ST_FRAME_ERROR, 1 << ST_FRAME_ERROR, "FRAME_ERROR after a zero write");
-    reg_write(REG_STATUS, 16'h0200, DONE, "FRAME_ERROR clear");
+    frame_error_clear("FRAME_ERROR after a zero write");
     status_check(16'h0700, 16'h0000, "sticky bits after clear");
 
     // short frame addressed here is forwarded unchanged except HOP
     forward_check(make_frame(8'h00, CMD_WRITE, REG_APEX_X, 64'h0, 0), 3, "3-byte frame for this node");
-    status_check(1 << ST_FRAME_ERROR, 1 << ST_FRAME_ERROR, "FRAME_ERROR after a short frame");
-    reg_write(REG_STATUS, 16'h0200, DONE, "FRAME_ERROR clear");
+    frame_error_clear("FRAME_ERROR after a short frame");
 
     // frames over 12 bytes are dropped whole
     request = make_frame(8'h00, CMD_TABLE, 8'h03, 64'h1111_2222_3333_4444, 8);
     request[12] = 8'h00;
     ring_expect_dropped(request, 13, "13-byte frame for this node");
-    status_check(1 << ST_FRAME_ERROR, 1 << ST_FRAME_ERROR, "FRAME_ERROR after a 13-byte frame");
-    reg_write(REG_STATUS, 16'h0200, DONE, "FRAME_ERROR clear");
+    frame_error_clear("FRAME_ERROR after a 13-byte frame");
     request = make_frame(8'h04, CMD_WRITE, REG_APEX_X, 64'h0, 2);
     ring_expect_dropped(request, 16, "16-byte frame for node 4");
-    status_check(1 << ST_FRAME_ERROR, 1 << ST_FRAME_ERROR, "FRAME_ERROR after a 16-byte frame");
-    reg_write(REG_STATUS, 16'h0200, DONE, "FRAME_ERROR clear");
+    frame_error_clear("FRAME_ERROR after a 16-byte frame");
 
     // converter running
     program_geometry(geometry, "virus");
@@ -1469,8 +1472,7 @@ module dsc_tb;
     request = make_frame(8'h00, CMD_TABLE, 8'd32, ~table_data[32][63:0], 8);
     request[12] = 8'h00;
     ring_expect_dropped(request, 13, "13-byte table write after the table load");
-    status_check(1 << ST_FRAME_ERROR, 1 << ST_FRAME_ERROR, "FRAME_ERROR after a 13-byte table write");
-    reg_write(REG_STATUS, 16'h0200, DONE, "FRAME_ERROR clear");
+    frame_error_clear("FRAME_ERROR after a 13-byte table write");
 
     commit("virus");
     wait_beams(fill_base, BEAMS + 1, "bank fill");
