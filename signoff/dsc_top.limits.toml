@@ -64,3 +64,8 @@ output_ns = [0.0, 16.0]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 480000
+
+# Outline of the four partitions in a row at about 2.5:1, added at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16250000
