@@ -8,7 +8,7 @@ JOBS    ?= 8
 
 .PHONY: all ci ci-function ci-flow vectors check-vectors model-test bench bench-partition \
         bench-top coverage-mutants early-partition early-top signoff signoff-partition \
-        signoff-top own-checks ir-maps handoff clean
+        signoff-top signoff-own-checks own-checks ir-maps handoff clean
 
 all: ci
 
@@ -75,16 +75,25 @@ ci-flow: partition-place early-partition check-floorplan top-netlist early-top
 # ----------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
 # ----------------------------------------------------------------------------
-# Run as 'make -k signoff' to see every failure in one pass.
+# Run as 'make -k signoff' to see every failure in one pass. With -j3 the
+# partition's sign-off runs beside the top's flow, and the own checks after
+# both sign-off runs, so that they read the sign-off extractions. The flow's
+# thread counts (PARTITION_CORES, TOP_CORES) stay pinned at 8, since only
+# then does a build repeat exactly. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 PARTITION_FINAL = build/dsc_partition/results/ihp-sg13g2/dsc_partition/base
 TOP_FINAL       = build/dsc_top/results/ihp-sg13g2/dsc_top/base
+SIGNOFF_FLAGS  ?=
 
-signoff: signoff-partition signoff-top own-checks
+signoff: signoff-partition signoff-top signoff-own-checks
 
 signoff-partition: partition-signoff
 
 signoff-top: partition-abstract top-all
-	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) --out build/signoff/dsc_top
+	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dsc_top
+
+signoff-own-checks: signoff-partition signoff-top
+	$(MAKE) --no-print-directory own-checks
 
 own-checks: flat-timing clock-insertion scan-shift mbist-flat
 	$(MAKE) xcheck XCHECK_NETLIST=$(TOP_FINAL)/6_final.v XCHECK_PARTITION_NETLIST=$(PARTITION_FINAL)/6_final.v

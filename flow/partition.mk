@@ -7,7 +7,8 @@ PARTITION_WORK    = build/dsc_partition
 PARTITION_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/dsc_partition/base
 PARTITION_CORES  ?= 8
 
-PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs one stage at a time (-j1), also under make -j.
+PARTITION_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(PARTITION_CONFIG) \
                  WORK_HOME=$(PARTITION_WORK) \
                  NUM_CORES=$(PARTITION_CORES)
@@ -130,5 +131,5 @@ partition-report: partition-extract
 #------------------------------------------------------------------------------
 
 partition-signoff: partition-abstract
-	$(SIGNOFF) run signoff/dsc_partition.toml -j $(PARTITION_CORES) \
+	$(SIGNOFF) run signoff/dsc_partition.toml -j $(JOBS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/dsc_partition

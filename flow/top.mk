@@ -5,9 +5,10 @@
 TOP_CONFIG  = flow/top/config.mk
 TOP_WORK    = build/dsc_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/dsc_top/base
-TOP_CORES  ?= 6
+TOP_CORES  ?= 8
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs one stage at a time (-j1), also under make -j.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES)
 
 .PHONY: top-eco-net-names top-netlist top-synth top-floorplan top-place top-check-floorplan top-trial-route \
@@ -25,7 +26,8 @@ top-netlist:
 top-synth:
 	$(TOP_ORFS) synth
 
-top-floorplan: top-synth
+# The floorplan reads the partition's final views.
+top-floorplan: top-synth partition-abstract
 	$(TOP_ORFS) floorplan
 
 top-place: top-floorplan

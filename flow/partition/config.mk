@@ -125,16 +125,20 @@ export PARTITION_SDC          = flow/partition/flow.sdc
 # Timing repair
 #------------------------------------------------------------------------------
 
-# Extracted hold at the fast corner came out up to 0.1 ns below the global
-# route estimate, so hold repair keeps 150 ps in hand. Most of it lands on
-# the bank inputs, where setup has nanoseconds to spare.
-export HOLD_SLACK_MARGIN  = 0.15
+# Extracted hold at the fast corner came out below the global route
+# estimate: on R10 the acquisition-clock paths into the banks' data inputs
+# had +0.158 ns at global route and +0.021 ns on extraction. The closure
+# margin is +20 ps at sign-off, so hold repair keeps 250 ps in hand. Most
+# of it lands on the bank inputs, where setup has nanoseconds to spare.
+export HOLD_SLACK_MARGIN  = 0.25
 export SETUP_SLACK_MARGIN = 0.05
 
-# Slew and capacitance are repaired 20% below the limits, since the routed
-# bank input nets came out above the global route estimate.
-export SLEW_MARGIN = 20
-export CAP_MARGIN  = 20
+# Slew and capacitance are repaired below the limits, since the routed bank
+# nets came out above the global route estimate. On R10, with 20%, a bank
+# data input reached 95% of its slew limit (0.568 ns of 0.595 ns) and a bank
+# output 85% of its capacitance limit at sign-off; the closure margin is 90%.
+export SLEW_MARGIN = 35
+export CAP_MARGIN  = 30
 
 #------------------------------------------------------------------------------
 # Routing

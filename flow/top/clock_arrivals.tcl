@@ -119,3 +119,23 @@ proc arrival_spread {pins corner} {
   list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]
 }
+
+# Puts one padding cell in front of the named buffer, on its input net, 4 um
+# below it. The caller estimates the new wires where it needs them.
+proc pad_in_front {target cell name} {
+  set inst  [[ord::get_db_block] findInst $target]
+  set input [$inst findITerm A]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $cell -net [get_nets [[$input getNet] getName]] \
+    -load_pins [get_pins $target/A] \
+    -location [list [to_um $x] [expr {[to_um $y] - 4.0}]] -buffer_name $name
+}
+
+# The largest padding cell of a {cell delay ...} list whose delay is at most
+# 1/0.6 times what is needed (ns), or "" if none is.
+proc pick_pad_cell {needed pad_cells} {
+  foreach {cell delay} $pad_cells {
+    if {$needed >= 0.6 * $delay} { return $cell }
+  }
+  return ""
+}

@@ -48,24 +48,6 @@ proc partition_arrivals {corner latency} {
   return $times
 }
 
-# Puts one padding cell in front of the named buffer, on its input net.
-proc pad_in_front {target cell name} {
-  set inst  [[ord::get_db_block] findInst $target]
-  set input [$inst findITerm A]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell $cell -net [get_nets [[$input getNet] getName]] \
-    -load_pins [get_pins $target/A] \
-    -location [list [to_um $x] [expr {[to_um $y] - 4.0}]] -buffer_name $name
-  estimate_wires
-}
-
-proc pick_cell {needed pad_cells} {
-  foreach {cell delay} $pad_cells {
-    if {$needed >= 0.6 * $delay} { return $cell }
-  }
-  return ""
-}
-
 # Puts one padding cell in front of a group of pins on one net, at the
 # first pin. The legaliser moves it off the macro later.
 proc pad_pins {pins cell name} {
@@ -114,9 +96,10 @@ set count 0
 while 1 {
   lassign [region_spread $corner] low high
   set early [tcl::mathfunc::min {*}[region_middles $corner]]
-  set cell [pick_cell [expr {min($centre - $early, $latest - $high)}] $pad_cells]
+  set cell [pick_pad_cell [expr {min($centre - $early, $latest - $high)}] $pad_cells]
   if {$cell eq ""} break
   pad_in_front pix_trunk_centre $cell pix_pad_centre_$count
+  estimate_wires
   incr count
 }
 lassign [region_spread $corner] top_low top_high
@@ -130,9 +113,10 @@ foreach index {0 1 2 3} {
   set count 0
   while 1 {
     set needed [expr {$centre - [partition_pin_arrival $index $corner] - $latency}]
-    set cell [pick_cell $needed $pad_cells]
+    set cell [pick_pad_cell $needed $pad_cells]
     if {$cell eq ""} break
     pad_in_front pix_trunk_part$index $cell pix_pad_part${index}_$count
+    estimate_wires
     incr count
   }
 }
@@ -152,9 +136,10 @@ foreach tap [lsort [lsearch -all -inline [lmap inst [$block getInsts] {$inst get
     set pins [dict get [pix_sink_groups] $branch]
     lassign [arrival_spread $pins $corner] low high mean
     set needed [expr {min($partition_sink - ($low + $high) / 2.0, $latest - $high)}]
-    set cell [pick_cell $needed $pad_cells]
+    set cell [pick_pad_cell $needed $pad_cells]
     if {$cell eq ""} break
     pad_in_front $tap $cell pix_pad_${branch}_$count
+    estimate_wires
     incr count
   }
   utl::info FLW 44 [format "pix_clk %s: %d padding cells, sinks %.3f to %.3f ns" \
@@ -196,7 +181,7 @@ foreach gate [$block getInsts] {
   while 1 {
     lassign [arrival_spread $registers $corner] low high
     set needed [expr {min($partition_sink - ($low + $high) / 2.0, $latest - $high)}]
-    set cell [pick_cell $needed $pad_cells]
+    set cell [pick_pad_cell $needed $pad_cells]
     if {$cell eq ""} break
     pad_pins [list [get_pins "[$gate getName]/CLK"]] $cell pix_pad_gate${gate_index}_$count
     incr count
@@ -225,7 +210,7 @@ foreach inst [$block getInsts] {
     while 1 {
       lassign [arrival_spread $pins $corner] low high
       set needed [expr {$partition_sink - ($low + $high) / 2.0}]
-      set cell [pick_cell $needed $pad_cells]
+      set cell [pick_pad_cell $needed $pad_cells]
       if {$cell eq ""} break
       pad_pins $pins $cell pix_pad_sram${sram_index}_$count
       incr count

@@ -120,7 +120,10 @@ export PIX_SINK_LATEST   = 4.2
 # the stage adds PIX_PARTITION_LATE_ERROR (ns) to its latest partition sink.
 # On run R15 the latest partition sink of the flat clock-insertion check
 # came 0.218 ns after the stage's estimate without that addition.
-export PIX_WINDOW_MARGIN        = 0.03
+# The specification's closure margin is 20 ps at each end of the window at
+# sign-off; the stage's estimate of the ends was within 10 ps of the flat
+# check on R16, so it keeps 35 ps at both ends.
+export PIX_WINDOW_MARGIN        = 0.035
 export PIX_PARTITION_LATE_ERROR = 0.22
 
 # Inputs whose nearest load lies farther than this (um) from the pin get a
@@ -135,7 +138,10 @@ export ECO_CLOCK_PIN_REACH = 300
 # Drivers whose load on the extracted wires exceeds their capacitance limit
 # less this margin (%) are sized up. On run R15 two drivers went from 299 fF
 # on the stage's extraction to 312 fF (limit 300 fF) after routing again.
-export ECO_CAP_SIZE_MARGIN = 15
+# On R16 the worst net at sign-off (place9288, 295 fF of 300 fF) had 27%
+# more wire capacitance than on the stage's extraction. The closure margin
+# is 90% of the limit at sign-off, so drivers above 70% are sized.
+export ECO_CAP_SIZE_MARGIN = 30
 
 # Margins (%) of the post-route design-rule repair, first on the extracted
 # wires and then on the placement estimate (see flow/top/eco_timing.tcl).
@@ -154,7 +160,15 @@ export ECO_PARTITION_SLEW = 1.5
 # SRAM inputs whose slew exceeds this (ns, slow corner, extracted wires) get
 # a buffer beside them; the SRAMs' limit is 0.595 ns. On the layout of the
 # first stage of R14, 13 data pins of the two table SRAMs were above 0.45 ns.
-export ECO_MACRO_PIN_SLEW = 0.45
+# On R16 a range-table data pin below 0.45 ns here reached 0.572 ns at
+# sign-off (96% of the limit) after routing again; the closure margin is
+# 90% (0.536 ns), so pins above 0.35 ns are buffered.
+export ECO_MACRO_PIN_SLEW = 0.35
+
+# Hold margin (ns) of the stage's repair on the extracted wires. The
+# closure margin is +20 ps at the fast corner at sign-off; on R16 the stage
+# read +52 ps where sign-off read +3.5 ps (see flow/top/eco_timing.tcl).
+export ECO_HOLD_MARGIN = 0.10
 
 # Setup margin (ns) of the post-route sizing, wide enough for the recovery
 # miss that sign-off found and the flow's report did not show (run R12).

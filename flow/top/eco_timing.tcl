@@ -51,13 +51,23 @@ set_propagated_clock [all_clocks]
 # reads a copy of the extraction with its capacitance raised by that
 # margin, so that the slow corner's limit check lists them; the netlist is
 # still the routed one here, so every net has its extracted wires.
+# Every line that the report marks VIOLATED must be read as a pin; a line
+# that is not stops the stage, so that no violator is skipped unseen.
 proc capacitance_violators {} {
   with_output_to_variable text { report_check_types -max_capacitance -violators }
   set pins {}
+  set marked 0
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst pin]} {
+    if {[string first "(VIOLATED)" $line] < 0} continue
+    incr marked
+    if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)\s*$} $line -> inst pin]} {
       lappend pins [list $inst $pin]
+    } else {
+      utl::error FLW 84 "capacitance report line not understood: $line"
     }
+  }
+  if {$marked != [llength $pins]} {
+    utl::error FLW 85 "capacitance report: $marked lines VIOLATED, [llength $pins] pins read"
   }
   if {![llength $pins] && ![regexp {max capacitance} $text] && [string trim $text] ne ""} {
     utl::error FLW 80 "capacitance report not understood: [string range $text 0 200]"
@@ -65,16 +75,18 @@ proc capacitance_violators {} {
   return $pins
 }
 
-# The next stronger cell of the same function: the same name with a larger
-# drive suffix, or "" if there is none.
-proc stronger_cell {master} {
+# The next stronger (step 1) or weaker (step -1) cell of the same function:
+# the same name with the next larger or smaller drive suffix, or "" if there
+# is none.
+proc next_drive_cell {master step} {
   if {![regexp {^(.*)_(\d+)$} $master -> base size]} { return "" }
   set best ""
   foreach lib_cell [get_lib_cells -quiet */${base}_*] {
     set name [get_name $lib_cell]
     if {![regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> other]} continue
     if {[lsearch -glob $::env(DONT_USE_CELLS) $name] >= 0} continue
-    if {$other > $size && ($best eq "" || $other < [lindex $best 1])} { set best [list $name $other] }
+    set gap [expr {($other - $size) * $step}]
+    if {$gap > 0 && ($best eq "" || $gap < [lindex $best 1])} { set best [list $name $gap] }
   }
   return [lindex $best 0]
 }
@@ -94,7 +106,7 @@ for {set round 0} {$round < 3} {incr round} {
     set master [get_property $inst ref_name]
     set db_master [[ord::get_db] findMaster $master]
     if {$db_master ne "NULL" && [$db_master isBlock]} continue
-    set stronger [stronger_cell $master]
+    set stronger [next_drive_cell $master 1]
     if {$stronger eq ""} {
       utl::warn FLW 82 "$inst_name ($master) is near its capacitance limit and has no stronger cell"
       continue
@@ -140,23 +152,6 @@ proc pix_sink_range {bounds late_error} {
                   [expr {$pin_time + $inside_late + $late_error}]
   }
   list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
-}
-
-# Puts one padding cell in front of the named buffer, on its input net.
-proc pad_in_front {target cell name} {
-  set inst [[ord::get_db_block] findInst $target]
-  lassign [$inst getLocation] x y
-  set input_net [[$inst findITerm A] getNet]
-  insert_buffer -buffer_cell $cell -net [get_nets [$input_net getName]] \
-    -load_pins [get_pins $target/A] \
-    -location [list [to_um $x] [expr {[to_um $y] - 4.0}]] -buffer_name $name
-}
-
-proc pick_pad_cell {needed pad_cells} {
-  foreach {cell delay} $pad_cells {
-    if {$needed >= 0.6 * $delay} { return $cell }
-  }
-  return ""
 }
 
 set pad_cells {
@@ -258,7 +253,36 @@ while {$count < 6} {
                       $low $high [expr {$centre - ($low + $high) / 2.0}] [expr {$latest - $high}]]
   if {$cell eq ""} break
   pad_in_front pix_trunk_centre $cell pix_pad_eco_$count
+  sta::worst_slack_cmd max
   incr count
+}
+
+# The padding cells move the sinks in steps of 0.07 ns or more. If the
+# earliest sink is still within PIX_WINDOW_MARGIN of the window's start,
+# the trunk's centre buffer is swapped for the next weaker size, a finer
+# step, and the swap is kept only while the latest sink stays
+# PIX_WINDOW_MARGIN inside the window's end. On run R16 the stage ended
+# with its sinks at 3.613 to 4.118 ns, 0.034 ns short of the window's
+# middle, and sign-off's leaf window check found the earliest sink 3 ps
+# inside the window.
+set centre_cell [sta::find_instance pix_trunk_centre]
+for {set step 0} {$step < 3} {incr step} {
+  lassign [pix_sink_range $bounds $late_error] low high
+  if {$low >= $earliest + $margin} break
+  set master [get_property $centre_cell ref_name]
+  set weaker [next_drive_cell $master -1]
+  if {$weaker eq ""} break
+  replace_cell $centre_cell $weaker
+  sta::worst_slack_cmd max
+  lassign [pix_sink_range $bounds $late_error] new_low new_high
+  utl::info FLW 86 [format "pix_trunk_centre %s to %s: sinks %.3f to %.3f ns at slow, before %.3f to %.3f ns" \
+                      $master $weaker $new_low $new_high $low $high]
+  if {$new_high > $latest - $margin} {
+    replace_cell $centre_cell $master
+    sta::worst_slack_cmd max
+    utl::info FLW 87 "pix_trunk_centre kept as $master: the latest sink would leave the window's margin"
+    break
+  }
 }
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -355,13 +379,30 @@ foreach pin [all_registers -clock_pins] {
 # ----------------------------------------------------------------------------
 # Output ports
 # ----------------------------------------------------------------------------
+# A buffer placed at (x, y) in database units, driven from the net
+# from_net, drives a new net of the given name; the pins and ports in moved
+# leave from_net for the new net. Both port sections below use it.
+proc buffer_at_pin {master name x y from_net net_name moved} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setSourceType NETLIST
+  set new_net [odb::dbNet_create $block $net_name]
+  foreach term $moved {
+    $term disconnect
+    $term connect $new_net
+  }
+  [$inst findITerm A] connect $from_net
+  [$inst findITerm X] connect $new_net
+  return $inst
+}
+
 # Every output that switches leaves through a buffer of its own. Scan
 # stitching ends some chains on a register whose output net also feeds
 # logic, so the port shares that net (scan_out[16], [17] and [23] in run
 # R13). Such a port gets a buffer beside its pin, on a net of the port's
 # name.
-set db [ord::get_db]
-set port_buffer [$db findMaster sg13g2_buf_1]
 set buffered 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} continue
@@ -385,17 +426,9 @@ foreach bterm [$block getBTerms] {
   if {[$net getName] eq $name} { $net rename portbuf_${buffered}_in }
   set net_name $name
   if {[$block findNet $net_name] ne "NULL"} { set net_name portbuf_${buffered}_out }
-  set inst [odb::dbInst_create $block $port_buffer portbuf_$buffered]
   lassign [$bterm getFirstPinLocation] found x y
   if {!$found} { utl::error FLW 71 "output $name has no pin shape" }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  $inst setSourceType NETLIST
-  set port_net [odb::dbNet_create $block $net_name]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $port_net
+  buffer_at_pin sg13g2_buf_1 portbuf_$buffered $x $y $net $net_name [list $bterm]
   utl::info FLW 72 "output $name: buffer portbuf_$buffered on [$net getName]"
   incr buffered
 }
@@ -433,37 +466,13 @@ foreach bterm [$block getBTerms] {
   if {$nearest eq "" || [to_um $nearest] <= $::env(ECO_PORT_REACH)} continue
   set x [expr {min(max($px, [$core xMin] + 2000), [$core xMax] - 2000)}]
   set y [expr {min(max($py, [$core yMin] + 2000), [$core yMax] - 2000)}]
-  set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] portin_$input_buffers]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  $inst setSourceType NETLIST
-  set load_net [odb::dbNet_create $block portin_${input_buffers}_net]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $load_net
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $load_net
+  buffer_at_pin sg13g2_buf_4 portin_$input_buffers $x $y $net portin_${input_buffers}_net \
+    [$net getITerms]
   utl::info FLW 78 [format "input %s: nearest load %.0f um away, buffer portin_%d" \
                       $name [to_um $nearest] $input_buffers]
   incr input_buffers
 }
 global_connect
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# Setup and recovery are repaired by sizing alone, which keeps every net and
-# so every extracted wire. The reset tree's chains of single-strength
-# buffers missed recovery by 0.20 ns on the sign-off extraction, while the
-# worst setup-type slack read here was +0.26 ns; whether that figure held
-# the recovery checks was not established, so the margin is wide.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
-  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -repair_tns 100
-
-# Hold is repaired on the extracted wires.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 
 # ----------------------------------------------------------------------------
 # Long nets from the partitions
@@ -524,6 +533,23 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup and recovery are repaired by sizing alone, which keeps every net and
+# so every extracted wire. The reset tree's chains of single-strength
+# buffers missed recovery by 0.20 ns on the sign-off extraction, while the
+# worst setup-type slack read here was +0.26 ns; whether that figure held
+# the recovery checks was not established, so the margin is wide.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering \
+  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -repair_tns 100
+
+# Hold is repaired on the extracted wires, after the partition-output and
+# SRAM-input buffers above, since those shorten the paths they sit on. On
+# run R16 the stage repaired hold to +0.052 ns ahead of 44 SRAM-input
+# buffers, and sign-off found +0.0035 ns on an SRAM address pin.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+
+# ----------------------------------------------------------------------------
 # Design rules
 # ----------------------------------------------------------------------------
 # Slew and capacitance are first repaired on the extracted wires, with a
@@ -542,6 +568,10 @@ report_check_types -max_slew -max_capacitance -violators
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Hold once more on the placement estimate, for the paths through the
+# buffers that repair has just added.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
