@@ -23,11 +23,11 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 top-netlist:
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 
-top-synth:
+# From synthesis on, the flow reads the partition's final views.
+top-synth: partition-abstract
 	$(TOP_ORFS) synth
 
-# The floorplan reads the partition's final views.
-top-floorplan: top-synth partition-abstract
+top-floorplan: top-synth
 	$(TOP_ORFS) floorplan
 
 top-place: top-floorplan
