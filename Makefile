@@ -68,7 +68,8 @@ early-top: top-netlist
 # ----------------------------------------------------------------------------
 ci: ci-function ci-flow
 
-ci-function: check-vectors model-test xcheck xcheck-bad bench coverage-mutants
+ci-function: check-vectors model-test xcheck xcheck-bad eco-cap-report eco-cap-report-bad \
+             bench coverage-mutants
 
 ci-flow: partition-place early-partition check-floorplan top-netlist early-top
 

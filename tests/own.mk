@@ -2,7 +2,8 @@
 # own.mk : four-state, scan shift and flat memory BIST checks
 #==============================================================================
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad mbist-flat mbist-flat-bad
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad mbist-flat mbist-flat-bad \
+        eco-cap-report eco-cap-report-bad
 
 TESTS_BUILD ?= build/tests
 
@@ -222,3 +223,22 @@ mbist-flat-bad: $(CELL_MODELS)
 	! grep -q '^MBIST PASS' $(MBIST_BAD_BUILD)/mbist.log
 	grep -q '^MBIST FAIL mbist_fail is 1' $(MBIST_BAD_BUILD)/mbist.log
 	@echo "mbist-flat-bad: failure seen as expected"
+
+#------------------------------------------------------------------------------
+# Post-route stage: capacitance report reader
+#------------------------------------------------------------------------------
+
+ECO_CAP_TEST = tclsh tests/eco/cap_report.tcl flow/top/eco_timing.tcl
+
+eco-cap-report:
+	$(ECO_CAP_TEST) tests/cases/eco_cap_report/good.rpt | grep -q '^3 pins:'
+	@echo "capacitance report read: 3 pins"
+
+# A VIOLATED line that the reader cannot split must stop the stage.
+eco-cap-report-bad:
+	mkdir -p $(TESTS_BUILD)
+	if $(ECO_CAP_TEST) tests/cases/eco_cap_report/wrapped.rpt >$(TESTS_BUILD)/eco_cap_report_bad.log 2>&1; then \
+	  echo "capacitance report reader passed a line it cannot read"; exit 1; \
+	fi
+	grep -q 'FLW-84' $(TESTS_BUILD)/eco_cap_report_bad.log
+	@echo "capacitance report reader failed on the wrapped line, as it must"
