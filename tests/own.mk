@@ -1,8 +1,9 @@
 #==============================================================================
-# own.mk : four-state, scan shift and flat memory BIST checks
+# own.mk : four-state, scan shift, flat memory BIST and cell counts
 #==============================================================================
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad mbist-flat mbist-flat-bad
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad mbist-flat mbist-flat-bad \
+        cell-count cell-count-bad
 
 TESTS_BUILD ?= build/tests
 
@@ -222,3 +223,47 @@ mbist-flat-bad: $(CELL_MODELS)
 	! grep -q '^MBIST PASS' $(MBIST_BAD_BUILD)/mbist.log
 	grep -q '^MBIST FAIL mbist_fail is 1' $(MBIST_BAD_BUILD)/mbist.log
 	@echo "mbist-flat-bad: failure seen as expected"
+
+#------------------------------------------------------------------------------
+# Cell counts by class
+#------------------------------------------------------------------------------
+
+CELL_COUNT_BUILD  = $(TESTS_BUILD)/cells
+CELL_COUNT        = openroad -no_splash -no_init -threads 1 -exit tests/cells/cell_count.tcl
+CELL_STAGE_LABELS = synth floorplan place cts grt route
+CELL_STAGE_FILES  = 1_synth 2_floorplan 3_place 4_cts 5_1_grt 5_3_fillcell
+
+# Label and database of every stage before the final one.
+# Arguments: results folder.
+cell_stages = $(foreach index,1 2 3 4 5 6,$(word $(index),$(CELL_STAGE_LABELS)) \
+                $(1)/$(word $(index),$(CELL_STAGE_FILES)).odb)
+
+# Arguments: final database, stages, label of the final stage, report stem.
+define cell_count
+	mkdir -p $(dir $(4))
+	CELL_ODB=$(1) CELL_STAGES="$(2)" CELL_FINAL_LABEL=$(3) CELL_REPORT=$(4).txt \
+	  $(CELL_COUNT) >$(4).log 2>&1 || { grep -m3 -E '^\[?(ERROR|Error)' $(4).log; exit 1; }
+	cat $(4).txt
+endef
+
+# The top's cells that no earlier stage holds come from the post-route stage,
+# since the final stage adds only fill.
+cell-count:
+	$(call cell_count,$(PARTITION_RESULTS)/6_final.odb,$(call cell_stages,$(PARTITION_RESULTS)),final,$(CELL_COUNT_BUILD)/dsc_partition)
+	$(call cell_count,$(TOP_RESULTS)/6_final.odb,$(call cell_stages,$(TOP_RESULTS)),eco,$(CELL_COUNT_BUILD)/dsc_top)
+
+# One added buffer whose name fits no class must stop the count.
+CELL_BAD_BUILD = $(TESTS_BUILD)/cell_count_bad
+CELL_BAD_ODB   = $(CELL_BAD_BUILD)/dsc_partition_spare.odb
+
+cell-count-bad:
+	rm -rf $(CELL_BAD_BUILD)
+	mkdir -p $(CELL_BAD_BUILD)
+	CELL_BAD_SOURCE=$(PARTITION_RESULTS)/6_final.odb CELL_BAD_ODB=$(CELL_BAD_ODB) \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/cell_count_bad/add_spare_cell.tcl \
+	  >$(CELL_BAD_BUILD)/add_spare_cell.log 2>&1
+	! CELL_ODB=$(CELL_BAD_ODB) CELL_STAGES= CELL_FINAL_LABEL=final CELL_REPORT=$(CELL_BAD_BUILD)/count.txt \
+	  $(CELL_COUNT) >$(CELL_BAD_BUILD)/count.log 2>&1
+	grep -q '^FAIL 1 cells in no class' $(CELL_BAD_BUILD)/count.txt
+	grep -q '^  spare_buffer (sg13g2_buf_1)' $(CELL_BAD_BUILD)/count.txt
+	@echo "cell-count-bad: failure seen as expected"
