@@ -1,9 +1,9 @@
 #==============================================================================
-# own.mk : four-state, scan shift, flat memory BIST and cell counts
+# own.mk : own checks, cell counts and supply tap currents
 #==============================================================================
 
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad mbist-flat mbist-flat-bad \
-        cell-count cell-count-bad
+        cell-count cell-count-bad tap-currents tap-currents-bad
 
 TESTS_BUILD ?= build/tests
 
@@ -267,3 +267,28 @@ cell-count-bad:
 	grep -q '^FAIL 1 cells in no class' $(CELL_BAD_BUILD)/count.txt
 	grep -q '^  spare_buffer (sg13g2_buf_1)' $(CELL_BAD_BUILD)/count.txt
 	@echo "cell-count-bad: failure seen as expected"
+
+#------------------------------------------------------------------------------
+# Supply current per tap
+#------------------------------------------------------------------------------
+
+TAP_SIGNOFF  ?= build/signoff/dsc_top
+TAP_CURRENTS  = $(PYTHON) tests/ir/tap_currents.py
+
+# Read from the top's sign-off IR run at the virus power, with the taps of
+# the top's LEF.
+tap-currents:
+	for net in VDD VSS; do \
+	  $(TAP_CURRENTS) $(TOP_RESULTS)/dsc_top.lef $(TAP_SIGNOFF)/ir/$$net.current.csv \
+	    --net $$net --report $(TAP_SIGNOFF)/report.json || exit 1; \
+	done
+
+# A tap that no grid resistor leaves must fail.
+TAP_BAD_CASES = tests/cases/tap_currents_bad
+
+tap-currents-bad:
+	mkdir -p $(TESTS_BUILD)
+	! $(TAP_CURRENTS) $(TAP_BAD_CASES)/two_taps.lef $(TAP_BAD_CASES)/south_tap_only.csv \
+	  --net VDD --report $(TAP_BAD_CASES)/power.json >$(TESTS_BUILD)/tap_currents_bad.log
+	grep -q '^FAIL tap at 72.00 um (north) meets no grid resistor$$' $(TESTS_BUILD)/tap_currents_bad.log
+	@echo "tap-currents-bad: failure seen as expected"
