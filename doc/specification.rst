@@ -553,8 +553,7 @@ datasheet) and its 16,000 cells about 0.29 mm2 (estimate). At 54% these need
 about 1.0 mm2, or a strip 0.16 mm tall, and the FIFO alone is 0.22 mm tall.
 The 0.95 mm strip (6.0 mm2) is therefore placed at about 9% utilisation,
 which leaves room for the clock trunk and the top's TopMetal1 straps. The
-exact outline is derived from the cell area at the first synthesis and
-entered here.
+outline at freeze is derived in section 6.5.
 
 Macros are placed by query in the floorplan scripts, on the manufacturing
 grid, with their pin edges towards the logic they serve. Pins are placed by
@@ -599,18 +598,70 @@ supply pins meet the Metal5 straps and near the clock root. They are cleared
 with added straps and vias and by spreading clock buffers, without losing
 timing, and IR maps are kept before and after the repair.
 
-6.5  Die and core area as built
--------------------------------
+6.5  Outline at freeze
+----------------------
 
-The following table gives the outlines of the routed levels, read from
-their final databases (runs R10 and R11).
+The outlines were fixed at RTL freeze and are goals of the specification
+from then on: the partition's die at most 2,500,000 um2 and the top's at
+most 16,250,000 um2. The sign-off command judges them as goals. Runs R10
+and R16 were made before the goals were set, and the die areas that they
+measured lie within them.
 
-=============  ====================  ==========  ====================  ==========
-Level          Die (um)              Die (mm2)   Core (um)             Core (mm2)
-=============  ====================  ==========  ====================  ==========
-dsc_partition  1,556.64 x 1,602.72   2.495       1,521.12 x 1,564.92   2.380
-dsc_top        6,369.60 x 2,547.72   16.228      6,360.00 x 2,532.60   16.107
-=============  ====================  ==========  ====================  ==========
+The partition's floorplan step derives the outline from the synthesised
+netlist, counted as the floorplan will leave it (ABC buffers removed, one tie
+cell for each tied pin, every flop in its scan version). The core is as wide
+as two banks and the feed gap on the 0.48 um site grid. Its height holds the
+cells and banks at the 54% starting utilisation, rounded up to whole rows of
+3.78 um. The die adds the core margin of 17.5 um, rounded up to sites and
+rows. The following table gives the derivation for the netlist of run R10.
+
+==============================================  ==================
+Item                                            Value
+==============================================  ==================
+standard cells at the floorplan                 226,586 um2
+four banks                                      1,056,669 um2
+core area at 54%                                2,376,398 um2
+core width, 2 x 685.49 + 150 um on the grid     1,521.12 um
+core height, 1,562.27 um as 414 rows            1,564.92 um
+die, margins of 17.76 um and 18.90 um           1,556.64 x 1,602.72 um
+die area                                        2,494,858 um2
+==============================================  ==================
+
+The goal of 2,500,000 um2 is this die rounded up. It admits no further
+row, because one more row would give 2,500,742 um2. The 414 rows hold the
+banks and up to 228,764 um2 of cells at 54%, so the floorplan's cell area
+may grow by about 2,180 um2 (1%) before the partition misses the goal.
+
+The top's outline is set in the floorplan settings. The core is as wide as
+four partitions of at most 1,560 um, three channels of 24 um and two edge
+margins of 24 um (6,360 um), and the die adds two rows of 3.78 um at the
+bottom and top and 4.8 um at either side. The height is the one that gives
+2.5:1 on the row grid. The following table gives the derivation.
+
+==============================================  ==================
+Item                                            Value
+==============================================  ==================
+core width, 4 x 1,560 + 3 x 24 + 2 x 24 um      6,360.00 um
+die width                                       6,369.60 um
+die height at 2.5:1                             2,547.84 um
+core height, 670 rows                           2,532.60 um
+die height on the row grid                      2,547.72 um (2.50:1)
+die area                                        16,227,957 um2
+==============================================  ==================
+
+The partitions (1,556.64 um wide) are placed 24 um apart and centred, so
+each outer partition lies 35.52 um from the die edge. The goal of
+16,250,000 um2 is this die rounded up, and it too admits no further row
+(24,077 um2 at this width). The following table gives the outlines of the
+routed levels, as the sign-off command measured them (figure
+``die_area_um2``), against the goals.
+
+=============  ===================  ===================  ==============  ==========  =====
+Level          Die (um)             Core (um)            Die (um2)       Goal (um2)  Run
+=============  ===================  ===================  ==============  ==========  =====
+dsc_partition  1,556.64 x 1,602.72  1,521.12 x 1,564.92  2,494,858       2,500,000   R10
+dsc_top        6,369.60 x 2,547.72  6,360.00 x 2,532.60  16,227,957      16,250,000  R16
+=============  ===================  ===================  ==============  ==========  =====
 
 The top's die holds the four placed partitions. Its own cells and SRAMs
 sit in the strip below them.
@@ -687,16 +738,16 @@ SRAM, so the tables must be reloaded afterwards.
 8  Sizing
 =========
 
-The estimates are 14,000 cells per partition and 16,000 at the top, 72,000
-in all as placed. The placed count includes about 1,000 clock buffers and
-about 2,200 SRAM hold cells (both estimates), so the synthesised netlists aim
-near 69,000.
+8.1  First estimate
+-------------------
 
-``CORDIC_ITERATIONS`` moves the size most. It was planned at 16 and may be
-set from 14 to 18 without changing throughput. It is chosen from the count
-after the first placement, with the expected tree and hold cells added, to
-bring the total nearest 72,000. One iteration is only about 350 cells, so a
-larger gap is reported rather than closed by padding or by cutting function.
+The first estimates were 14,000 cells per partition and 16,000 at the top,
+72,000 in all as placed, with about 1,000 clock buffers and about 2,200 SRAM
+hold cells among them (both estimates), so the synthesised netlists aimed
+near 69,000. ``CORDIC_ITERATIONS`` moves the size most. It was planned at 16
+and may be set from 14 to 18 without changing throughput. One iteration is
+only about 350 cells, so a larger gap is reported rather than closed by
+padding or by cutting function.
 
 The first placement at 16 iterations gave the following counts (standard
 cells, macros excluded; the top's from a placement on a stand-in partition).
@@ -708,10 +759,105 @@ partition (each)   16,183          17,779      14,000
 top                17,994          19,776      16,000
 =================  ==============  ==========  ==========
 
-With the expected tree and hold cells the block stands near 94,000 placed
-cells, so ``CORDIC_ITERATIONS`` is set to 14, the setting nearest 72,000
-(about 93,400). The gap of about 21,000 cells is open and reported.
+With the expected tree and hold cells the block stood near 94,000 placed
+cells, so ``CORDIC_ITERATIONS`` was set to 14, the lowest accepted value and
+the one nearest 72,000 (about 93,400).
 
+8.2  Planned size
+-----------------
+
+The planned size is corrected at RTL freeze to the count as built, with
+``CORDIC_ITERATIONS`` at 14. The following table gives it, counted on the
+final databases of runs R10 (partition) and R16 (top) by ``make
+cell-count``. Placed cells are standard cells without fill and antenna
+diodes. The block counts the partition four times.
+
+====================  ============  ============  =============  ========
+Count                 Partition     Top           Block          Run
+====================  ============  ============  =============  ========
+synthesised           16,183        17,253        81,985         R10, R16
+placed                18,925        21,727        97,427         R10, R16
+with antenna diodes   19,241        22,906        99,870         R10, R16
+first estimate        14,000        16,000        72,000
+====================  ============  ============  =============  ========
+
+Note that the partition's earlier figure of 19,241 placed cells includes its
+316 antenna diodes, as the sign-off command's ``placed_cells`` does, while
+the top's 21,727 leaves its 1,179 out. Counted alike, the block holds 97,427
+placed cells, or 99,870 with diodes.
+
+The ``cells`` setting of the specification's limits (28,000 for the
+partition, 32,000 for the top) is a ceiling on synthesis at twice each
+level's first estimate. It is not the estimate, and it is not changed. The
+sign-off size check counts the synthesised cells without buffers and ties
+(15,484 and 16,192 in runs R10 and R16) and fails only above 1.5 times the
+setting (42,000 and 48,000), so nothing fails below the ceiling. The
+synthesised counts of 16,183 and 17,253 are 58% and 54% of it.
+
+8.3  Count by class
+-------------------
+
+The following table divides the placed cells by class, from their master
+and instance name, and gives the stage at which each class enters. A class
+of the first estimate is set against its allowance, and the classes that
+the estimate did not list share the 68,800 cells left after the tree and
+hold cells.
+
+===================================  =========  ======  =======  =========  ==========================
+Class                                Partition  Top     Block    Estimate   Enters at
+===================================  =========  ======  =======  =========  ==========================
+logic from synthesis                 15,484     16,192  78,128   68,800     synthesis
+tie cells                            970        571     4,451    (shared)   floorplan
+port buffers                         202        152     960      (shared)   placement, post-route
+repair buffers                       1,140      3,241   7,801    (shared)   placement to post-route
+scan port buffers                    8          0       32       (shared)   clock tree
+hold cells                           666        326     2,990    2,200      clock tree to post-route
+clock tree cells                     455        1,245   3,065    1,000      clock tree, post-route
+placed                               18,925     21,727  97,427   72,000
+antenna diodes                       316        1,179   2,443    none       global route to post-route
+===================================  =========  ======  =======  =========  ==========================
+
+The classes are formed as follows.
+
+* Logic is every cell that synthesis names (numbered cells, registers and
+  cells under an RTL instance), clock gates and flops included. It equals
+  the sign-off size check's count, and the partitions' and top's logic
+  together equal its ``all_levels_cells`` (78,128, run R16).
+* Tie cells (``sg13g2_tiehi``, ``sg13g2_tielo``) are one per tied pin. Of
+  the partition's, 792 hold SRAM pins (bit masks, ``A_DLY``, ``B_DLY``,
+  unused enables and the read port's data input) and 178 the reset or data
+  pins of registers without a reset and of the reset registers. At the top,
+  470 hold SRAM pins and 101 register pins.
+* Port buffers are the flow's ``input*`` and ``output*`` and the post-route
+  stage's ``portbuf*`` and ``portin*``.
+* Repair buffers are ``place*``, ``fanout*``, ``wire*``, ``load_slew*`` and
+  ``max_cap*`` from design-rule repair, and the post-route stage's
+  ``partbuf*`` and ``macrobuf*``. No ``split*`` or ``rebuffer*`` cell is
+  left.
+* Hold cells are ``hold*`` (``sg13g2_dlygate4sd3_1``).
+* Clock tree cells are ``clkbuf*``, ``clkload*`` and ``delaybuf*`` of the
+  tree builder, the top's hand-built trunk and region taps
+  (``pix_trunk*``, ``pix_tap_region*``), the delay pads (``pix_pad*``) and
+  the post-route stage's ``clkslew*`` buffers and tree buffer copies.
+* Scan adds no cell of its own beyond the 8 buffers on each partition's
+  scan ports. Every flop in a chain is a mux-D scan flop that replaces a
+  plain flop one for one (1,515 per partition, 3,089 at the top), and the
+  10 and 27 reset and synchroniser flops stay plain. The chains stay in one
+  domain, so no lockup latch is placed, and the count holds no latch.
+* Antenna diodes (``sg13g2_antennanp``) are the flow's repair diodes and, at
+  the top, one beside each partition input and each gate that a partition
+  drives (836).
+
+The placed count exceeds the first estimate by 25,427 cells. Logic, ties
+and buffers exceed their shared allowance by 22,572, of which logic alone
+is 9,328 and ties and buffers 13,244. The clock tree exceeds its allowance
+by 2,065 and hold cells by 790. In a partition, logic alone (15,484) is
+above the whole estimate of 14,000, and the 3,441 further cells are mostly
+ties and repair buffers. At the top, logic (16,192) is near its estimate of
+16,000, and the further 5,535 cells are mostly repair buffers (3,241, of
+which 551 come from the post-route stage) and clock tree cells (1,245). The
+top's post-route stage adds 656 placed cells and 273 diodes in all (run
+R16).
 
 9  Verification
 ===============
