@@ -480,6 +480,72 @@ file, the geometry registers, the packing holding registers and the BIST
 logic.
 
 
+5.6  Closure margins
+--------------------
+
+A layout signs off on figures of that one layout, and the design must sign
+off again when ``make signoff`` builds it afresh. Routing and extraction
+move the figures between the flow's estimate and sign-off, and the top's
+post-route stage routes the whole top again. On R16 the stage read +52 ps of
+fast-corner hold where sign-off read +3.5 ps, the worst capacitance net
+(``place9288``) had 27% more wire capacitance at sign-off than on the
+stage's extraction, and a range-table data input below 0.45 ns in the stage
+reached 0.572 ns. On R10 the fast hold of the bank data inputs went from
++0.158 ns at global route to +0.021 ns on extraction. A level is therefore
+closed only when its sign-off run, at both levels, meets the following
+margins.
+
+* Fast-corner hold is at least +20 ps.
+* No net is above 90% of its capacitance limit, and no pin above 90% of its
+  slew limit, at any corner.
+* Every ``pix_clk`` sink of the leaf window (section 5.5) lies at least
+  20 ps inside it at each end, 3.62 to 4.18 ns at the slow corner before
+  derate.
+* Setup and recovery slack, insertion (limit 5.1 ns) and skew (limit
+  0.8 ns) are no worse than in R10 and R16 beyond noise. Noise is taken as
+  the tolerance of the sign-off record check, 2% of a figure and, for a
+  slack, 2% of the 10 ns period (0.2 ns).
+
+The following table gives the figures of R10 and R16 beside the margins.
+The sign-off command gives all of them but the leaf window, insertion and
+skew, which ``make clock-insertion`` measures flat on R16's layout with
+R10's partition.
+
+=========================  ================  ==================================  ==================================
+Figure                     Margin            Partition, R10                      Top, R16
+=========================  ================  ==================================  ==================================
+hold, fast                 at least +20 ps   +21.1 ps, met                       +3.5 ps (lateral table address),
+                                                                                 missed
+capacitance, worst net     at most 90%       54.4 of 64 fF (85%), bank           295.2 of 300 fF (98%),
+                                             ``B_DOUT[0]``, met                  ``place9288``, missed
+slew, worst pin            at most 90%       0.568 of 0.595 ns (95%), bank       0.572 of 0.595 ns (96%),
+                                             ``A_DIN[21]``, missed               range-table ``A_DIN[45]``, missed
+leaf window, slow          3.62 to 4.18 ns   measured with the top               3.603 to 4.112 ns, start missed
+                                                                                 (3 ps), end met (88 ps)
+setup, slow                no worse          +1.145 ns                           +0.647 ns
+recovery, slow             no worse          +2.470 ns                           +0.466 ns
+insertion, derated         no worse          measured with the top               4.318 ns
+skew, slow and fast        no worse          measured with the top               0.535 ns and 0.247 ns
+=========================  ================  ==================================  ==================================
+
+R10 and R16 miss some of these margins, although both gave SIGNOFF PASS.
+The flow now repairs against them with the settings in the following
+table. No layout has yet been built with them, so whether they hold the
+margins after a rebuild is open.
+
+===========================  ==========  ========  ================================================
+Setting                      Level       R10, R16  Now
+===========================  ==========  ========  ================================================
+``HOLD_SLACK_MARGIN``        partition   0.15 ns   0.25 ns
+``SLEW_MARGIN``              partition   20%       35%
+``CAP_MARGIN``               partition   20%       30%
+``ECO_HOLD_MARGIN``          top         0.05 ns   0.10 ns, hold repair on the extracted wires
+``ECO_CAP_SIZE_MARGIN``      top         15%       30%, drivers above 70% of their limit sized up
+``ECO_MACRO_PIN_SLEW``       top         0.45 ns   0.35 ns, SRAM inputs above it buffered
+``PIX_WINDOW_MARGIN``        top         0.030 ns  0.035 ns at both ends of the window
+===========================  ==========  ========  ================================================
+
+
 6  Floorplan and power
 ======================
 
