@@ -12,104 +12,205 @@ Foehnwall-DSC Integration Notes
 
 Foehnwall-DSC is delivered as one hard block, ``dsc_top``, which contains
 four placements of the hardened ``dsc_partition`` and 19 SRAMs of the IHP
-SG13G2 kit. The planned outline is about 6.35 mm by 2.55 mm, derived in the
-specification, section 6. Signals use Metal1 to Metal5, and TopMetal1 and
-TopMetal2 carry power. The acquisition stream enters on the west edge, the
-pixel stream leaves on the east edge, and the ring, clock roots, resets and
-test ports are on the south edge. The north edge has supply taps only.
+SG13G2 kit. Its outline is 6,369.60 um by 2,547.72 um (run R16), derived in
+the specification, section 6.5. Signals use Metal1 to Metal5, and TopMetal1
+and TopMetal2 carry power. The LEF blocks every layer from Metal1 to
+TopMetal2 over the whole outline, so the chip routes no wire and no strap
+across the block. Supply enters only at the taps of section 3.
+
+Every figure below names the run that made it: R10 is the partition's
+sign-off run and R16 the top's, on the layouts that the build folder holds
+after them. The figures will change with the next complete build.
 
 
-2  Views
-========
+2  Pins
+=======
 
-The block is handed over with the views in the following table. The make
-flow of the repository builds them from a clean checkout.
+The signal pins sit on the die edge, west and east pins on Metal3
+(0.8 um by 0.2 um, 4.2 um apart) and south pins on Metal2 (0.2 um by
+0.8 um, 2.88 um apart). The north edge has supply taps only. The following
+table gives the pin groups of the top's LEF (run R16), with the position
+along the edge from the south-west corner. Within a bus, bit 0 has the
+lowest position.
 
-==========  ===============================  =============================================
-View        Levels                           Variants
-==========  ===============================  =============================================
-GDS         ``dsc_top``, ``dsc_partition``   one
-LEF         ``dsc_top``                      one abstract with pins, blockages and taps
-Liberty     ``dsc_top``                      ``slow_1p08V_125C`` and ``fast_1p32V_m40C``
-netlist     ``dsc_top``, ``dsc_partition``   Verilog, after routing
-SPEF        ``dsc_top``, ``dsc_partition``   maximum RC and minimum RC
-SDC         ``dsc_top``                      one per mode: func, shift, bist
-reports     both levels                      timing and clock reports per mode, IR maps
-                                             before and after hot-spot repair
-==========  ===============================  =============================================
+=====  ===========================================  ========  ====================
+Edge   Pins                                         Layer     Position (um)
+=====  ===========================================  ========  ====================
+west   ``s_acq_tdata[15:0]``                        Metal3    y 387.66 to 450.66
+west   ``s_acq_tuser[6:0]``                         Metal3    y 454.86 to 480.06
+west   ``s_acq_tlast``, ``s_acq_tvalid``,           Metal3    y 484.26, 488.46,
+       ``s_acq_tready``                                       492.66
+west   ``acq_clk``, ``acq_rst_n``                   Metal3    y 519.96, 550.20
+east   ``m_pix_tdata[15:0]``                        Metal3    y 400.26 to 463.26
+east   ``m_pix_tuser``, ``m_pix_tlast``,            Metal3    y 467.46, 471.66,
+       ``m_pix_tvalid``, ``m_pix_tready``                     475.86, 480.06
+south  ``ring_in_strobe``, ``ring_in_data[7:0]``    Metal2    x 2,987.52 to 3,010.56
+south  ``ring_out_strobe``, ``ring_out_data[7:0]``  Metal2    x 3,013.44 to 3,036.48
+south  ``ring_clk``, ``ring_rst_n``                 Metal2    x 3,069.60, 3,084.00
+south  ``pix_rst_n``, ``scan_enable``,              Metal2    x 3,139.20 to 3,153.60
+       ``test_mode``, ``mbist_mode``,
+       ``mbist_done``, ``mbist_fail``
+south  ``pix_clk``                                  Metal2    x 3,184.80 (middle)
+south  ``scan_in[23:16]``, ``scan_out[23:16]``      Metal2    x 3,203.52 to 3,246.72
+south  ``scan_in[3:0]``, ``scan_out[3:0]``          Metal2    x 786.24 to 806.40
+south  ``scan_in[7:4]``, ``scan_out[7:4]``          Metal2    x 2,378.40 to 2,398.56
+south  ``scan_in[11:8]``, ``scan_out[11:8]``        Metal2    x 3,971.04 to 3,991.20
+south  ``scan_in[15:12]``, ``scan_out[15:12]``      Metal2    x 5,563.20 to 5,583.36
+=====  ===========================================  ========  ====================
 
-The Liberty models carry the port timing of the interface specification,
-section 3. The SDCs set the mode's static inputs as case values.
+Each partition's four chains enter and leave below that partition, at 1/8,
+3/8, 5/8 and 7/8 of the width. The functions of the ports are given in the interface specification,
+section 1.
 
 
 3  Supply taps
 ==============
 
-Supply enters at five TopMetal2 taps per rail, where the chip's straps land.
-At each tap position a VDD tap and a VSS tap sit side by side. The following
-table gives the positions as fractions of the block width, with the distance
-from the west edge at the planned width of 6.354 mm (an estimate until the
-outline is fixed at the first synthesis).
+Supply enters at five TopMetal2 taps per rail, three on the north edge and
+two on the south edge, where the chip's straps land. At each position a VDD
+tap and a VSS tap sit side by side. A north tap is 4 um by 30 um and a
+south tap 6 um by 20 um. These taps are the only sources in the block's IR
+analysis, and the block's share of the IR drop budget starts at them, so any
+drop in the chip grid up to the taps is outside it.
 
-=====  =====  ========  ==========
-Tap    Edge   Fraction  Position
-=====  =====  ========  ==========
-N1     north  1/6       1.059 mm
-N2     north  1/2       3.177 mm
-N3     north  5/6       5.295 mm
-S1     south  1/4       1.589 mm
-S2     south  3/4       4.766 mm
-=====  =====  ========  ==========
+The following table gives the taps and the current that each drew in the
+top's sign-off IR analysis at the virus power (run R16, 156.1 mW, slow
+corner, 1.08 V, with each partition at its R10 power of 28.04 mW). The
+currents are read by ``make tap-currents`` from the grid currents of that
+analysis. The five taps of each rail carry 144.5 mA together. Static drop
+is linear in the load, so at 1.25 times the virus power every current is
+1.25 times larger.
 
-These taps are the only sources in the block's IR analysis. The block's
-budget of 2% static drop per rail at 1.25 times the virus power starts at
-the taps, so any drop in the chip grid up to them is outside it.
+=====  =====  ========  =====================  =====================  ========  ========
+Tap    Edge   Fraction  VDD (x, um)            VSS (x, um)            VDD (mA)  VSS (mA)
+=====  =====  ========  =====================  =====================  ========  ========
+N1     north  1/6       1,041.28 to 1,045.28   1,061.28 to 1,065.28   36.0      36.9
+N2     north  1/2       3,177.60 to 3,183.60   3,186.00 to 3,192.00   21.3      26.6
+N3     north  5/6       5,303.20 to 5,307.20   5,323.20 to 5,327.20   36.4      37.1
+S1     south  1/4       1,596.96 to 1,602.96   1,584.00 to 1,590.00   25.1      21.6
+S2     south  3/4       4,779.60 to 4,785.60   4,766.64 to 4,772.64   25.8      22.2
+=====  =====  ========  =====================  =====================  ========  ========
+
+With these sources the static drop at the virus power was 0.958% on VDD and
+1.014% on VSS (run R16), against the top's share of 1.1% given in the
+specification, section 6.4. The partition's own drop was 0.027% (run R10).
+The partitions enter the top's analysis with their sign-off power and not
+cell by cell, so the sign-off command marks the top's power and drop as
+estimates, and these currents are estimates too.
 
 
 4  Clocks
 =========
 
-The following table gives the clock ports and their insertion at the slow
-corner.
+The block has three clocks, all entering as ports and asynchronous to each
+other. The following table gives the mean clock arrival at each domain's
+port registers, counted from the clock pin with the SDC's port driver
+(``sg13g2_buf_4``), as the sign-off run measured it (run R16).
 
-============  =============  ======  ===================================
-Clock         Pin            Period  Insertion, slow, before derate
-============  =============  ======  ===================================
-``pix_clk``   south, middle  10 ns   every sink 3.6 to 4.2 ns
-``acq_clk``   west           20 ns   reported per build
-``ring_clk``  south          40 ns   reported per build
-============  =============  ======  ===================================
+============  ======  ========================  ============  ============  ============
+Clock         Period  Pin                       Slow          Typical       Fast
+============  ======  ========================  ============  ============  ============
+``pix_clk``   10 ns   south, middle             3.901 ns      2.482 ns      1.698 ns
+``acq_clk``   20 ns   west                      3.033 ns      1.947 ns      1.358 ns
+``ring_clk``  40 ns   south                     1.014 ns      0.646 ns      0.438 ns
+============  ======  ========================  ============  ============  ============
 
-The pixel window covers every flop at both levels and all 19 SRAM clock
-pins, and is measured from the ``pix_clk`` pin. With the 5% late derate the
-insertion stays below 5.1 ns and the skew below 0.8 ns. The display
-post-processor shares ``pix_clk`` and must land its own leaves in the same
-3.6 to 4.2 ns window at the slow corner, counted from the same source edge as
-this block's pin. The beamformer and the neighbouring ring node are balanced
-to the mean arrival at this block's port registers. The port budgets that
-rest on this reference are given in the interface specification, section 3.
+Every ``pix_clk`` sink at both levels, all 19 SRAM clock pins included,
+arrives in one leaf window, which the specification, section 5.5, sets at
+3.6 to 4.2 ns at the slow corner before derate. On R16 with R10's
+partition, measured flat by ``make clock-insertion``, the 7,662 sinks
+arrived at 3.603 to 4.112 ns at slow and at 1.598 to 1.833 ns at fast
+before derate, and the derated insertion was 4.318 ns (limit 5.1 ns) with a
+skew of 0.535 ns (limit 0.8 ns).
 
-The three clocks are asynchronous to each other and need no phase relation.
-In shift mode all three run at 25 MHz.
+The display post-processor shares ``pix_clk`` and must match this latency.
+Its own leaves must land in the same 3.6 to 4.2 ns window at the slow
+corner, counted from the same source edge as this block's ``pix_clk`` pin,
+and the registers at its end of the pixel stream should be clocked at the
+mean arrival of this block's pixel port registers (3.901 ns at slow on R16),
+because the port budgets of section 5 count from that arrival. A clock
+driver at the pin that is weaker than ``sg13g2_buf_4`` moves every arrival
+of the block later by the difference. The beamformer and the neighbouring
+ring node are balanced to the acquisition and ring arrivals in the same way.
+
+In shift mode all three clocks run at 25 MHz.
 
 
-5  Resets and mode changes
+5  Port budgets
+===============
+
+The port budgets are the delays outside the block. They count from the mean
+clock arrival at the block's own port registers (section 4), and every
+minimum delay is 0 ns. The following table gives them as the block's SDCs
+set them in the func and bist modes. In shift mode every clock runs at
+40 ns and the same budgets apply.
+
+=========================================  ==========  ===========  ============
+Ports                                      Clock       Input delay  Output delay
+=========================================  ==========  ===========  ============
+``s_acq_tdata``, ``s_acq_tuser``,          acq_clk     9 ns
+``s_acq_tlast``, ``s_acq_tvalid``
+``s_acq_tready``                           acq_clk                  9 ns
+``m_pix_tready``                           pix_clk     5 ns
+``m_pix_tdata``, ``m_pix_tuser``,          pix_clk                  5 ns
+``m_pix_tlast``, ``m_pix_tvalid``
+``mbist_done``, ``mbist_fail``             pix_clk                  5 ns
+``ring_in_data``, ``ring_in_strobe``       ring_clk    16 ns
+``ring_out_data``, ``ring_out_strobe``     ring_clk                 16 ns
+``scan_in``, ``scan_out``                  chain's     30% of the   30% of the
+                                                       period       period
+=========================================  ==========  ===========  ============
+
+The scan ports take the clock of their chain (section 8), which gives 3 ns
+on ``pix_clk``, 6 ns on ``acq_clk`` and 12 ns on ``ring_clk`` in the func
+and bist modes, and 12 ns on every chain in shift mode. Inputs are driven
+by ``sg13g2_buf_4`` and outputs loaded with 20 fF. The spread of the port
+registers' clock arrivals around the mean was at most 0.249 ns on
+``pix_clk``, 0.143 ns on ``acq_clk`` and 0.162 ns on ``ring_clk`` at slow
+(run R16).
+
+The resets carry no budget. Inside the block each reset reaches every
+register within one pixel period (10 ns).
+
+
+6  Resets and mode changes
 ==========================
 
-Each domain has its own active-low reset, asserted asynchronously and
-released through synchronisers inside the block. A domain can be reset alone
-at any time, and the interface specification, section 10.1, gives what that
-does to the other two.
+Each domain has its own active-low reset (``pix_rst_n``, ``acq_rst_n``,
+``ring_rst_n``). A reset is asserted asynchronously and takes effect
+without a running clock. The logic of a domain leaves reset on the third
+rising edge of its clock after the reset input rises, through two
+synchroniser stages and one reset register. A domain can be reset alone at
+any time, and no port accepts a transfer while the logic behind it is in
+reset (``s_acq_tready``, ``m_pix_tvalid`` and ``ring_out_strobe`` are low).
+What a reset of one domain does to the other two is given in the interface
+specification, section 10.1.
 
 ``mbist_mode`` changes only while ``pix_rst_n`` and ``acq_rst_n`` have both
-been asserted for at least 100 ns, and both stay asserted for at least 100
-ns after the change. ``scan_enable`` and ``test_mode`` change only between
-test sessions, and all three domains must be reset after scan, because shift
-leaves arbitrary state in every flop.
+been asserted for at least 100 ns, and both stay asserted for at least
+100 ns after the change. The rule keeps every SRAM access out of the cycle
+before and after the SRAMs' BIST enables change, since those also switch
+the banks' write clock from ``acq_clk`` to ``pix_clk``. ``scan_enable`` and
+``test_mode`` change only between test sessions, and all three domains
+must be reset after scan, because shift leaves arbitrary state in every
+flop.
 
 
-6  Static test signals
-======================
+7  Ring node addressing
+=======================
+
+The block has one ring node, addressed by its position. A frame reaches it
+with HOP = 0, so the host sets HOP to the number of nodes that the frame
+passes before this block. Every node decreases HOP by 1, and this node
+forwards every frame 13 ring cycles after it enters. The frame format and
+commands are given in the interface specification, section 7.
+
+
+8  Test
+=======
+
+8.1  Static test signals
+------------------------
 
 The following table gives the values of the static inputs in each mode.
 
@@ -125,35 +226,37 @@ bist       0                0              1               tied 0
 In ``test_mode`` every reset synchroniser and reset register is bypassed, so
 the reset inputs act directly, and the clock gates are enabled.
 
-
-7  Scan chains
-==============
+8.2  Scan chains
+----------------
 
 The block has 24 chains. None crosses a clock domain or a level, and none
-holds more than 1,000 flops. The following table lists them by port bit.
+holds more than 1,000 flops. Reset registers and synchroniser flops are in
+no chain. The following table lists the chains by port bit, with their
+lengths as the scan shift check traced them on the final netlists (run
+R16 with R10's partition).
 
-==============  =============  ==========  ==========
-Port bit        Level          Instance    Clock
-==============  =============  ==========  ==========
-0, 1, 2         partition      u_part0     pix_clk
-3               partition      u_part0     acq_clk
-4, 5, 6         partition      u_part1     pix_clk
-7               partition      u_part1     acq_clk
-8, 9, 10        partition      u_part2     pix_clk
-11              partition      u_part2     acq_clk
-12, 13, 14      partition      u_part3     pix_clk
-15              partition      u_part3     acq_clk
-16 to 21        top            dsc_top     pix_clk
-22              top            dsc_top     acq_clk
-23              top            dsc_top     ring_clk
-==============  =============  ==========  ==========
+==============  =========  ==========  ==========  ==========
+Port bit        Level      Instance    Clock       Flops
+==============  =========  ==========  ==========  ==========
+0, 1, 2         partition  u_part0     pix_clk     411 each
+3               partition  u_part0     acq_clk     282
+4, 5, 6         partition  u_part1     pix_clk     411 each
+7               partition  u_part1     acq_clk     282
+8, 9, 10        partition  u_part2     pix_clk     411 each
+11              partition  u_part2     acq_clk     282
+12, 13, 14      partition  u_part3     pix_clk     411 each
+15              partition  u_part3     acq_clk     282
+16              top        dsc_top     pix_clk     438
+17 to 21        top        dsc_top     pix_clk     439 each
+22              top        dsc_top     acq_clk     73
+23              top        dsc_top     ring_clk    383
+==============  =========  ==========  ==========  ==========
 
-The chain lengths after stitching are recorded in the run records. Reset
-registers are not in any chain.
+A complete load therefore takes 439 shift cycles. All chains shift at
+once at 25 MHz.
 
-
-8  Memory BIST
-==============
+8.3  Memory BIST
+----------------
 
 BIST tests all 19 SRAMs with March C- on solid and checkerboard backgrounds
 at 100 MHz. It is run as follows:
@@ -161,22 +264,89 @@ at 100 MHz. It is run as follows:
 1. Assert ``pix_rst_n`` and ``acq_rst_n`` and wait at least 100 ns.
 2. Set ``mbist_mode`` to 1, wait at least 100 ns and release both resets.
    Acquisition may keep streaming, since ``s_acq_tready`` stays low.
-3. Wait for ``mbist_done``, about 205 us after the pixel reset is released
-   (20,480 access cycles).
-4. Read ``mbist_fail``, which is 0 when every SRAM passed. Both results are
-   also in the ring STATUS register.
+3. Wait for ``mbist_done``. The test takes 20,480 access cycles (about
+   205 us), and the flat final netlist raised ``mbist_done`` 20,525
+   ``pix_clk`` cycles after the pixel reset was released (run R16).
+4. Read ``mbist_fail``, which is 0 when every SRAM passed and is valid while
+   ``mbist_done`` is high. Both results can also be read over the ring, as
+   bits 4 (``MBIST_DONE``) and 5 (``MBIST_FAIL``) of the STATUS register.
 5. Leave the mode by the same rule, with both resets asserted around the
    change of ``mbist_mode``.
 
-BIST overwrites the tables and banks, so the host loads the tables again
+``mbist_done`` is 0 in pixel reset and while ``mbist_mode`` is 0. BIST
+overwrites the tables and banks, so the host loads the tables again
 afterwards and acquisition refills the banks.
 
 
-9  Ring node addressing
-=======================
+9  Views
+========
 
-The block has one ring node, addressed by its position. A frame reaches it
-with HOP = 0, so the host sets HOP to the number of nodes that the frame
-passes before this block. Every node decreases HOP by 1, and this node
-forwards every frame 13 ring cycles after it enters. The frame format and
-commands are given in the interface specification, section 7.
+The block is handed over with the views in the following table. ``make
+handoff`` copies them from the build into ``build/handoff``.
+
+==========  ===============================  =============================================
+View        Levels                           Variants
+==========  ===============================  =============================================
+GDS         ``dsc_top``, ``dsc_partition``   one
+LEF         ``dsc_top``, ``dsc_partition``   one abstract with pins, blockages and taps
+Liberty     ``dsc_top``, ``dsc_partition``   slow, typical and fast corner
+netlist     ``dsc_top``, ``dsc_partition``   Verilog, after routing
+SPEF        ``dsc_top``, ``dsc_partition``   slow, typical and fast corner
+SDC         ``dsc_top``, ``dsc_partition``   one per mode: func, shift, bist, and the
+                                             shared constraints
+==========  ===============================  =============================================
+
+The Liberty models are timing models of the routed block, one session per
+corner on its own extraction. The SDCs set the mode's static inputs as case
+values. Note that the flow's routed netlist
+leaves out the antenna diodes, which its SPEF routes through. Timing of the
+routed block with its SPEF should therefore use a netlist written again from
+the final database (``flow/flat/write_netlist.tcl``), as ``make
+flat-timing`` does.
+
+
+10  Rebuild
+===========
+
+The repository builds every level from a clean checkout with the installed
+tools and the kit. The flow's thread counts are pinned at 8
+(``PARTITION_CORES``, ``TOP_CORES``), since only then does a build repeat
+exactly. The following table gives the main make targets and what each
+gives.
+
+====================================  ===========================================================
+Target                                Result
+====================================  ===========================================================
+``make signoff``                      both levels from synthesis to GDS and views, the sign-off
+                                      command at both levels and the project's own checks
+``make partition-all``                the partition to GDS, extraction, LEF and Liberty per
+                                      corner, stage reports and picture (``build/dsc_partition``)
+``make partition-signoff``            the partition's sign-off run (``build/signoff/dsc_partition``)
+``make top-all``                      the top to GDS with its post-route stage, extraction, LEF
+                                      and Liberty per corner, timing report and picture
+                                      (``build/dsc_top``)
+``make signoff-top``                  the top's flow and sign-off run (``build/signoff/dsc_top``)
+``make handoff``                      the views of section 9 in ``build/handoff``
+``make own-checks``                   flat timing, clock insertion, scan shift, flat memory BIST
+                                      and the four-state check on the final netlists
+``make flat-timing``                  timing of both routed levels together in every mode and
+                                      corner (``build/flat/timing``)
+``make clock-insertion``              pixel-clock insertion, skew and leaf window, flat
+                                      (``build/flat/clock``)
+``make scan-shift``, ``mbist-flat``,  scan shift through every chain, memory BIST and the
+``xcheck``                            four-state check, each on gate netlists (``build/tests``)
+``make ir-maps``                      IR drop maps of both levels from their sign-off runs
+                                      (``build/ir``)
+``make tap-currents``                 current per supply tap from the top's sign-off run
+``make cell-count``                   placed cells of both levels by class and stage
+                                      (``build/tests/cells``)
+``make ci``                           reference model, bench, coverage and mutants at both
+                                      levels, the partition through placement, early sign-off
+                                      checks and the floorplan check
+====================================  ===========================================================
+
+The partition took 28 minutes from synthesis to its views and its sign-off
+run 37 minutes (run R10). The top's flow took 96 minutes to the filled
+route beside other runs, its post-route stage with the final stages 55
+minutes, and its sign-off run 151 minutes (run R16). With ``make -j3
+signoff`` the partition's sign-off runs beside the top's flow.
