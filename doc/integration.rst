@@ -59,8 +59,8 @@ south  ``scan_in[15:12]``, ``scan_out[15:12]``      Metal2    x 5,563.20 to 5,58
 =====  ===========================================  ========  ====================
 
 Each partition's four chains enter and leave below that partition, at 1/8,
-3/8, 5/8 and 7/8 of the width. The functions of the ports are given in the interface specification,
-section 1.
+3/8, 5/8 and 7/8 of the width. The functions of the ports are given in the
+interface specification, section 1.
 
 
 3  Supply taps
@@ -128,7 +128,7 @@ Its own leaves must land in the same 3.6 to 4.2 ns window at the slow
 corner, counted from the same source edge as this block's ``pix_clk`` pin,
 and the registers at its end of the pixel stream should be clocked at the
 mean arrival of this block's pixel port registers (3.901 ns at slow on R16),
-because the port budgets of section 5 count from that arrival. A clock
+because the port budgets of section 5.1 count from that arrival. A clock
 driver at the pin that is weaker than ``sg13g2_buf_4`` moves every arrival
 of the block later by the difference. The beamformer and the neighbouring
 ring node are balanced to the acquisition and ring arrivals in the same way.
@@ -136,8 +136,11 @@ ring node are balanced to the acquisition and ring arrivals in the same way.
 In shift mode all three clocks run at 25 MHz.
 
 
-5  Port budgets
-===============
+5  Interfaces
+=============
+
+5.1  Port budgets
+-----------------
 
 The port budgets are the delays outside the block. They count from the mean
 clock arrival at the block's own port registers (section 4), and every
@@ -161,7 +164,7 @@ Ports                                      Clock       Input delay  Output delay
                                                        period       period
 =========================================  ==========  ===========  ============
 
-The scan ports take the clock of their chain (section 8), which gives 3 ns
+The scan ports take the clock of their chain (section 7), which gives 3 ns
 on ``pix_clk``, 6 ns on ``acq_clk`` and 12 ns on ``ring_clk`` in the func
 and bist modes, and 12 ns on every chain in shift mode. Inputs are driven
 by ``sg13g2_buf_4`` and outputs loaded with 20 fF. The spread of the port
@@ -172,9 +175,21 @@ registers' clock arrivals around the mean was at most 0.249 ns on
 The resets carry no budget. Inside the block each reset reaches every
 register within one pixel period (10 ns).
 
+5.2  Ring node addressing
+-------------------------
 
-6  Resets and mode changes
-==========================
+The block has one ring node, addressed by its position. A frame reaches it
+with HOP = 0, so the host sets HOP to the number of nodes that the frame
+passes before this block. Every node decreases HOP by 1, and this node
+forwards every frame 13 ring cycles after it enters. The frame format and
+commands are given in the interface specification, section 7.
+
+
+6  Resets and modes
+===================
+
+6.1  Resets and mode changes
+----------------------------
 
 Each domain has its own active-low reset (``pix_rst_n``, ``acq_rst_n``,
 ``ring_rst_n``). A reset is asserted asynchronously and takes effect
@@ -195,21 +210,7 @@ the banks' write clock from ``acq_clk`` to ``pix_clk``. ``scan_enable`` and
 must be reset after scan, because shift leaves arbitrary state in every
 flop.
 
-
-7  Ring node addressing
-=======================
-
-The block has one ring node, addressed by its position. A frame reaches it
-with HOP = 0, so the host sets HOP to the number of nodes that the frame
-passes before this block. Every node decreases HOP by 1, and this node
-forwards every frame 13 ring cycles after it enters. The frame format and
-commands are given in the interface specification, section 7.
-
-
-8  Test
-=======
-
-8.1  Static test signals
+6.2  Static test signals
 ------------------------
 
 The following table gives the values of the static inputs in each mode.
@@ -226,8 +227,9 @@ bist       0                0              1               tied 0
 In ``test_mode`` every reset synchroniser and reset register is bypassed, so
 the reset inputs act directly, and the clock gates are enabled.
 
-8.2  Scan chains
-----------------
+
+7  Scan chains
+==============
 
 The block has 24 chains. None crosses a clock domain or a level, and none
 holds more than 1,000 flops. Reset registers and synchroniser flops are in
@@ -255,8 +257,8 @@ Port bit        Level      Instance    Clock       Flops
 A complete load therefore takes 439 shift cycles. All chains shift at
 once at 25 MHz.
 
-8.3  Memory BIST
-----------------
+8  Memory BIST
+==============
 
 BIST tests all 19 SRAMs with March C- on solid and checkerboard backgrounds
 at 100 MHz. It is run as follows:
