@@ -43,3 +43,34 @@ model tests and all testbench runs pass.
 The top was placed with a stand-in partition and without scan in R2, so its
 count here is an estimate. The counts at 14 iterations with the real
 partition views are in the top's next placement record.
+
+
+3  Counts as built
+==================
+
+The final databases of R10 (partition) and R16 (top) were counted by class
+and by the stage at which each cell first appears (``make cell-count``,
+``openroad -threads 1``, about one minute). The following lines are from its
+report.
+
+::
+
+    dsc_partition   synth  floorplan  place   cts   grt  route  final  total
+    placed          15484        970   1339  1047    85      0      0  18925
+    with diodes     15484        970   1339  1047   390     11      0  19241
+
+    dsc_top         synth  floorplan  place   cts   grt  route    eco  total
+    placed          16192        571   2756  1402   150      0    656  21727
+    with diodes     16192        571   2756  1402  1027     29    929  22906
+
+The logic column equals the sign-off size check's count (15,484 and 16,192)
+and the placed totals equal the sign-off ``placed_cells`` less the antenna
+diodes. The partition's 19,241 placed cells that earlier figures give
+therefore include its 316 diodes, while the top's 21,727 leave its 1,179
+out. Counted alike, the block holds 97,427 placed cells (99,870 with
+diodes). The counts by class and the excess over the first estimate are in
+the specification, section 8.
+
+``make cell-count-bad`` adds one buffer whose name fits no class to a copy
+of the partition's database and sees the count stop on it. The counts were
+not repeated on any other layout.
