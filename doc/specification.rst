@@ -491,9 +491,9 @@ fast-corner hold where sign-off read +3.5 ps, the worst capacitance net
 (``place9288``) had 27% more wire capacitance at sign-off than on the
 stage's extraction, and a range-table data input below 0.45 ns in the stage
 reached 0.572 ns. On R10 the fast hold of the bank data inputs went from
-+0.158 ns at global route to +0.021 ns on extraction. A level is therefore
-closed only when its sign-off run, at both levels, meets the following
-margins.
++0.158 ns at global route to +0.021 ns on extraction. The design is
+therefore closed only when the sign-off runs of both levels meet the
+following margins.
 
 * Fast-corner hold is at least +20 ps.
 * No net is above 90% of its capacitance limit, and no pin above 90% of its
@@ -847,10 +847,10 @@ with antenna diodes   19,241        22,906        99,870         R10, R16
 first estimate        14,000        16,000        72,000
 ====================  ============  ============  =============  ========
 
-Note that the partition's earlier figure of 19,241 placed cells includes its
-316 antenna diodes, as the sign-off command's ``placed_cells`` does, while
-the top's 21,727 leaves its 1,179 out. Counted alike, the block holds 97,427
-placed cells, or 99,870 with diodes.
+Note that the sign-off command's figure ``placed_cells`` includes the
+antenna diodes (19,241 and 22,906), so the two placed rows must not be
+mixed. The partition's 19,241 and the top's 21,727 together would give
+about 98,700, which counts diodes at one level only.
 
 The ``cells`` setting of the specification's limits (28,000 for the
 partition, 32,000 for the top) is a ceiling on synthesis at twice each
