@@ -2,35 +2,16 @@
 # stage_report.tcl : slack and clock insertion per corner
 #==============================================================================
 
-set results $::env(RESULTS_DIR)
-set stage   $::env(REPORT_STAGE)
-
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $results/$stage.odb
+source flow/common/load_level.tcl
+load_level $::env(REPORT_STAGE)
 
 #------------------------------------------------------------------------------
-# Parasitics and constraints
+# Constraints for the sink arrivals
 #------------------------------------------------------------------------------
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[file exists $results/${stage}_slow.spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results/${stage}_$corner.spef
-  }
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
 
 # Insertion counts from the clock pins with an ideal edge, as in the
-# abstract views, and the window is specified before derate.
-set ::clock_tree_built 1
+# abstract views, and the window is specified before derate. No mode holds a
+# clock gate here, so the figures cover every sink of every mode.
 read_sdc flow/partition/abstract.sdc
 set_clock_latency -source 0 [all_clocks]
 unset_timing_derate
@@ -80,6 +61,15 @@ dict for {name pin} $sinks {
 # Insertion and skew
 #------------------------------------------------------------------------------
 
+foreach clock {pix_clk acq_clk} {
+  foreach corner {slow fast} {
+    if {![dict exists $table [list $clock $corner all]]} {
+      utl::error FLW 94 "no $clock sink arrival at $corner"
+    }
+  }
+}
+
+# min_ns to max_ns is the leaf window from the partition's clock pins
 puts [format "%-8s %-5s %-5s %6s %8s %8s %8s %8s" \
         clock corner group sinks min_ns max_ns mean_ns skew_ns]
 foreach key [lsort [dict keys $table]] {
@@ -106,7 +96,10 @@ foreach clock {pix_clk acq_clk} {
     foreach {check delay} {setup max hold min} {
       set worst [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay \
                    -group_path_count 1 -sort_by_slack]
-      set wns [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
+      if {![llength $worst]} {
+        utl::error FLW 93 "no $check path on $clock at $corner with $::env(PARTITION_SDC)"
+      }
+      set wns [sta::time_sta_ui [[lindex $worst 0] slack]]
 
       # The timer frees the paths of one search at the next.
       set failing [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay \
@@ -121,6 +114,14 @@ foreach clock {pix_clk acq_clk} {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    puts "\nWorst $check path, $::env(PARTITION_SDC), $corner"
+    report_checks -path_delay $delay -scenes $corner -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 3
+  }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 #------------------------------------------------------------------------------

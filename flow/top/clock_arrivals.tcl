@@ -40,15 +40,16 @@ proc partition_latency_bounds {} {
   utl::error FLW 47 "no dsc_partition slow view among ADDITIONAL_SLOW_LIBS"
 }
 
-# Latest rising arrival of pix_clk at a pin, in ns, for one corner
-proc pix_arrival {pin corner} {
+# Latest rising arrival of pix_clk, or the named clock, at a pin, in ns, for
+# one corner
+proc pix_arrival {pin corner {clock pix_clk}} {
   set latest ""
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner clock]} continue
-    if {$path_corner ne $corner || $clock ne "pix_clk"} continue
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner path_clock]} continue
+    if {$path_corner ne $corner || $path_clock ne $clock} continue
     set time [sta::time_sta_ui [$path arrival]]
     if {$latest eq "" || $time > $latest} { set latest $time }
   }
@@ -108,11 +109,11 @@ proc pix_sink_groups {} {
 }
 
 # min, max and mean arrival of a list of pins
-proc arrival_spread {pins corner} {
+proc arrival_spread {pins corner {clock pix_clk}} {
   sta::worst_slack_cmd max
   set times {}
   foreach pin $pins {
-    set time [pix_arrival $pin $corner]
+    set time [pix_arrival $pin $corner $clock]
     if {$time ne ""} { lappend times $time }
   }
   if {![llength $times]} { return {} }

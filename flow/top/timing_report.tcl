@@ -2,40 +2,14 @@
 # timing_report.tcl  Slack per clock, corner and mode of a top stage
 # ============================================================================
 
-# Reads the stage's extracted parasitics where they exist, else the global
-# route or placement estimate, and prints worst and total slack per clock for
-# each of the three sign-off modes (recovery and removal as the group
-# 'asynchronous'), then the design rule violators.
-set results $::env(RESULTS_DIR)
-set stage   $::env(REPORT_STAGE)
+source flow/common/load_level.tcl
+load_level $::env(REPORT_STAGE)
 
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $results/$stage.odb
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[file exists $results/${stage}_slow.spef] && [file exists $results/${stage}_fast.spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results/${stage}_$corner.spef
-  }
-  puts "parasitics: extracted ($stage)"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  puts "parasitics: global route estimate"
-} else {
-  estimate_parasitics -placement
-  puts "parasitics: placement estimate"
-}
-set ::clock_tree_built 1
-
-puts [format "%-5s %-12s %-5s %-5s %9s %9s %6s" mode group corner check wns_ns tns_ns failing]
 foreach mode {func shift bist} {
   read_sdc flow/top/$mode.sdc
   set_propagated_clock [all_clocks]
+
+  puts [format "%-5s %-12s %-5s %-5s %9s %9s %6s" mode group corner check wns_ns tns_ns failing]
   # Recovery and removal checks form the group 'asynchronous'.
   foreach clock {pix_clk acq_clk ring_clk asynchronous} {
     foreach corner {slow fast} {
@@ -57,15 +31,23 @@ foreach mode {func shift bist} {
       }
     }
   }
+
+  # Worst setup and hold path of the mode
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      if {![llength [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1]]} {
+        utl::error FLW 92 "no $check path in $mode mode at $corner"
+      }
+      puts "\nWorst $check path, $mode mode, $corner"
+      report_checks -path_delay $delay -scenes $corner -group_path_count 5 -format end
+      report_checks -path_delay $delay -scenes $corner -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 3
+    }
+  }
 }
 
-# Worst paths and rule violators in functional mode
+# Rule violators in functional mode
 read_sdc flow/top/func.sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
-  report_checks -path_delay min -scenes $corner -fields {slew cap input_pins fanout}
-}
-report_checks -path_delay max -scenes slow -fields {slew cap input_pins fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
