@@ -104,18 +104,19 @@ flat-timing: $(FLAT_TIMING_JOBS)
 	$(call flat_verdicts,$(addprefix $(FLAT_BUILD)/timing/,$(FLAT_TIMING_RUNS)))
 
 # ----------------------------------------------------------------------------
-# Pixel-clock insertion and skew, every corner
+# Clock insertion and skew, every mode and corner
 # ----------------------------------------------------------------------------
-CLOCK_INSERTION_JOBS = $(addprefix clock-insertion-,$(FLAT_CORNERS))
+CLOCK_INSERTION_JOBS = $(addprefix clock-insertion-,$(FLAT_TIMING_RUNS))
 
 .PHONY: $(CLOCK_INSERTION_JOBS)
 
 $(CLOCK_INSERTION_JOBS): clock-insertion-%: $(FLAT_FLOW_NETLISTS)
 	$(call flat_session,flow/flat/clock_insertion.tcl,$(FLAT_BUILD)/clock/$*, \
-	  FLAT_CORNER=$* FLAT_SDC=flow/top/func.sdc)
+	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	  FLAT_SDC=flow/top/$(word 1,$(subst -, ,$*)).sdc)
 
 clock-insertion: $(CLOCK_INSERTION_JOBS)
-	$(call flat_verdicts,$(addprefix $(FLAT_BUILD)/clock/,$(FLAT_CORNERS)))
+	$(call flat_verdicts,$(addprefix $(FLAT_BUILD)/clock/,$(FLAT_TIMING_RUNS)))
 
 # ----------------------------------------------------------------------------
 # Bad cases
@@ -145,7 +146,7 @@ FLAT_BAD_SINK      = ^FAIL  SRAM clock pin u_part0/u_bank0[.]u_macro/A_CLK is mi
 
 clock-insertion-bad: $(FLAT_FLOW_NETLISTS)
 	$(call flat_session,flow/flat/clock_insertion.tcl,$(FLAT_BAD_BUILD)/tight_clock, \
-	  FLAT_CORNER=slow FLAT_SDC=flow/top/func.sdc \
+	  FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=flow/top/func.sdc \
 	  FLAT_CLOCK_TARGETS=$(FLAT_BAD_CASES)/clock_targets_tight.tcl)
 	$(call flat_expect_failure,$(FLAT_BAD_BUILD)/tight_clock,$(FLAT_BAD_INSERTION))
 	$(call flat_expect_failure,$(FLAT_BAD_BUILD)/tight_clock,$(FLAT_BAD_SINK))

@@ -2,7 +2,8 @@
 # clock_insertion.tcl  Pixel-clock insertion and skew over every sink
 # ============================================================================
 
-set tool "clock-insertion"
+set mode $::env(FLAT_MODE)
+set tool "clock-insertion $mode"
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
@@ -69,8 +70,8 @@ foreach pin [all_registers -clock pix_clk -edge_triggered -clock_pins] {
   dict set sinks $name [list [expr {$level eq "top" ? "top flop" : "partition flop"}] $pin]
 }
 
-proc on_pix_clk {pin} {
-  expr {"pix_clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]}
+proc on_clock {pin {clock pix_clk}} {
+  expr {$clock in [lmap each [get_property $pin clocks] { get_name $each }]}
 }
 
 # SRAM clock pins must be exactly the listed ones
@@ -78,7 +79,7 @@ set sram_missing {}
 foreach {instance pins} $sram_clock_pins {
   foreach name $pins {
     set pin [get_pins -quiet $instance/$name]
-    if {$pin eq "" || ![on_pix_clk $pin]} {
+    if {$pin eq "" || ![on_clock $pin]} {
       lappend sram_missing $instance/$name
       continue
     }
@@ -90,7 +91,7 @@ foreach macro [all_registers -clock pix_clk] {
   if {![get_property $macro is_memory]} continue
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
     set name [get_full_name $pin]
-    if {[string match *CLK [get_property $pin name]] && ![dict exists $sinks $name] && [on_pix_clk $pin]} {
+    if {[string match *CLK [get_property $pin name]] && ![dict exists $sinks $name] && [on_clock $pin]} {
       lappend sram_extra $name
     }
   }
@@ -129,11 +130,10 @@ foreach name $sram_extra   { fail "SRAM clock pin $name is on pix_clk but not li
 # ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
-set source_pin [sta::get_port_pin [get_ports pix_clk]]
-
-# Rising arrival at every sink, less any source latency at the pix_clk port
-proc measure {label} {
-  global sinks source_pin
+# Rising arrival at every sink, less any source latency at the clock's port
+proc measure {label {clock pix_clk} {sinks ""}} {
+  if {$sinks eq ""} { set sinks $::sinks }
+  set source_pin [sta::get_port_pin [get_ports $clock]]
   sta::find_timing
   set source [get_property $source_pin arrival_max_rise]
   set arrivals {}
@@ -161,9 +161,10 @@ proc statistics {arrivals} {
   return [lmap value [list $low $high $mean [expr {$high - $low}]] { format %.3f $value }]
 }
 
-proc kind_arrivals {arrivals kind} {
+proc kind_arrivals {arrivals kind {sinks ""}} {
+  if {$sinks eq ""} { set sinks $::sinks }
   dict filter $arrivals script {name arrival} {
-    expr {[lindex [dict get $::sinks $name] 0] eq $kind}
+    expr {[lindex [dict get $sinks $name] 0] eq $kind}
   }
 }
 
@@ -174,12 +175,14 @@ set_timing_derate -late $late_derate
 set derated_arrivals [measure derated]
 set derated [statistics $derated_arrivals]
 
+set tree_summary {}
 if {![llength $nominal] || ![llength $derated]} {
   stop "no arrival measured at any sink"
 }
 lassign $derated low high mean skew
 
 section "Insertion from the pix_clk port (ns)"
+emit "Mode $mode from $sdc, with every clock gate taken as open."
 emit "Late arrivals with set_timing_derate -late $late_derate on cell and net delays, early derate 1.0."
 emit "Arrivals count from the pix_clk edge at the port and include the SDC's port driver (sg13g2_buf_4)."
 emit
@@ -212,6 +215,39 @@ if {$corner eq "slow"} {
 }
 
 # ----------------------------------------------------------------------------
+# Acquisition and ring trees
+# ----------------------------------------------------------------------------
+section "Insertion of acq_clk and ring_clk from their ports (ns)"
+emit "Reported, not judged. Late arrivals with the same derate as pix_clk."
+emit
+emit [format "%-10s %-18s %8s %8s %8s %8s %8s" clock kind sinks min max mean spread]
+foreach clock {acq_clk ring_clk} {
+  set tree {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![on_clock $pin $clock]} continue
+    set kind [expr {[get_property [get_cells -of_objects $pin] is_memory] ? "SRAM clock pin" : "flop"}]
+    dict set tree [get_full_name $pin] [list $kind $pin]
+  }
+  if {![dict size $tree]} {
+    fail "no sink on $clock"
+    continue
+  }
+  unset_timing_derate
+  set tree_nominal [statistics [measure "$clock nominal" $clock $tree]]
+  set_timing_derate -late $late_derate
+  set tree_derated [measure "$clock derated" $clock $tree]
+  foreach kind {flop "SRAM clock pin"} {
+    set part [kind_arrivals $tree_derated $kind $tree]
+    if {![dict size $part]} continue
+    emit [format "%-10s %-18s %8d %8s %8s %8s %8s" $clock $kind [dict size $part] {*}[statistics $part]]
+  }
+  set tree_figures [statistics $tree_derated]
+  emit [format "%-10s %-18s %8d %8s %8s %8s %8s" $clock all [dict size $tree_derated] {*}$tree_figures]
+  emit [format "%-10s %-18s %8d %8s %8s %8s %8s" $clock "all, no derate" [dict size $tree_derated] {*}$tree_nominal]
+  dict set tree_summary $clock [lrange $tree_figures 0 1]
+}
+
+# ----------------------------------------------------------------------------
 # Earliest and latest sinks
 # ----------------------------------------------------------------------------
 set earliest [lrange [lsort -real -stride 2 -index 1 $derated_arrivals] 0 19]
@@ -227,7 +263,8 @@ foreach {title pairs} [list "Earliest sinks, derated (ns)" $earliest "Latest sin
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-set summary [format "insertion %s to %s ns, mean %s, skew %s ns, %d sinks (%d top flops, %d partition flops, %d SRAM clock pins on %d macros); late derate %s; top %s, partition %s" \
+set trees [join [lmap {clock span} $tree_summary { format "%s %s to %s ns" $clock {*}$span }] ", "]
+set summary [format "insertion %s to %s ns, mean %s, skew %s ns, %d sinks (%d top flops, %d partition flops, %d SRAM clock pins on %d macros); %s; late derate %s; top %s, partition %s" \
                $low $high $mean $skew [dict size $sinks] $top_flops $partition_flops $sram_found $macros \
-               $late_derate [dict get $top_views rc] [dict get $partition_views rc]]
+               $trees $late_derate [dict get $top_views rc] [dict get $partition_views rc]]
 verdict [expr {![llength $failures]}] $summary

@@ -147,6 +147,20 @@ foreach check {setup hold} {
 }
 
 # ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+foreach {check side} {setup max hold min} {
+  section "Worst $check path"
+  set text [string trimright [captured {
+    report_checks -path_delay $side -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3
+  }]]
+  if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
+    fail "no $check path reported"
+  }
+  emit $text
+}
+
+# ----------------------------------------------------------------------------
 # Paths across the partition boundary
 # ----------------------------------------------------------------------------
 # Boundary pins of all four instances, by port name without its bit index
