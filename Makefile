@@ -111,24 +111,9 @@ ir-maps:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-HANDOFF = build/handoff
-
-handoff: partition-abstract top-all
-	mkdir -p $(HANDOFF)/dsc_partition $(HANDOFF)/dsc_top
-	cp $(PARTITION_FINAL)/6_final.gds $(HANDOFF)/dsc_partition/dsc_partition.gds
-	cp $(PARTITION_FINAL)/6_final.v $(HANDOFF)/dsc_partition/dsc_partition.v
-	cp $(PARTITION_FINAL)/dsc_partition.lef $(PARTITION_FINAL)/dsc_partition_*.lib $(HANDOFF)/dsc_partition/
-	for corner in slow typ fast; do \
-	  cp $(PARTITION_FINAL)/6_final_$$corner.spef $(HANDOFF)/dsc_partition/dsc_partition_$$corner.spef || exit 1; \
-	done
-	cp flow/partition/func.sdc flow/partition/shift.sdc flow/partition/bist.sdc flow/partition/partition.sdc $(HANDOFF)/dsc_partition/
-	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/dsc_top/dsc_top.gds
-	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/dsc_top/dsc_top.v
-	cp $(TOP_FINAL)/dsc_top.lef $(TOP_FINAL)/dsc_top_*.lib $(HANDOFF)/dsc_top/
-	for corner in slow typ fast; do \
-	  cp $(TOP_FINAL)/6_final_$$corner.spef $(HANDOFF)/dsc_top/dsc_top_$$corner.spef || exit 1; \
-	done
-	cp flow/top/func.sdc flow/top/shift.sdc flow/top/bist.sdc flow/top/common.sdc $(HANDOFF)/dsc_top/
+# 'make handoff' builds both levels and collects their views and reports in
+# $(HANDOFF). 'make handoff-collect' only reads finished results.
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Housekeeping
