@@ -22,24 +22,37 @@ test ports are on the south edge. The north edge has supply taps only.
 2  Views
 ========
 
-The block is handed over with the views in the following table. The make
-flow of the repository builds them from a clean checkout.
+The block is handed over with the views in the following table. ``make
+handoff`` builds both levels from a clean checkout and collects the views of
+each level, with a manifest of their sizes and SHA-1 sums, in
+``build/handoff``. ``make handoff-collect`` collects them from a finished
+build without running the flow again.
 
 ==========  ===============================  =============================================
 View        Levels                           Variants
 ==========  ===============================  =============================================
-GDS         ``dsc_top``, ``dsc_partition``   one
-LEF         ``dsc_top``                      one abstract with pins, blockages and taps
-Liberty     ``dsc_top``                      ``slow_1p08V_125C`` and ``fast_1p32V_m40C``
-netlist     ``dsc_top``, ``dsc_partition``   Verilog, after routing
-SPEF        ``dsc_top``, ``dsc_partition``   maximum RC and minimum RC
-SDC         ``dsc_top``                      one per mode: func, shift, bist
-reports     both levels                      timing and clock reports per mode, IR maps
-                                             before and after hot-spot repair
+GDS         ``dsc_top``, ``dsc_partition``   one, the top with the partitions merged
+LEF         ``dsc_top``, ``dsc_partition``   one abstract with pins, blockages and taps
+Liberty     ``dsc_top``, ``dsc_partition``   ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+                                             ``fast_1p32V_m40C``, one session per corner
+netlist     ``dsc_top``, ``dsc_partition``   Verilog after routing, antenna diodes kept
+SPEF        ``dsc_top``, ``dsc_partition``   slow, typ and fast
+SDC         ``dsc_top``, ``dsc_partition``   one per mode: func, shift, bist
+reports     both levels and flat             timing and clock reports per mode and corner
+IR maps     both levels                      ``make ir-maps``, from the sign-off runs
 ==========  ===============================  =============================================
 
 The Liberty models carry the port timing of the interface specification,
-section 3. The SDCs set the mode's static inputs as case values.
+section 3. The netlist keeps the antenna diodes because the SPEF routes
+through their pins. The three SPEF files come from one extraction with the
+kit's nominal rules, with the capacitance scaled by 1.12 (slow), 1.00 (typ)
+and 0.88 (fast) and the resistance left nominal.
+
+Each SDC is written by the timer from the project's constraints of that mode
+on the routed level, so it stands alone. It holds the mode's static inputs as
+case values, propagated clocks, the 5% derate and the port budgets. The
+budgets refer to the register nearest the mean clock arrival at the slow
+corner (``-reference_pin``), and loads are in the kit's library units (pF).
 
 
 3  Supply taps

@@ -85,8 +85,9 @@ runs `make ci`. The main targets are:
 | `make partition-place`, `make top-place` | flow stages per level (see `flow/*.mk`) |
 | `make top-eco` | post-route ECO of the top (driver sizing for capacitance, partition balance, region alignment and pixel-clock window, clock fanout, slew and far clock pins, port, partition-output and SRAM-input buffers, sizing, hold, design rules, routing again) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels in `build/handoff` |
-| `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window |
+| `make handoff` | both levels built, then `make handoff-collect`: GDS, LEF, Liberty (slow, typ, fast), netlist, SPEF (slow, typ, fast) and one SDC per mode of both levels, timing and clock reports of every mode and corner at both levels and flat, and a manifest, in `build/handoff` (`HANDOFF=`) |
+| `make handoff-bad` | the collection must stop on a missing view (`tests/cases/handoff_missing`) |
+| `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window, acquisition and ring tree insertion |
 | `make xcheck`, `make scan-shift`, `make mbist-flat` | the project's own checks |
 
 Build output goes to `build/`, which is not part of the repository.
