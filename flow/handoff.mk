@@ -4,7 +4,7 @@
 
 .PHONY: handoff handoff-collect handoff-views handoff-netlists handoff-sdc \
         handoff-reports handoff-partition-reports handoff-top-timing \
-        handoff-top-clock handoff-flat-reports handoff-manifest handoff-excerpt \
+        handoff-top-clock handoff-flat-reports handoff-manifest handoff-verdicts handoff-excerpt \
         handoff-bad handoff-sdc-bad
 
 HANDOFF       ?= build/handoff
@@ -25,8 +25,11 @@ HANDOFF_CORNERS = slow typ fast
 handoff: partition-abstract top-all
 	$(MAKE) --no-print-directory handoff-collect HANDOFF=$(HANDOFF)
 
+# A flat check that fails still leaves its report, so the manifest is
+# written first and the verdicts fail the target after it.
 handoff-collect: handoff-views handoff-netlists handoff-sdc handoff-reports
 	$(MAKE) --no-print-directory handoff-manifest HANDOFF=$(HANDOFF)
+	$(MAKE) --no-print-directory handoff-verdicts HANDOFF=$(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Layout, abstract, timing and parasitic views
@@ -100,8 +103,13 @@ handoff-top-clock:
 	  RUN_SCRIPT=flow/top/clock_report.tcl RUN_LOG_NAME_STEM=clock CLOCK_STAGE=6_final \
 	  CLOCK_MODES="$(HANDOFF_MODES)"
 
+HANDOFF_VERDICTS = $(foreach kind,timing clock,$(addprefix $(HANDOFF_REPORTS)/flat/$(kind)/,$(FLAT_TIMING_RUNS)))
+
 handoff-flat-reports: handoff-netlists
-	$(MAKE) --no-print-directory $(HANDOFF_FLAT) flat-timing clock-insertion
+	$(MAKE) --no-print-directory $(HANDOFF_FLAT) $(FLAT_TIMING_JOBS) $(CLOCK_INSERTION_JOBS)
+
+handoff-verdicts:
+	$(call flat_verdicts,$(HANDOFF_VERDICTS))
 
 # ----------------------------------------------------------------------------
 # Manifest
@@ -126,6 +134,7 @@ handoff-manifest:
 	rm -f $(HANDOFF)/manifest.txt
 	{ echo "# Hand-off of dsc_partition ($(HANDOFF_PARTITION_RESULTS)) and dsc_top ($(HANDOFF_TOP_RESULTS))"; \
 	  echo "# written by make handoff-manifest at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	  for stem in $(HANDOFF_VERDICTS); do echo "# $$(cat $$stem.verdict 2>/dev/null || echo "$$stem: no verdict")"; done; \
 	  printf '%-46s %12s  %s\n' file bytes sha1; \
 	  cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
 	    printf '%-46s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha1sum $$file | cut -d' ' -f1); \
