@@ -133,7 +133,7 @@ handoff-manifest:
 	exit $$status
 	rm -f $(HANDOFF)/manifest.txt
 	{ echo "# Hand-off of dsc_partition ($(HANDOFF_PARTITION_RESULTS)) and dsc_top ($(HANDOFF_TOP_RESULTS))"; \
-	  echo "# written by make handoff-manifest at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	  echo "# written by make handoff-manifest at commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
 	  for stem in $(HANDOFF_VERDICTS); do echo "# $$(cat $$stem.verdict 2>/dev/null || echo "$$stem: no verdict")"; done; \
 	  printf '%-46s %12s  %s\n' file bytes sha1; \
 	  cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \

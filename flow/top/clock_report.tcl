@@ -86,12 +86,26 @@ foreach {mode sdc} $sdc_files {
   # Insertion and skew of each tree
   # --------------------------------------------------------------------------
   # The top's register and SRAM clock pins, and the partitions' clock pins
-  # apart, since a partition's leaves add its own latency to the pin.
+  # apart, since a partition's leaves add its own latency to the pin. The
+  # timer counts a partition's view as a register, so its pins are taken
+  # out, and pix_clk takes the top's sinks from the branch groups.
   puts ""
   puts [format "%-8s %-10s %-5s %-7s %6s %8s %8s %8s %8s" \
           clock sinks corner derate pins min_ns max_ns mean_ns skew_ns]
   foreach clock {pix_clk acq_clk ring_clk} {
-    set trees [list top [all_registers -clock $clock -clock_pins]]
+    set top_pins {}
+    if {$clock eq "pix_clk"} {
+      dict for {branch pins} $groups {
+        if {![string match pin_* $branch]} { lappend top_pins {*}$pins }
+      }
+    } else {
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "dsc_partition"} {
+          lappend top_pins $pin
+        }
+      }
+    }
+    set trees [list top $top_pins]
     if {$clock ne "ring_clk"} {
       lappend trees partition [lmap partition $partitions { get_pins $partition/$clock }]
     }
