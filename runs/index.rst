@@ -43,3 +43,8 @@ a recovery check, and the DRC count of R15 and R16 is that of the kit's main
 rules.
 R7, R11, R13 and R14 figures are the flow's, on OpenRCX extraction, and their
 DRC count is the router's; R14 gives the worst of its two trial layouts.
+
+The hand-off views and reports of the R16 top and the R10 partition are
+recorded in handoff_r16.rst, with an excerpt of the reports in
+handoff_reports_r16.txt. They come from ``make handoff-collect`` and build
+nothing, so they have no row of their own.
