@@ -21,13 +21,19 @@ Both levels give **SIGNOFF PASS**: the partition in R10 (29 checks) and the
 top in R16 (30 checks, 151 minutes), each in a complete run of the sign-off
 command. The top's DRC runs the kit's main rules without its extra rules,
 as a release run does for a design of over 10,000 cells (own row
-`top-extra-rules`). The project's own checks pass on the same layouts: flat
-timing in every mode and corner, pixel-clock insertion, skew and leaf
-window, scan shift through every chain, flat memory BIST and the four-state
-check. The RTL is frozen and the testbench passes at both levels. R16's
+`top-extra-rules`). In R16 the project's own checks passed on the same
+layouts: flat timing in every mode and corner, pixel-clock insertion, skew
+and leaf window, scan shift through every chain, flat memory BIST and the
+four-state check. The RTL is frozen and the testbench passes at both levels. R16's
 complete run used the top bench before `+test=mbist_pattern` was added; the
 bench with that run has passed the command's bench, coverage, mutants and
 gate-simulation checks in partial runs (R4).
+
+Flat timing read with the sign-off extraction of both levels, as the hand-off
+reports read it, misses hold at the fast corner by 14 ps on one top path to
+the lateral kernel table, which the top's own sign-off meets by 3.5 ps
+(`flat-hold-fast` in `signoff/pending`, runs/handoff_r16.rst). R16's own
+checks had read the top's nominal extraction.
 
 The top's post-route stage routes the whole top again, and three figures of
 R16 pass with little to spare: fast-corner hold (+3.5 ps), the leaf window's
@@ -51,7 +57,7 @@ carries this README.
 | Four-state check | no control output unknown after reset | pass on RTL, its elaboration and the final netlists | `make xcheck`, R11, R16 |
 | Setup, every mode | met | partition +1.145 ns (sign-off); top +0.647 ns setup and +0.466 ns recovery at slow (sign-off, 60 of 60 items) | R10, R16 |
 | Hold, slow and fast | met | partition +0.021 ns fast (sign-off); top +0.0035 ns fast (sign-off); flat +0.006 ns fast | R10, R16 |
-| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast; func slow setup +0.535 ns | `make flat-timing`, R16 |
+| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast; func slow setup +0.535 ns (R16, top nominal RC); with the sign-off extraction of both levels, hold -0.014 ns at fast in every mode | `make flat-timing`, R16, hand-off reports |
 | Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.318 ns (flat, slow) | `make clock-insertion`, R16 |
 | Pixel clock skew | at most 0.8 ns | 0.535 ns slow, 0.247 ns fast (flat) | `make clock-insertion`, R16 |
 | Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | 3.603 to 4.112 ns (flat) | `make clock-insertion`, R16 |
