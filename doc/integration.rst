@@ -284,27 +284,36 @@ afterwards and acquisition refills the banks.
 ========
 
 The block is handed over with the views in the following table. ``make
-handoff`` copies them from the build into ``build/handoff``.
+handoff`` builds both levels from a clean checkout and collects the views of
+each level, with a manifest of their sizes and SHA-1 sums, in
+``build/handoff``. ``make handoff-collect`` collects them from a finished
+build without running the flow again.
 
 ==========  ===============================  =============================================
 View        Levels                           Variants
 ==========  ===============================  =============================================
-GDS         ``dsc_top``, ``dsc_partition``   one
+GDS         ``dsc_top``, ``dsc_partition``   one, the top with the partitions merged
 LEF         ``dsc_top``, ``dsc_partition``   one abstract with pins, blockages and taps
-Liberty     ``dsc_top``, ``dsc_partition``   slow, typical and fast corner
-netlist     ``dsc_top``, ``dsc_partition``   Verilog, after routing
-SPEF        ``dsc_top``, ``dsc_partition``   slow, typical and fast corner
-SDC         ``dsc_top``, ``dsc_partition``   one per mode: func, shift, bist, and the
-                                             shared constraints
+Liberty     ``dsc_top``, ``dsc_partition``   ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+                                             ``fast_1p32V_m40C``, one session per corner
+netlist     ``dsc_top``, ``dsc_partition``   Verilog after routing, antenna diodes kept
+SPEF        ``dsc_top``, ``dsc_partition``   slow, typ and fast
+SDC         ``dsc_top``, ``dsc_partition``   one per mode: func, shift, bist
+reports     both levels and flat             timing and clock reports per mode and corner
+IR maps     both levels                      ``make ir-maps``, from the sign-off runs
 ==========  ===============================  =============================================
 
-The Liberty models are timing models of the routed block, one session per
-corner on its own extraction. The SDCs set the mode's static inputs as case
-values. Note that the flow's routed netlist
-leaves out the antenna diodes, which its SPEF routes through. Timing of the
-routed block with its SPEF should therefore use a netlist written again from
-the final database (``flow/flat/write_netlist.tcl``), as ``make
-flat-timing`` does.
+The Liberty models carry the port timing of the interface specification,
+section 3. The netlist keeps the antenna diodes because the SPEF routes
+through their pins. The three SPEF files come from one extraction with the
+kit's nominal rules, with the capacitance scaled by 1.12 (slow), 1.00 (typ)
+and 0.88 (fast) and the resistance left nominal.
+
+Each SDC is written by the timer from the project's constraints of that mode
+on the routed level, so it stands alone. It holds the mode's static inputs as
+case values, propagated clocks, the 5% derate and the port budgets. The
+budgets refer to the register nearest the mean clock arrival at the slow
+corner (``-reference_pin``), and loads are in the kit's library units (pF).
 
 
 10  Rebuild
@@ -328,7 +337,7 @@ Target                                Result
                                       and Liberty per corner, timing report and picture
                                       (``build/dsc_top``)
 ``make signoff-top``                  the top's flow and sign-off run (``build/signoff/dsc_top``)
-``make handoff``                      the views of section 9 in ``build/handoff``
+``make handoff``                      the views and reports of section 9 in ``build/handoff``
 ``make own-checks``                   flat timing, clock insertion, scan shift, flat memory BIST
                                       and the four-state check on the final netlists
 ``make flat-timing``                  timing of both routed levels together in every mode and
