@@ -8,7 +8,7 @@ JOBS    ?= 8
 
 .PHONY: all ci ci-function ci-flow vectors check-vectors model-test bench bench-partition \
         bench-top coverage-mutants early-partition early-top signoff signoff-partition \
-        signoff-top signoff-own-checks own-checks ir-maps handoff clean
+        signoff-top signoff-own-checks own-checks ir-maps ir-total ir-total-bad handoff clean
 
 all: ci
 
@@ -95,7 +95,7 @@ signoff-top: partition-abstract top-all
 signoff-own-checks: signoff-partition signoff-top
 	$(MAKE) --no-print-directory own-checks
 
-own-checks: flat-timing clock-insertion scan-shift mbist-flat
+own-checks: flat-timing clock-insertion scan-shift mbist-flat ir-total
 	$(MAKE) xcheck XCHECK_NETLIST=$(TOP_FINAL)/6_final.v XCHECK_PARTITION_NETLIST=$(PARTITION_FINAL)/6_final.v
 
 # ----------------------------------------------------------------------------
@@ -107,6 +107,36 @@ ir-maps:
 	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_partition/ir/VSS.voltage.csv build/ir/ir_partition_vss.png --limit-pct 0.5 --ground
 	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_top/ir/VDD.voltage.csv build/ir/ir_top_vdd.png --limit-pct 1.1
 	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_top/ir/VSS.voltage.csv build/ir/ir_top_vss.png --limit-pct 1.1 --ground
+
+# ----------------------------------------------------------------------------
+# IR drop of both levels at 1.25 times the virus power
+# ----------------------------------------------------------------------------
+# A partition cell sees the top's drop at the partition pins plus its own
+# level's drop, so the two sign-off runs are added and scaled to the power.
+IR_TOTAL           = $(PYTHON) flow/common/ir_total.py --instances 'u_part[0-9]' --factor 1.25 --limit-pct 2.0
+IR_TOTAL_PARTITION = build/signoff/dsc_partition
+IR_TOTAL_TOP       = build/signoff/dsc_top
+
+ir-total:
+	$(IR_TOTAL) --partition-run $(IR_TOTAL_PARTITION) --top-run $(IR_TOTAL_TOP)
+
+# The top run again, with its VSS voltage file cut short inside a line.
+IR_TOTAL_BAD = $(TESTS_BUILD)/ir_total_bad
+
+ir-total-bad:
+	rm -rf $(IR_TOTAL_BAD)
+	mkdir -p $(IR_TOTAL_BAD)/dsc_top/ir
+	ln -s $(abspath $(IR_TOTAL_TOP))/report.json $(IR_TOTAL_BAD)/dsc_top/report.json
+	ln -s $(abspath $(IR_TOTAL_TOP))/ir/* $(IR_TOTAL_BAD)/dsc_top/ir/
+	rm $(IR_TOTAL_BAD)/dsc_top/ir/VSS.voltage.csv
+	cp tests/cases/ir_total_bad/VSS.voltage.csv $(IR_TOTAL_BAD)/dsc_top/ir/
+	if $(IR_TOTAL) --partition-run $(IR_TOTAL_PARTITION) --top-run $(IR_TOTAL_BAD)/dsc_top \
+	     >$(IR_TOTAL_BAD)/ir_total.log 2>&1; then \
+	  echo "ir-total passed a truncated voltage file"; exit 1; \
+	fi
+	grep -q 'VSS.voltage.csv:4: unparsed line' $(IR_TOTAL_BAD)/ir_total.log
+	grep -q '^IR TOTAL FAIL' $(IR_TOTAL_BAD)/ir_total.log
+	@echo "ir-total-bad: failure seen as expected"
 
 # ----------------------------------------------------------------------------
 # Hand-off views

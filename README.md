@@ -55,7 +55,7 @@ carries this README.
 | Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.318 ns (flat, slow) | `make clock-insertion`, R16 |
 | Pixel clock skew | at most 0.8 ns | 0.535 ns slow, 0.247 ns fast (flat) | `make clock-insertion`, R16 |
 | Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | 3.603 to 4.112 ns (flat) | `make clock-insertion`, R16 |
-| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.014% (VSS) and 0.958% (VDD) with the partitions' current | R10, R16 |
+| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.014% (VSS) and 0.958% (VDD) with the partitions' current; both levels added up at 1.25 times the virus power 1.267% (VSS) and 1.223% (VDD) | R10, R16, `make ir-total` |
 | Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles); test=mbist passes in the command's gate simulation | R16 |
 | Scan | every chain shifts | 24 chains, 0 mismatches | R16 |
 | DRC and LVS | clean | partition clean (sign-off); top DRC clean with the kit's main rules (extra rules left out, as at a release) and LVS clean (sign-off) | R10, R16 |
@@ -88,6 +88,7 @@ runs `make ci`. The main targets are:
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels in `build/handoff` |
 | `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window |
 | `make xcheck`, `make scan-shift`, `make mbist-flat` | the project's own checks |
+| `make ir-total` | static drop of both levels added up from their sign-off runs and held to 2% at 1.25 times the virus power |
 
 Build output goes to `build/`, which is not part of the repository.
 
