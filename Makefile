@@ -101,12 +101,14 @@ own-checks: flat-timing clock-insertion scan-shift mbist-flat ir-total
 # ----------------------------------------------------------------------------
 # IR drop maps from the sign-off runs (red is each level's limit)
 # ----------------------------------------------------------------------------
+IR_MAPS ?= build/ir
+
 ir-maps:
-	mkdir -p build/ir
-	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_partition/ir/VDD.voltage.csv build/ir/ir_partition_vdd.png --limit-pct 0.5
-	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_partition/ir/VSS.voltage.csv build/ir/ir_partition_vss.png --limit-pct 0.5 --ground
-	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_top/ir/VDD.voltage.csv build/ir/ir_top_vdd.png --limit-pct 1.1
-	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_top/ir/VSS.voltage.csv build/ir/ir_top_vss.png --limit-pct 1.1 --ground
+	mkdir -p $(IR_MAPS)
+	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_partition/ir/VDD.voltage.csv $(IR_MAPS)/ir_partition_vdd.png --limit-pct 0.5
+	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_partition/ir/VSS.voltage.csv $(IR_MAPS)/ir_partition_vss.png --limit-pct 0.5 --ground
+	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_top/ir/VDD.voltage.csv $(IR_MAPS)/ir_top_vdd.png --limit-pct 1.1
+	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_top/ir/VSS.voltage.csv $(IR_MAPS)/ir_top_vss.png --limit-pct 1.1 --ground
 
 # ----------------------------------------------------------------------------
 # IR drop of both levels at 1.25 times the virus power

@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--ground", action="store_true", help="the net is a ground (drop = voltage)")
     parser.add_argument("--limit-pct", type=float, required=True, help="drop limit in %% of the supply")
     parser.add_argument("--width", type=int, default=400, help="picture width in pixels")
+    parser.add_argument("--hot-fraction", type=float, default=0.8,
+                        help="report the area at or above this fraction of the limit")
     arguments = parser.parse_args()
 
     points = read_drops(arguments.voltages, arguments.supply, arguments.ground)
@@ -88,10 +90,21 @@ def main():
               for row in worst]
     write_png(arguments.output, width, height, pixels)
 
+    # hot area, over bins that hold a pin
+    bin_width = (x_high - x_low) / width
+    bin_height = (y_high - y_low) / height
+    hot_bins = sum(1 for row in worst for value in row
+                   if value is not None and value >= arguments.hot_fraction * limit_volts)
+    filled_bins = sum(1 for row in worst for value in row if value is not None)
+    hot_mm2 = hot_bins * bin_width * bin_height / 1e6
+
     peak = max(p[2] for p in points)
     print(f"{arguments.voltages.name}: {len(points)} pins, worst drop {peak * 1000:.2f} mV "
           f"({100.0 * peak / arguments.supply:.3f}% of {arguments.supply} V), "
           f"limit {arguments.limit_pct}%, map {width}x{height} in {arguments.output}")
+    print(f"{arguments.voltages.name}: {hot_mm2:.3f} mm2 at or above {100 * arguments.hot_fraction:.0f}% "
+          f"of the limit ({hot_bins} of {filled_bins} bins of {bin_width:.1f} x {bin_height:.1f} um "
+          f"that hold a pin)")
     return 0
 
 
