@@ -55,7 +55,7 @@ carries this README.
 | Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.318 ns (flat, slow) | `make clock-insertion`, R16 |
 | Pixel clock skew | at most 0.8 ns | 0.535 ns slow, 0.247 ns fast (flat) | `make clock-insertion`, R16 |
 | Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | 3.603 to 4.112 ns (flat) | `make clock-insertion`, R16 |
-| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.014% (VSS) and 0.958% (VDD) with the partitions' current; both levels added up at 1.25 times the virus power 1.267% (VSS) and 1.223% (VDD) | R10, R16, `make ir-total` |
+| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.014% (VSS) and 0.958% (VDD) with the partitions' current; both levels added up at 1.25 times the virus power 1.267% (VSS) and 1.223% (VDD); the top's figure rests on the solver's tie of each partition's pins, and without it R17 estimates 1.56% (VDD) at the top | R10, R16, R17, `make ir-total` |
 | Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles); test=mbist passes in the command's gate simulation | R16 |
 | Scan | every chain shifts | 24 chains, 0 mismatches | R16 |
 | DRC and LVS | clean | partition clean (sign-off); top DRC clean with the kit's main rules (extra rules left out, as at a release) and LVS clean (sign-off) | R10, R16 |
