@@ -70,15 +70,15 @@ def read_log(path, net):
         lines = path.read_text().splitlines()
     except OSError as error:
         raise CheckError(f"{path}: unreadable ({error.strerror})") from None
-    for number_of_line, line in enumerate(lines, 1):
+    for line_number, line in enumerate(lines, 1):
         for pattern in LOG_LINES:
             match = pattern.match(line)
             if match:
                 break
         else:
-            raise CheckError(f"{path}:{number_of_line}: unparsed line: {line!r}")
+            raise CheckError(f"{path}:{line_number}: unparsed line: {line!r}")
         if line.startswith("[ERROR"):
-            raise CheckError(f"{path}:{number_of_line}: {line}")
+            raise CheckError(f"{path}:{line_number}: {line}")
         if match.re is LOG_LINES[2]:
             values.setdefault(match["key"], match["value"])
         finished = finished or line == "SCRIPT FINISHED"
@@ -104,8 +104,8 @@ def read_script(path):
     tokens = re.findall(r'"([^"]*)"|(\S+)', watts[1])
     if len(tokens) % 2 or any(bare for _, bare in tokens):
         raise CheckError(f"{path}: unparsed instance power list")
-    names = [quoted for quoted, _ in tokens]
-    power = {names[index]: number(names[index + 1], path) for index in range(0, len(names), 2)}
+    fields = [quoted for quoted, _ in tokens]
+    power = {fields[index]: number(fields[index + 1], path) for index in range(0, len(fields), 2)}
     return number(volts[1], path), power
 
 
