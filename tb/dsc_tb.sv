@@ -182,6 +182,9 @@ module dsc_tb;
   int     acq_range = 0;
   int     acq_junk_beam = -1;
   int     acq_stop_beam = -1;
+  int     acq_last_range = RANGES - 1;
+  int     acq_beam_ends [$];
+  int     acq_beams_left = 0;
   longint acq_cycle = 0;
   longint acq_accepted = 0;
   longint acq_beams_done = 0;
@@ -400,10 +403,13 @@ module dsc_tb;
   // ==========================================================================
   always @(negedge acq_clk) begin
     logic [15:0] sample;
-    sample       = frame_data[acq_beam * RANGES + acq_range][15:0];
+    if (acq_range < RANGES)
+      sample = frame_data[acq_beam * RANGES + acq_range][15:0];
+    else
+      sample = ~frame_data[acq_beam * RANGES + acq_range - RANGES][15:0];
     s_acq_tvalid = acq_streaming;
     s_acq_tuser  = acq_beam[6:0];
-    s_acq_tlast  = (acq_range == RANGES - 1);
+    s_acq_tlast  = (acq_range == acq_last_range);
     s_acq_tdata  = (acq_beam == acq_junk_beam) ? ~sample : sample;
   end
 
@@ -444,11 +450,17 @@ module dsc_tb;
     // advance on transfer
     if (s_acq_tvalid === 1'b1 && s_acq_tready === 1'b1) begin
       acq_accepted++;
-      if (acq_range == RANGES - 1) begin
+      if (acq_range == acq_last_range) begin
         if (acq_beam == acq_junk_beam)
           acq_junk_beam = -1;
         if (acq_beam == acq_stop_beam)
           acq_streaming = 1'b0;
+        if (acq_beams_left > 0) begin
+          acq_beams_left--;
+          if (acq_beams_left == 0)
+            acq_streaming = 1'b0;
+        end
+        acq_last_range = (acq_beam_ends.size() != 0) ? acq_beam_ends.pop_front() : RANGES - 1;
         acq_range = 0;
         acq_beam  = (acq_beam + 1) % BEAMS;
         acq_beams_done++;
@@ -942,7 +954,7 @@ module dsc_tb;
 
   // Common start: reset, stream the frame, load geometry and tables while
   // the banks fill, then enable once they are full.
-  task automatic start_and_enable(input string case_name);
+  task automatic start_and_fill(input string case_name);
     load_case(case_name, 1'b0);
     power_on();
     reg_check(REG_ID, ID_VALUE, "ID after reset");
@@ -951,6 +963,10 @@ module dsc_tb;
     load_tables(case_name);
     commit(case_name);
     wait_beams(fill_base, BEAMS + 1, "bank fill");
+  endtask
+
+  task automatic start_and_enable(input string case_name);
+    start_and_fill(case_name);
     enable(case_name);
   endtask
 
@@ -1112,6 +1128,94 @@ module dsc_tb;
     note($sformatf("%0d in-sector pixels in lines 0 to 15 after BIST", pattern_pixels));
     if (pattern_pixels < 1000)
       fail($sformatf("only %0d in-sector pixels in lines 0 to 15 after BIST", pattern_pixels));
+  endtask
+
+  // ==========================================================================
+  // Run: mbist_fault
+  // ==========================================================================
+  // The bank model holds the bit that +bank_fault names, so March C- must end
+  // with mbist_fail high. One fault per run, because mbist_fail is the OR of
+  // every bank's result.
+  task automatic run_mbist_fault();
+    string  fault_text;
+    longint bist_cycles;
+    watchdog_ns = 1.0e6;
+    if (!$value$plusargs("bank_fault=%s", fault_text)) begin
+      fail("test mbist_fault needs +bank_fault=INSTANCE:ADDRESS:BIT:VALUE");
+      end_run();
+    end
+    note($sformatf("stuck bit %s", fault_text));
+    power_on();
+
+    change_mode(1'b1);
+    wait_mbist_done(bist_cycles);
+    if (mbist_done !== 1'b1)
+      fail($sformatf("mbist_done not raised within %0d pixel cycles", MBIST_LIMIT_CYCLES));
+    else begin
+      note($sformatf("BIST done after %0d pixel cycles, mbist_fail %0b", bist_cycles, mbist_fail));
+      if (mbist_fail !== 1'b1)
+        fail($sformatf("BIST missed the stuck bit %s (mbist_fail low)", fault_text));
+    end
+    repeat (50) @(posedge pix_clk);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b1)
+      fail($sformatf("BIST result not held: mbist_done %0b, mbist_fail %0b", mbist_done, mbist_fail));
+    wait_ring_cycles(6);
+    status_check((1 << ST_MBIST_DONE) | (1 << ST_MBIST_FAIL), (1 << ST_MBIST_DONE) | (1 << ST_MBIST_FAIL),
+                 "STATUS after BIST with a stuck bit");
+
+    change_mode(1'b0);
+    repeat (20) @(posedge pix_clk);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done still high after leaving BIST mode");
+  endtask
+
+  // ==========================================================================
+  // Run: acq_errors
+  // ==========================================================================
+  // After the fill, one pass of beams ends early, at ranges 76 to 79 in turn
+  // for groups of four beams, and one beam then runs 88 samples past range
+  // 255. Whatever these beams may store equals the filled frame, so lines 0
+  // to 15, which use ranges 77 to 79 of the middle beams, must still match
+  // it. A sample whose partner never arrived is not written, and samples
+  // past range 255 are dropped.
+  localparam int SHORT_LAST = 76;
+  localparam int LONG_LAST  = RANGES + 87;
+
+  task automatic run_acq_errors();
+    longint base;
+    watchdog_ns = 2.0e6;
+    start_and_fill("virus");
+    status_check(1 << ST_ACQ_ERROR, 16'h0000, "ACQ_ERROR after the fill");
+
+    // short beams
+    for (int i = 0; i < BEAMS; i++)
+      acq_beam_ends.push_back(SHORT_LAST + (i / 4) % 4);
+    acq_beams_left = BEAMS + 1;
+    base           = acq_beams_done;
+    wait_beams(base, BEAMS + 1, "short beams");
+    if (acq_streaming)
+      fail("acquisition still streaming after the short beams");
+    wait_ring_cycles(4);
+    status_check(1 << ST_ACQ_ERROR, 1 << ST_ACQ_ERROR, "ACQ_ERROR after short beams");
+    reg_write(REG_STATUS, 1 << ST_ACQ_ERROR, DONE, "ACQ_ERROR clear");
+    status_check(1 << ST_ACQ_ERROR, 16'h0000, "ACQ_ERROR after its clear");
+
+    // long beam
+    @(negedge acq_clk);
+    acq_last_range = LONG_LAST;
+    acq_beams_left = 1;
+    acq_streaming  = 1'b1;
+    wait_beams(acq_beams_done, 1, "long beam");
+    if (acq_streaming)
+      fail("acquisition still streaming after the long beam");
+    wait_ring_cycles(4);
+    status_check(1 << ST_ACQ_ERROR, 1 << ST_ACQ_ERROR, "ACQ_ERROR after a long beam");
+    reg_write(REG_STATUS, 1 << ST_ACQ_ERROR, DONE, "ACQ_ERROR clear after the long beam");
+
+    enable("acq_errors");
+    wait_line(next_frame, 15, "frame after beam errors");
+    if (pixels_checked < 16 * WIDTH)
+      fail($sformatf("only %0d pixels checked after beam errors", pixels_checked));
   endtask
 
   // ==========================================================================
@@ -1529,6 +1633,8 @@ module dsc_tb;
       "virus":         run_virus();
       "mbist":         run_mbist();
       "mbist_pattern": run_mbist_pattern();
+      "mbist_fault":   run_mbist_fault();
+      "acq_errors":    run_acq_errors();
       "backpressure":  run_backpressure();
       "reset_pix":     run_reset_pix();
       "reset_acq":     run_reset_acq();
