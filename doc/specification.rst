@@ -735,6 +735,12 @@ Run                       Purpose
 ``+test=mbist_pattern``   BIST with acquisition stopped, then the first lines of
                           a frame read from the banks as BIST left them, through
                           tables that pass the sample at (b0, r0) unchanged
+``+test=mbist_fault``     BIST with one bank bit held stuck by the bank model
+                          (``+bank_fault``), which must end with ``mbist_fail``
+                          and the ``MBIST_FAIL`` status bit high
+``+test=acq_errors``      one pass of beams that end at ranges 76 to 79 and one
+                          beam 88 samples too long, each setting ``ACQ_ERROR``,
+                          then the first lines of a frame from the unchanged banks
 ``+test=backpressure``    output stalls and FIFO credit, no pixel lost or repeated
 ``+test=reset_pix``       pixel reset alone in mid-traffic, access in the first
                           cycle after it
@@ -745,9 +751,11 @@ Run                       Purpose
 ``+test=limits``          geometry at the limits of the register formats
 ========================  ========================================================
 
-The virus run uses a stricter simulation model of the bank macro that
-corrupts a port B read whose clock edge falls within 1 ns of a port A write to
-the same address. The frame of 480,000 pixels must take no more than 480,000
+The top's configuration runs the bench without ``+test=mbist_fault`` and
+``+test=acq_errors``, and the partition's configuration runs all twelve with
+the partition in place. The virus run uses a stricter simulation model of the
+bank macro that corrupts a port B read whose clock edge falls within 1 ns of a
+port A write to the same address. The frame of 480,000 pixels must take no more than 480,000
 cycles.
 
 

@@ -176,3 +176,104 @@ The command's gate simulation then ran the new benches on the final
 netlists of R16 and R10 (``--only gatesim``, commit f11f786 with the
 layouts of R16): 20 of 20 items passed at the top and 20 of 20 at the
 partition.
+
+
+5  Partition draw at a release
+==============================
+
+A release counts only the design's own bench. For the partition that is the
+top bench with the partition in place (``dsc_tb``, instance
+``dut.u_part0``), and the partition-level bench is left out. The command
+refuses ``--only`` together with ``--release``, because a release runs every
+check, so the figures below are the mutants check's own note for "the
+design's own bench alone" in non-release runs, which use the same draw. On
+commit 3800c7c, ``signoff run signoff/dsc_partition.toml --only mutants -j 3``
+gave 25 of 30 by the own bench (83.3%, bar 85%) and 18 of 20 in control
+logic, while both benches together caught 29 of 30 and 20 of 20.
+
+Two runs were added to the partition's run list of the top bench. The top's
+configuration does not run them.
+
+======================  ==================================================
+Run                     Check
+======================  ==================================================
+``+test=mbist_fault``   The bank model holds bit 6 of word 1022 of
+                        ``u_part0.u_bank3`` at 1. March C- must end with
+                        ``mbist_done`` and ``mbist_fail`` high and both
+                        status bits set. It catches mutant 27 of the main
+                        draw, the bank 3 compare stuck at 0.
+``+test=acq_errors``    After the fill, one pass of beams ends at ranges 76
+                        to 79 in turn, and one beam runs 88 samples past
+                        range 255. ``ACQ_ERROR`` must be set by each and
+                        clear on its write, and lines 0 to 15 of the next
+                        frame, which use ranges 77 to 79, must match the
+                        filled frame. It catches mutant 23 of the main draw,
+                        bank 1 also selecting ranges 0 mod 4. A beam that
+                        ends at range 76 then writes bank 1's word with
+                        range 76 in the half of range 77, although the
+                        partner of range 73 never arrived.
+======================  ==================================================
+
+A first version placed the stuck bit in bank 1. The compare mutant of the
+draw sits in the loop step of bank 3, so it survived, and the bit was moved.
+A compare mutant in another bank would need a run of its own, and the
+partition's list now holds the twelve runs that the command allows.
+
+The following table gives the catch counts by the own bench alone, which bind
+at a release, and by both benches. The runs are
+``signoff run signoff/dsc_partition.toml --only mutants -j 3`` on commit
+3800c7c (before) and ``--only lock,design,bench,coverage,mutants -j 3`` on
+commit 8f23d5f (after). Both passed as non-release runs, and every check of
+the second passed.
+
+========================  ===========  ===========  ======
+Set                       Before       After        Bar
+========================  ===========  ===========  ======
+all, own bench            25 of 30     27 of 30     26
+control, own bench        18 of 20     18 of 20     14
+all, both benches         29 of 30     29 of 30     26
+control, both benches     20 of 20     20 of 20     14
+========================  ===========  ===========  ======
+
+The bench check ran all twelve runs in 29.6 s of simulation (35.2 s in the
+run with the stuck bit in bank 1). Coverage by the own bench alone stayed at
+100% of lines and 98.4% of branches.
+
+The following table gives the survivors of the own bench after the change
+and the answer to each. All but mutant 20 are caught by the partition-level
+bench.
+
+==========================================================  ==========================================
+Survivor                                                    Answer
+==========================================================  ==========================================
+all 13: ``bist_write_e1`` never reset                       equivalent in place. The top's BIST write
+                                                            register is cleared by the same pixel
+                                                            reset and released on the same edge as
+                                                            the partition's reset register, so the
+                                                            input is 0 in every cycle of a partition
+                                                            reset, and the register loads 0.
+all 20: ``lateral_coef_e3`` never reset                     equivalent, as in section 4.
+all 29: bank 2 write step never reset                       equivalent in place. At the top an
+                                                            acquisition reset holds the partition's
+                                                            logic for at least three ``acq_clk``
+                                                            edges, so the step counter without reset
+                                                            passes the write while the strobe is held
+                                                            low. At most one cycle of write flag
+                                                            follows the release, with no write. A read
+                                                            in it returns the copied new sample and
+                                                            later reads the old one, which the
+                                                            interface specification allows for a reset
+                                                            between the load and the write. The
+                                                            partition-level bench resets for a single
+                                                            edge, and the write then follows.
+control 98, 111: bank 2 and bank 1 write step codes         not equivalent. The write flag then ends
+                                                            at the write edge instead of two edges
+                                                            later, against the window that the
+                                                            interface specification gives (at least
+                                                            100 ns after the load). The bank has the
+                                                            new word by then, so only a read aimed at
+                                                            that window of a word whose stored copy
+                                                            differs, such as a planted stuck bit,
+                                                            shows it. No top run aims reads at a
+                                                            write, and the control bar is met.
+==========================================================  ==========================================

@@ -27,7 +27,11 @@ window, scan shift through every chain, flat memory BIST and the four-state
 check. The RTL is frozen and the testbench passes at both levels. R16's
 complete run used the top bench before `+test=mbist_pattern` was added; the
 bench with that run has passed the command's bench, coverage, mutants and
-gate-simulation checks in partial runs (R4).
+gate-simulation checks in partial runs (R4). The partition's run list of the
+top bench adds `+test=mbist_fault` and `+test=acq_errors`, which raise the
+partition's mutant figure by its own bench alone, the one that binds at a
+release, from 25 to 27 of 30 (R4, section 5). These two runs have not been
+through gate simulation.
 
 The top's post-route stage routes the whole top again, and three figures of
 R16 pass with little to spare: fast-corner hold (+3.5 ps), the leaf window's
@@ -45,9 +49,9 @@ carries this README.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3, R10 |
-| Testbench on RTL | every run passes | 10 of 10 top runs, 6 of 6 partition runs (R16's sign-off ran 9 top runs, before `+test=mbist_pattern`) | signoff bench, R4, R10, R16 |
+| Testbench on RTL | every run passes | 10 of 10 top runs; at the partition 12 of 12 runs of the top bench in place and 6 of 6 of the partition bench (R16's sign-off ran 9 top runs, before `+test=mbist_pattern`) | signoff bench, R4, R10, R16 |
 | Coverage | 90% lines and branches | pass at both levels | signoff coverage, R10, R16 |
-| Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 16 of 20; partition 29 of 30, 20 of 20 (R4, `--only coverage,mutants`); in R16's complete run, before the new tests, top 29 of 30, 15 of 20 | signoff mutants, R4, R16 |
+| Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 16 of 20; partition 29 of 30, 20 of 20 (R4, `--only coverage,mutants`), by its own bench alone as at a release 27 of 30, 18 of 20 (R4, section 5); in R16's complete run, before the new tests, top 29 of 30, 15 of 20 | signoff mutants, R4, R16 |
 | Four-state check | no control output unknown after reset | pass on RTL, its elaboration and the final netlists | `make xcheck`, R11, R16 |
 | Setup, every mode | met | partition +1.145 ns (sign-off); top +0.647 ns setup and +0.466 ns recovery at slow (sign-off, 60 of 60 items) | R10, R16 |
 | Hold, slow and fast | met | partition +0.021 ns fast (sign-off); top +0.0035 ns fast (sign-off); flat +0.006 ns fast | R10, R16 |
