@@ -277,3 +277,9 @@ control 98, 111: bank 2 and bank 1 write step codes         not equivalent. The 
                                                             shows it. No top run aims reads at a
                                                             write, and the control bar is met.
 ==========================================================  ==========================================
+
+The top's configuration runs the same bench file with its own ten runs, so
+``signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants
+-j 3`` was run on commit 3aa9ee2. Every check passed, with 30 of 30 and 16 of
+20, the figures of section 4, and the same four control survivors. Gate
+simulation of the two new runs was not run at either level.
