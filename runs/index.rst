@@ -34,6 +34,7 @@ R13    top          extended ECO        +0.782    0         +0.135 / +0.033  0  
 R14    top          trial ECO layouts   +0.713    0         +0.115 / +0.014  0         0      16.23        r14_top_eco_layouts.rst
 R15    top          complete sign-off   +0.708    0         met              0         0      16.23        r15_top_signoff.rst
 R16    top          SIGNOFF PASS        +0.466    0         +0.140 / +0.004  0         0      16.23        r16_top_signoff.rst
+R18    top          M4.d at the top     n/a       n/a       n/a              n/a       0      16.23        r18_top_extra_rules.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -43,3 +44,5 @@ a recovery check, and the DRC count of R15 and R16 is that of the kit's main
 rules.
 R7, R11, R13 and R14 figures are the flow's, on OpenRCX extraction, and their
 DRC count is the router's; R14 gives the worst of its two trial layouts.
+The DRC count of R18 is that of the kit's M4.d rule on the top with the
+partitions' full layout.
