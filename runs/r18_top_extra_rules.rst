@@ -10,7 +10,8 @@ R18  Extra design rules at the top: M4.d markers and a run of the set
 The top's sign-off DRC runs the kit's main rules only. R12's one finished
 deck of the extra rules gave four ``M4.d`` markers (Metal4 area below
 0.144 um2), one inside each partition's outline. This run traced the four
-markers on the layout of R16. The layouts are the R16 top and the R10 partition; nothing in
+markers on the layout of R16 and started the kit's extra rule set on the
+fully merged top. The layouts are the R16 top and the R10 partition; nothing in
 the flow or the layouts was changed.
 
 1  Layouts read
@@ -108,8 +109,34 @@ The four markers are an artefact of the sign-off DRC's black-box copy of
 the partition, not a violation of the layout, and no fix was made in the
 flow. Note that the full polygon passes by only 1.3%.
 
-4  Not checked
+4  The extra rule set on the merged top
+=======================================
+
+The kit's extra deck ran alone on the merged top, in deep mode with three
+threads and a time limit of two hours. It was read through a two-line deck
+outside the repository that includes ``sg13g2_maximal.drc`` unchanged and
+turns off the buffering of its output, so that the deck's count of each
+rule is logged as the rule ends.
+
+.. code-block:: sh
+
+   timeout -k 60 7200 klayout -b -r build/drc_dev/extra/maximal_sync.drc \
+       -rd input=build/dsc_top/results/ihp-sg13g2/dsc_top/base/6_final.gds \
+       -rd topcell=dsc_top -rd report=build/drc_dev/extra/maximal.lyrdb \
+       -rd threads=3 -rd run_mode=deep -rd no_recommended=false
+
+The layout was read in 15 seconds. KLayout did not end on the time
+limit's TERM signal and was killed 60 seconds later (exit 137, 2 hours
+1 minute). By then the deck's first rule (``NW.a``) had not ended, so no
+rule of the set has a result on the merged top. The run used one core most
+of the time, and up to 8.6 GB of memory was seen. The deck reads 98 layers
+and derives about 470 more before its first rule, and in deep mode the
+top's 1.4 million fill cells and the partitions' cells are all part of that
+work.
+
+5  Not checked
 ==============
 
-Only M4.d of the extra rules was run at the top. The top's sign-off DRC
-is unchanged and still leaves the extra rules out.
+Of the extra rules, only M4.d has a result at the top. The other rules
+were run neither on the checked copy nor on the merged top to the end, and
+the top's sign-off DRC is unchanged and still leaves them out.
