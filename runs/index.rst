@@ -35,6 +35,7 @@ R14    top          trial ECO layouts   +0.713    0         +0.115 / +0.014  0  
 R15    top          complete sign-off   +0.708    0         met              0         0      16.23        r15_top_signoff.rst
 R16    top          SIGNOFF PASS        +0.466    0         +0.140 / +0.004  0         0      16.23        r16_top_signoff.rst
 R17    both         IR analysis         n/a       n/a       n/a              n/a       n/a    16.23        r17_ir_hotspots.rst
+R18    top          M4.d at the top     n/a       n/a       n/a              n/a       0      16.23        r18_top_extra_rules.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -52,3 +53,6 @@ nothing, so they have no row of their own.
 
 R17 reads the sign-off runs of R10 and R16 and tries grid repairs as what-if
 solver runs on copies of R16's database; its repair figures are estimates.
+
+The DRC count of R18 is that of the kit's M4.d rule on the top with the
+partitions' full layout.
