@@ -4,7 +4,7 @@
 
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad mbist-flat mbist-flat-bad \
         eco-cap-report eco-cap-report-bad cell-count cell-count-bad \
-        tap-currents tap-currents-bad
+        tap-currents tap-currents-bad m4d-top m4d-top-bad
 
 TESTS_BUILD ?= build/tests
 
@@ -311,3 +311,26 @@ tap-currents-bad:
 	  --net VDD --report $(TAP_BAD_CASES)/power.json >$(TESTS_BUILD)/tap_currents_bad.log
 	grep -q '^FAIL tap at 72.00 um (north) meets no grid resistor$$' $(TESTS_BUILD)/tap_currents_bad.log
 	@echo "tap-currents-bad: failure seen as expected"
+
+#------------------------------------------------------------------------------
+# Minimum Metal4 area on the merged top
+#------------------------------------------------------------------------------
+
+# The top's GDS holds the partition's full layout, where the sign-off
+# command's checked copy keeps only a black box (run R18).
+M4D_BUILD = $(TESTS_BUILD)/m4d
+M4D_TOP   = build/dsc_top/results/ihp-sg13g2/dsc_top/base/6_final.gds
+M4D_RUN   = klayout -b -r tests/drc/m4d.drc -rd thr=3
+
+m4d-top: $(M4D_TOP)
+	mkdir -p $(M4D_BUILD)
+	$(M4D_RUN) -rd input=$< -rd topcell=dsc_top -rd report=$(abspath $(M4D_BUILD))/top.lyrdb >$(M4D_BUILD)/top.log 2>&1
+	$(PYTHON_EXE) tests/drc/m4d_count.py $(M4D_BUILD)/top.lyrdb 0
+
+# One 0.09 um2 Metal4 square added to the top must give one marker.
+m4d-top-bad: $(M4D_TOP)
+	mkdir -p $(M4D_BUILD)
+	$(PYTHON_EXE) tests/cases/m4d_bad/add_small_metal4.py $< $(M4D_BUILD)/bad.gds dsc_top
+	$(M4D_RUN) -rd input=$(abspath $(M4D_BUILD))/bad.gds -rd topcell=dsc_top -rd report=$(abspath $(M4D_BUILD))/bad.lyrdb >$(M4D_BUILD)/bad.log 2>&1
+	$(PYTHON_EXE) tests/drc/m4d_count.py $(M4D_BUILD)/bad.lyrdb 1
+	@echo "m4d-top-bad: the added square was found, as it must be"
