@@ -43,10 +43,14 @@ show, with the same geometry.
 2  M4.d alone
 =============
 
-The rule was taken from the kit's ``sg13g2_maximal.drc`` into a deck of
-its own, outside the repository: Metal4 (50/0) outside EdgeSeal (39/0),
-merged with minimum coherence, polygons with an area below 0.144 um2. It
-ran in flat mode with three threads, as in the following command.
+The rule was written as a deck of its own, after the kit's
+``sg13g2_maximal.drc``: Metal4 (50/0) outside EdgeSeal (39/0), merged with
+minimum coherence, polygons with an area below 0.144 um2. It ran in flat
+mode with three threads, as in the following command. The deck is now
+``tests/drc/m4d.drc``: ``make m4d-top`` runs it on the top's GDS and
+fails unless it finds no marker, and ``make m4d-top-bad`` adds one
+0.09 um2 Metal4 square to a copy and fails unless it finds exactly one.
+Both passed on R16's GDS.
 
 .. code-block:: sh
 
