@@ -9,7 +9,7 @@ set name_classes {
   clock      {clkbuf* clkload* delaybuf* clkslew* pix_trunk* pix_tap_region* pix_pad*}
   scan       {scan_in_*_buffer scan_out_*_buffer}
   port       {input* output* portbuf* portin*}
-  repair     {place* fanout* wire* load_slew* max_cap* split* rebuffer* partbuf* macrobuf*}
+  repair     {place* fanout* wire* load_slew* max_cap* max_length* split* rebuffer* partbuf* macrobuf*}
 }
 set class_order {logic tie port repair hold clock scan antenna}
 
