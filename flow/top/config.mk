@@ -139,9 +139,11 @@ export ECO_CLOCK_PIN_REACH = 300
 # less this margin (%) are sized up. On run R15 two drivers went from 299 fF
 # on the stage's extraction to 312 fF (limit 300 fF) after routing again.
 # On R16 the worst net at sign-off (place9288, 295 fF of 300 fF) had 27%
-# more wire capacitance than on the stage's extraction. The closure margin
-# is 90% of the limit at sign-off, so drivers above 70% are sized.
-export ECO_CAP_SIZE_MARGIN = 30
+# more wire capacitance than on the stage's extraction, and on the trial
+# stage before R19 one net had 43% more (357 fF to 511 fF). The closure
+# margin is 90% of the limit at sign-off, and R19 (sizing above 70%) left
+# three drivers between 90% and 93%, so drivers above 55% are sized.
+export ECO_CAP_SIZE_MARGIN = 45
 
 # Margins (%) of the post-route design-rule repair, first on the extracted
 # wires and then on the placement estimate (see flow/top/eco_timing.tcl).

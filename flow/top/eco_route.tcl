@@ -36,15 +36,21 @@ proc route_all {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+# Antenna repair rounds, each with a margin on the ratio. In the clean
+# rebuild of run R19 one net (u_acq_in.wr_data[15], Metal3 into a buf_4 at
+# ratio 265 against 200) kept its violation through three rounds without a
+# margin, and the stage went on without an error.
 set_propagated_clock [all_clocks]
 route_all
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+while {[check_antennas] && $rounds < 6} {
+  repair_antennas -ratio_margin 20
   route_all
   incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+  utl::error FLW 88 "antenna violations left after $rounds repair rounds"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
