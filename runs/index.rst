@@ -36,6 +36,8 @@ R15    top          complete sign-off   +0.708    0         met              0  
 R16    top          SIGNOFF PASS        +0.466    0         +0.140 / +0.004  0         0      16.23        r16_top_signoff.rst
 R17    both         IR analysis         n/a       n/a       n/a              n/a       n/a    16.23        r17_ir_hotspots.rst
 R18    top          M4.d at the top     n/a       n/a       n/a              n/a       0      16.23        r18_top_extra_rules.rst
+R19    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r19_clean_rebuild.rst
+R19    top          antenna FAIL        +0.770    0         +0.264 / +0.075  0         0      16.23        r19_clean_rebuild.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -56,3 +58,8 @@ solver runs on copies of R16's database; its repair figures are estimates.
 
 The DRC count of R18 is that of the kit's M4.d rule on the top with the
 partitions' full layout.
+
+R19 is the clean rebuild (``make signoff`` from a clean clone). Its
+partition figures are the sign-off command's; its top figures are the
+flow's, on its extraction of the final database, since the top's sign-off
+run failed its antenna check and was stopped.
