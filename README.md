@@ -81,6 +81,10 @@ The project needs these installed tools:
 - OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and Yosys with `read_slang`.
 - The IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), with its SRAM macros.
 - Verilator 5 and Icarus Verilog 13.
+- KLayout with its Python module (`$PYTHON_EXE`), for the layout picture
+  and the merged-layout M4.d check.
+- Tcl 8.6 (`tclsh`), for the post-route stage's report-reader test
+  (installed by `.ci/run` if missing).
 - Python 3 with numpy and pytest (installed by `.ci/run`).
 
 ## Use
@@ -94,12 +98,18 @@ runs `make ci`. The main targets are:
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make partition-place`, `make top-place` | flow stages per level (see `flow/*.mk`) |
 | `make top-eco` | post-route ECO of the top (driver sizing for capacitance, partition balance, region alignment and pixel-clock window, clock fanout, slew and far clock pins, port, partition-output and SRAM-input buffers, sizing, hold, design rules, routing again) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks |
+| `make -j3 signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks; with `-j3` the partition's sign-off runs beside the top's flow, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | both levels built, then `make handoff-collect`: GDS, LEF, Liberty (slow, typ, fast), netlist, SPEF (slow, typ, fast) and one SDC per mode of both levels, timing and clock reports of every mode and corner at both levels and flat, and a manifest, in `build/handoff` (`HANDOFF=`) |
 | `make handoff-bad` | the collection must stop on a missing view (`tests/cases/handoff_missing`) |
 | `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window, acquisition and ring tree insertion |
 | `make xcheck`, `make scan-shift`, `make mbist-flat` | the project's own checks |
 | `make ir-total` | static drop of both levels added up from their sign-off runs and held to 2% at 1.25 times the virus power |
+| `make cell-count`, `make tap-currents` | placed cells of both levels by class and stage; current per supply tap from the top's sign-off IR run |
+| `make m4d-top` | minimum Metal4 area on the merged top GDS, the partitions' full layout included |
+| `make eco-cap-report` | the post-route stage's capacitance report reader on a good and a wrapped report (in `make ci`) |
+
+Every own check has a `-bad` twin that feeds it a bad input from
+`tests/cases/` and passes only if the check fails.
 
 Build output goes to `build/`, which is not part of the repository.
 
