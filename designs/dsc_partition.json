@@ -79,7 +79,7 @@
       "+test=virus",
       "+test=mbist",
       "+test=mbist_pattern",
-      "+test=mbist_fault +bank_fault=u_part0.u_bank3:1022:6:1",
+      "+test=mbist_fault +bank_fault=u_bank3.u_macro:1022:6:1",
       "+test=acq_errors",
       "+test=backpressure",
       "+test=reset_pix",

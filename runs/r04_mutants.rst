@@ -198,7 +198,7 @@ configuration does not run them.
 Run                     Check
 ======================  ==================================================
 ``+test=mbist_fault``   The bank model holds bit 6 of word 1022 of
-                        ``u_part0.u_bank3`` at 1. March C- must end with
+                        every bank 3 at 1. March C- must end with
                         ``mbist_done`` and ``mbist_fail`` high and both
                         status bits set. It catches mutant 27 of the main
                         draw, the bank 3 compare stuck at 0.
@@ -234,6 +234,16 @@ control, own bench        18 of 20     18 of 20     14
 all, both benches         29 of 30     29 of 30     26
 control, both benches     20 of 20     20 of 20     14
 ========================  ===========  ===========  ======
+
+The run first named the bank ``u_part0.u_bank3``. The gate netlist names
+the bank ``\u_u_bank3.u_macro``, so the bank model of the command's gate
+simulation did not match that name and held no fault, and the run failed
+there (``gatesim`` 22 of 24 items, in the partition's sign-off run on the
+layout of R19 with commit f4d1aa9). The plusarg now names
+``u_bank3.u_macro``, which both the RTL and the gate netlist contain, and
+puts the fault in bank 3 of all four partitions. ``mbist_fail`` is the OR of
+every bank's result, so the check and the catch of mutant 27 (the compare
+of bank 3, in every copy) are unchanged.
 
 The bench check ran all twelve runs in 29.6 s of simulation (35.2 s in the
 run with the stuck bit in bank 1). Coverage by the own bench alone stayed at
