@@ -38,6 +38,7 @@ R17    both         IR analysis         n/a       n/a       n/a              n/a
 R18    top          M4.d at the top     n/a       n/a       n/a              n/a       0      16.23        r18_top_extra_rules.rst
 R19    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r19_clean_rebuild.rst
 R19    top          antenna FAIL        +0.770    0         +0.264 / +0.075  0         0      16.23        r19_clean_rebuild.rst
+R20    top          post-route again    +0.833    0         +0.252 / +0.069  0         0      16.23        r20_top_eco_again.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -62,4 +63,5 @@ partitions' full layout.
 R19 is the clean rebuild (``make signoff`` from a clean clone). Its
 partition figures are the sign-off command's; its top figures are the
 flow's, on its extraction of the final database, since the top's sign-off
-run failed its antenna check and was stopped.
+run failed its antenna check and was stopped. R20's figures are the flow's
+as well, on its extraction of the final database.

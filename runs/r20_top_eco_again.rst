@@ -1,0 +1,77 @@
+.. ----------------------------------------------------------------------
+.. r20_top_eco_again.rst
+.. Post-route stage of commit f4d1aa9 on the clean rebuild's filled route
+.. ----------------------------------------------------------------------
+
+======================================================================
+R20  Top post-route stage again on the clean rebuild
+======================================================================
+
+The post-route stage of commit f4d1aa9 (antenna loop with a margin and an
+error, drivers above 55% of their capacitance limit sized) ran on a copy of
+R19's top (``build/dsc_top`` copied, R19's partition in place), from R19's
+filled route. The build's files were older than the checkout, so each
+stage was started by the flow's own target, as ``flow/top.mk`` runs it,
+instead of by ``make top-all``: ``run RUN_SCRIPT=flow/top/eco_timing.tcl``,
+``run RUN_SCRIPT=flow/top/eco_route.tcl``, ``do-finish do-gds``, then the
+extraction, the three views, the timing report and the picture. Edit and
+routing took 39 minutes at eight threads, the final stages 17 minutes. The
+layout picture in the README (``doc/images/dsc_top_route.png``) is this
+layout's, written by the picture stage (``flow/common/save_image.tcl``).
+
+1  What the stage did
+=====================
+
+The following table gives the counts of the stage's log beside R19's.
+
+=========================================================  ========  ========
+Step                                                       R19       R20
+=========================================================  ========  ========
+Drivers sized for capacitance on the extracted wires       143       278
+SRAM inputs buffered                                       134       134
+Hold buffers, extracted wires and estimate                 87 + 5    87 + 5
+Slew and capacitance buffers, extracted wires              38        30
+Slew and capacitance buffers, placement estimate           286       264
+Antenna repair rounds after routing                        3, one    2, none
+                                                           net left  left
+=========================================================  ========  ========
+
+The pixel-clock step gave the same estimate as R19 (3.628 to 4.163 ns,
+trunk centre ``buf_8``). Routing again ended with 0 violations and no
+antenna violation (145 nets in the first round, 9 in the second, 0 after).
+
+2  Figures on the flow's extraction
+===================================
+
+The flow's report of the final database gives setup +0.833 ns and
+recovery +1.765 ns at slow, and hold +0.069 ns at fast (ring clock),
++0.094 ns on the pixel clock. No net lies above 90% of its capacitance
+limit. Routing again, however, made three pins break their slew limit at
+slow, which sign-off will not pass:
+
+==========================================================  ===========  ========  =============================
+Pin                                                         Slew (ns)    Limit     Net capacitance, typical
+                                                                                   (stage / after routing)
+==========================================================  ===========  ========  =============================
+``u_kernel_table.u_range_table.u_macro/A_DIN[19]``          0.621        0.595     101 fF / 224 fF
+``u_kernel_table.u_range_table.u_macro/A_DIN[16]``          0.599        0.595     122 fF / 214 fF
+``_27289_/C`` (``_27287_``, ``nor4_2``, 550 um away)         2.598        2.51      132 fF / 175 fF
+==========================================================  ===========  ========  =============================
+
+The two SRAM data pins are driven by ``buf_4`` cells 600 um away, beside
+the other load of each net. On the stage's extraction their slew was below
+the 0.35 ns at which it buffers an SRAM input, and routing again more than
+doubled their wire. The stage routes the whole top again, so every long net
+can change this much, and a margin set before that routing cannot bound
+the result. The fix belongs where the nets are made: the SRAM inputs and
+long nets buffered before routing, and the post-route change routed
+incrementally.
+
+3  Sign-off runs
+================
+
+The partition's sign-off run was repeated on R19's partition with the
+bench of commit 694a073 (the two new partition runs, with the fault of
+``mbist_fault`` named so that the gate netlist matches it). The top's
+sign-off run (``signoff run signoff/dsc_top.toml -j 8 --record``) started
+at 12:23 UTC on this layout with the bench of the same commit.

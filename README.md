@@ -11,65 +11,74 @@ is built in IHP SG13G2 with OpenROAD-flow-scripts, as two levels:
 
 ![Top-level layout](doc/images/dsc_top_route.png)
 
-The picture is the routed top with the four partitions in a row along the
-north edge and the top strip below them (run R16,
-runs/r16_top_signoff.rst).
+The picture is the routed top of run R20 with the four partitions in a row
+along the north edge and the top strip below them
+(runs/r20_top_eco_again.rst).
 
 ## Status
 
-Both levels give **SIGNOFF PASS**: the partition in R10 (29 checks) and the
-top in R16 (30 checks, 151 minutes), each in a complete run of the sign-off
-command. The top's DRC runs the kit's main rules without its extra rules,
-as a release run does for a design of over 10,000 cells (own row
-`top-extra-rules`). In R16 the project's own checks passed on the same
-layouts: flat timing in every mode and corner, pixel-clock insertion, skew
-and leaf window, scan shift through every chain, flat memory BIST and the
-four-state check. The RTL is frozen and the testbench passes at both levels. R16's
-complete run used the top bench before `+test=mbist_pattern` was added; the
-bench with that run has passed the command's bench, coverage, mutants and
-gate-simulation checks in partial runs (R4). The partition's run list of the
-top bench adds `+test=mbist_fault` and `+test=acq_errors`, which raise the
-partition's mutant figure by its own bench alone, the one that binds at a
-release, from 25 to 27 of 30 (R4, section 5). These two runs have not been
-through gate simulation.
+The design is **not signed off**. The requirements count a design as
+signed off when one `make signoff` from a clean checkout gives SIGNOFF PASS
+at every level and the project's own checks pass, and no such run has yet
+passed at the top.
 
-Flat timing read with the sign-off extraction of both levels, as the hand-off
-reports read it, misses hold at the fast corner by 14 ps on one top path to
-the lateral kernel table, which the top's own sign-off meets by 3.5 ps
-(`flat-hold-fast` in `signoff/pending`, runs/handoff_r16.rst). R16's own
-checks had read the top's nominal extraction.
+- **R19**, `make -j3 signoff` from a clean clone of commit 6b29bf6 (thread
+  counts pinned at 8): the partition gives **SIGNOFF PASS** (28 checks) and
+  meets every closure margin of the specification (section 5.6). The top's
+  flow ran to its final views, and its sign-off run failed the antenna
+  check on one net that the post-route stage had left after three repair
+  rounds without an error (runs/r19_clean_rebuild.rst).
+- **R20**: the post-route stage, changed to repair antennas with a margin
+  and to stop on a violation left, ran again on R19's filled route. The
+  antenna violation is gone, but routing the whole top again more than
+  doubled the wire of two SRAM data inputs, and three pins now break their
+  slew limit on the flow's extraction (0.621 ns against 0.595 ns at worst).
+  The top's sign-off run on R20 was still running when this README was
+  written (runs/r20_top_eco_again.rst).
+- **R16** (commit f75fa7e, with R10's partition) remains the last top
+  layout with SIGNOFF PASS. It started from an older routed database and
+  the flow no longer builds it.
 
-The top's post-route stage routes the whole top again, and three figures of
-R16 pass with little to spare: fast-corner hold (+3.5 ps), the leaf window's
-start (3 ps) and one driver's capacitance (295 fF against 300 fF). Open
-items stand in `signoff/pending`: the locked cell limits, which are twice
-the requirements' estimates, the design's cell count (about 98,700 against
-about 72,000), and the extra DRC rules at the top.
+The cause that R19 and R20 share is the top's post-route stage, which
+routes the whole top again and so moves every long net after its repairs.
+Its repairs belong before routing, and its own change must be routed
+incrementally. That work is open, as are the IR hot-spot repair
+(runs/r17_ir_hotspots.rst, a proposal only), the extra DRC rules at the
+top (`top-extra-rules`, runs/r18_top_extra_rules.rst) and a release run.
+
+The RTL is frozen. The testbench passes at both levels, with the two
+partition runs that raise its mutant figure by its own bench alone, the one
+that binds at a release, from 25 to 27 of 30 (R4, section 5); both pass the
+command's gate simulation in the partition's sign-off run on R19's layout
+(commit 694a073).
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`. The
-figures come from commits of 2026-12-20 and 2026-12-21 up to the one that
-carries this README.
+Each figure names the run that made it; the records are in `runs/`.
+Sign-off figures are the command's. Top figures of R19 and R20 are the
+flow's, on its extraction of the final database, unless marked.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3, R10 |
-| Testbench on RTL | every run passes | 10 of 10 top runs; at the partition 12 of 12 runs of the top bench in place and 6 of 6 of the partition bench (R16's sign-off ran 9 top runs, before `+test=mbist_pattern`) | signoff bench, R4, R10, R16 |
-| Coverage | 90% lines and branches | pass at both levels | signoff coverage, R10, R16 |
-| Mutants | 26 of 30, 14 of 20 control | top 30 of 30, 16 of 20; partition 29 of 30, 20 of 20 (R4, `--only coverage,mutants`), by its own bench alone as at a release 27 of 30, 18 of 20 (R4, section 5); in R16's complete run, before the new tests, top 29 of 30, 15 of 20 | signoff mutants, R4, R16 |
-| Four-state check | no control output unknown after reset | pass on RTL, its elaboration and the final netlists | `make xcheck`, R11, R16 |
-| Setup, every mode | met | partition +1.145 ns (sign-off); top +0.647 ns setup and +0.466 ns recovery at slow (sign-off, 60 of 60 items) | R10, R16 |
-| Hold, slow and fast | met | partition +0.021 ns fast (sign-off); top +0.0035 ns fast (sign-off); flat +0.006 ns fast | R10, R16 |
-| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast; func slow setup +0.535 ns (R16, top nominal RC); with the sign-off extraction of both levels, hold -0.014 ns at fast in every mode | `make flat-timing`, R16, hand-off reports |
-| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.318 ns (flat, slow) | `make clock-insertion`, R16 |
-| Pixel clock skew | at most 0.8 ns | 0.535 ns slow, 0.247 ns fast (flat) | `make clock-insertion`, R16 |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow | 3.603 to 4.112 ns (flat) | `make clock-insertion`, R16 |
-| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.027%, top 1.014% (VSS) and 0.958% (VDD) with the partitions' current; both levels added up at 1.25 times the virus power 1.267% (VSS) and 1.223% (VDD); the top's figure rests on the solver's tie of each partition's pins, and without it R17 estimates 1.56% (VDD) at the top | R10, R16, R17, `make ir-total` |
-| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles); test=mbist passes in the command's gate simulation | R16 |
-| Scan | every chain shifts | 24 chains, 0 mismatches | R16 |
-| DRC and LVS | clean | partition clean (sign-off); top DRC clean with the kit's main rules (extra rules left out, as at a release) and LVS clean (sign-off) | R10, R16 |
-| Cells placed | about 72,000 | about 98,700 (19,241 per partition, 21,727 at the top, fill and antenna cells left out) | R5, R10, R16 |
+| Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3, R19 |
+| Testbench on RTL | every run passes | 10 of 10 top runs, 12 of 12 partition runs of the top bench | signoff bench, R4, R19, R20 |
+| Coverage | 90% lines and branches | partition 100% lines, 98.4% branches; pass at the top | signoff coverage, R19 |
+| Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20 (both benches), 27 of 30, 18 of 20 by its own bench; top 30 of 30, 16 of 20 | signoff mutants, R4, R19 |
+| Setup, every mode | met | partition +1.122 ns (sign-off); top +0.833 ns setup, +1.765 ns recovery at slow | R19, R20 |
+| Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.092 ns fast (sign-off); top +0.069 ns fast | R19, R20 |
+| Capacitance | under the limit, at most 90% (closure margin) | partition 72% (sign-off); top below 90% (R19 reached 93%) | R19, R20 |
+| Slew | under the limit, at most 90% (closure margin) | partition 82% (sign-off); top three pins over the limit, 0.621 ns of 0.595 ns at worst | R19, R20 |
+| Antennas | no violation | partition clean (sign-off); top clean after the stage (R19's sign-off found one net) | R19, R20 |
+| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast on R19 (nominal RC): fast hold +0.050 ns, func slow setup +0.609 ns | `make handoff-collect`, R19 |
+| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.305 ns (flat, slow) | `make clock-insertion`, R19 |
+| Pixel clock skew | at most 0.8 ns | 0.467 ns slow, 0.286 ns fast (flat) | `make clock-insertion`, R19 |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | 3.655 to 4.100 ns (flat) | `make clock-insertion`, R19 |
+| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.026% (sign-off, R19); top 1.014% (VSS) and 0.958% (VDD) on R16; both levels added up at 1.25 times the virus power 1.267% (VSS) and 1.223% (VDD) on R10 and R16; without the solver's tie of each partition's pins R17 estimates 1.56% (VDD) at the top | R16, R17, R19, `make ir-total` |
+| Memory BIST | passes on every SRAM in final-netlist simulation | see R20; on R16 MBIST PASS on the flat final netlist (20,525 cycles) | R16, R20 |
+| Scan | every chain shifts | see R20; on R16 24 chains, 0 mismatches | R16, R20 |
+| DRC and LVS | clean | partition clean (sign-off, R19); top clean on R16 with the kit's main rules; M4.d on the merged top 0 markers | R16, R18, R19 |
+| Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | 2,494,858 um2 (sign-off goal passes, R19); top 16,227,957 um2 | R19, R16 |
+| Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes (R19); top 21,839 (R19) | `make cell-count`, R19 |
 | Partition utilisation | 54% at floorplan | 53.90% | R1 |
 
 ## Tools
