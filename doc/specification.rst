@@ -530,8 +530,12 @@ skew, slow and fast        no worse          measured with the top              
 
 R10 and R16 miss some of these margins, although both gave SIGNOFF PASS.
 The flow now repairs against them with the settings in the following
-table. No layout has yet been built with them, so whether they hold the
-margins after a rebuild is open.
+table. In the clean rebuild R19 the partition met every margin at sign-off
+(hold +92 ps, slew 82%, capacitance 72%). At the top, R19 left three drivers
+at 90% to 93% of their capacitance limit, and R20, with drivers above 55%
+sized, left three pins over their slew limit after the post-route stage
+routed the whole top again (runs/r19_clean_rebuild.rst,
+runs/r20_top_eco_again.rst). The top's margins are therefore not yet met.
 
 ===========================  ==========  ========  ================================================
 Setting                      Level       R10, R16  Now
@@ -540,7 +544,7 @@ Setting                      Level       R10, R16  Now
 ``SLEW_MARGIN``              partition   20%       35%
 ``CAP_MARGIN``               partition   20%       30%
 ``ECO_HOLD_MARGIN``          top         0.05 ns   0.10 ns, hold repair on the extracted wires
-``ECO_CAP_SIZE_MARGIN``      top         15%       30%, drivers above 70% of their limit sized up
+``ECO_CAP_SIZE_MARGIN``      top         15%       45%, drivers above 55% of their limit sized up
 ``ECO_MACRO_PIN_SLEW``       top         0.45 ns   0.35 ns, SRAM inputs above it buffered
 ``PIX_WINDOW_MARGIN``        top         0.030 ns  0.035 ns at both ends of the window
 ===========================  ==========  ========  ================================================
@@ -844,8 +848,16 @@ Count                 Partition     Top           Block          Run
 synthesised           16,183        17,253        81,985         R10, R16
 placed                18,925        21,727        97,427         R10, R16
 with antenna diodes   19,241        22,906        99,870         R10, R16
+placed                20,296        21,809        102,993        R19, R20
+with antenna diodes   20,582        23,031        105,359        R19, R20
 first estimate        14,000        16,000        72,000
 ====================  ============  ============  =============  ========
+
+The clean rebuild (R19, partition) and the post-route stage run again on
+it (R20, top) hold more cells than R10 and R16, because the closure
+margins of section 5.6 add hold cells (1,976 in a partition against 666)
+and sized or buffered drivers at the top. The table in section 8.3 is
+still that of R10 and R16.
 
 Note that the sign-off command's figure ``placed_cells`` includes the
 antenna diodes (19,241 and 22,906), so the two placed rows must not be
