@@ -72,6 +72,10 @@ incrementally.
 
 The partition's sign-off run was repeated on R19's partition with the
 bench of commit 694a073 (the two new partition runs, with the fault of
-``mbist_fault`` named so that the gate netlist matches it). The top's
+``mbist_fault`` named so that the gate netlist matches it): ``SIGNOFF PASS
+dsc_partition``, 29 checks with lock, gatesim 24 of 24, 38 minutes. Its
+figures are R19's and went into ``runs/signoff.csv``. A first repeat on
+commit f4d1aa9 had failed gatesim on ``mbist_fault`` (22 of 24) and was
+stopped. The top's
 sign-off run (``signoff run signoff/dsc_top.toml -j 8 --record``) started
 at 12:23 UTC on this layout with the bench of the same commit.
