@@ -67,6 +67,23 @@ the result. The fix belongs where the nets are made: the SRAM inputs and
 long nets buffered before routing, and the post-route change routed
 incrementally.
 
+The flat checks of the hand-off collection (``make handoff-collect
+FLAT_SIGNOFF=build/none``, both levels on the flow's nominal extraction)
+pass flat timing in every mode and corner (fast hold +0.044 ns, func slow
+setup +0.645 ns) but fail the leaf window at its start:
+
+.. code-block:: text
+
+   leaf window min, no derate             3.572  >=   3.600  FAIL
+   leaf window max, no derate             4.062  <=   4.200  pass
+
+The stage's estimate was 3.628 ns, as in R19, where the flat check found
+3.655 ns. Routing again moved the earliest sink 56 ps earlier than the
+estimate here, against 27 ps later in R19. Insertion (4.265 ns derated)
+and skew (0.514 ns slow, 0.329 ns fast) pass their limits. Scan shift
+(4 partition and 24 top chains, 0 mismatches), flat memory BIST (20,525 cycles) and the
+four-state check on the final netlists pass.
+
 3  Sign-off runs
 ================
 

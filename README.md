@@ -33,6 +33,8 @@ passed at the top.
   antenna violation is gone, but routing the whole top again more than
   doubled the wire of two SRAM data inputs, and three pins now break their
   slew limit on the flow's extraction (0.621 ns against 0.595 ns at worst).
+  The same routing moved the earliest pixel-clock sink 28 ps before the
+  leaf window (flat check), where R19 met it with 55 ps.
   The top's sign-off run on R20 was still running when this README was
   written (runs/r20_top_eco_again.rst).
 - **R16** (commit f75fa7e, with R10's partition) remains the last top
@@ -72,10 +74,11 @@ flow's, on its extraction of the final database, unless marked.
 | Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast on R19 (nominal RC): fast hold +0.050 ns, func slow setup +0.609 ns | `make handoff-collect`, R19 |
 | Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.305 ns (flat, slow) | `make clock-insertion`, R19 |
 | Pixel clock skew | at most 0.8 ns | 0.467 ns slow, 0.286 ns fast (flat) | `make clock-insertion`, R19 |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | 3.655 to 4.100 ns (flat) | `make clock-insertion`, R19 |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | 3.655 to 4.100 ns on R19; 3.572 to 4.062 ns on R20, start missed (flat) | `make clock-insertion`, R19, R20 |
 | Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.026% (sign-off, R19); top 1.014% (VSS) and 0.958% (VDD) on R16; both levels added up at 1.25 times the virus power 1.267% (VSS) and 1.223% (VDD) on R10 and R16; without the solver's tie of each partition's pins R17 estimates 1.56% (VDD) at the top | R16, R17, R19, `make ir-total` |
-| Memory BIST | passes on every SRAM in final-netlist simulation | see R20; on R16 MBIST PASS on the flat final netlist (20,525 cycles) | R16, R20 |
-| Scan | every chain shifts | see R20; on R16 24 chains, 0 mismatches | R16, R20 |
+| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles) | `make mbist-flat`, R20 |
+| Scan | every chain shifts | 4 partition and 24 top chains, 0 mismatches | `make scan-shift`, R19, R20 |
+| Four-state check | no control output unknown after reset | pass on the final netlists | `make xcheck`, R20 |
 | DRC and LVS | clean | partition clean (sign-off, R19); top clean on R16 with the kit's main rules; M4.d on the merged top 0 markers | R16, R18, R19 |
 | Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | 2,494,858 um2 (sign-off goal passes, R19); top 16,227,957 um2 | R19, R16 |
 | Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes (R19); top 21,839 (R19) | `make cell-count`, R19 |
