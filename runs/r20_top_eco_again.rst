@@ -90,9 +90,48 @@ four-state check on the final netlists pass.
 The partition's sign-off run was repeated on R19's partition with the
 bench of commit 694a073 (the two new partition runs, with the fault of
 ``mbist_fault`` named so that the gate netlist matches it): ``SIGNOFF PASS
-dsc_partition``, 29 checks with lock, gatesim 24 of 24, 38 minutes. Its
+dsc_partition``, 29 checks with lock, gatesim 24 of 24, 37 minutes. Its
 figures are R19's and went into ``runs/signoff.csv``. A first repeat on
 commit f4d1aa9 had failed gatesim on ``mbist_fault`` (22 of 24) and was
 stopped. The top's
 sign-off run (``signoff run signoff/dsc_top.toml -j 8 --record``) started
 at 12:23 UTC on this layout with the bench of the same commit.
+It had passed lock, design, size, bench, structure, equiv, coverage,
+gatesim, crossings, placement, antenna, grid and mutants when the session
+ended and stopped it, so it has no verdict.
+
+4  Trial: a small fix routed incrementally
+==========================================
+
+To see whether the last violations can be mended on the routed database
+without routing the whole top again, a trial session (a script outside the
+repository, four threads) read R20's ``5_4_eco.odb`` and made three edits:
+``place9806`` and ``place9809`` from ``buf_4`` to ``buf_8``, and one
+``buf_4`` beside ``_27287_`` that drives ``_27289_/C``. The steps were
+``remove_fillers``, ``global_route -start_incremental``, the edits, every
+other cell ``LOCKED`` around ``detailed_placement``, the touched nets'
+wires destroyed, ``global_route -end_incremental``, ``detailed_route``,
+fill. A first try made the edits before ``-start_incremental``, and the new
+buffer's output net was left without a route (``design_is_routed`` 0).
+
+============================================  ============  ============
+Figure (flow's extraction)                    R20           Trial
+============================================  ============  ============
+``A_DIN[19]`` slew, slow                      0.621 ns      0.176 ns
+``A_DIN[16]`` slew, slow                      0.599 ns      0.217 ns
+``_27289_/C`` slew, slow                      2.598 ns      0.249 ns
+worst slew pin                                over limit    0.51 ns of
+                                                            0.595 (86%)
+slew or capacitance violations                3             0
+detailed route                                whole top     9.4 min,
+                                                            0 violations
+antenna violations                            0             0
+hold (fast) / setup (slow)                    +0.06 / 0.86  +0.06 / 0.86
+============================================  ============  ============
+
+The router did not stop on the off-grid pins that had made the earlier
+attempts at incremental routing fail (DRT-1010, see
+``flow/top/eco_route.tcl``). The edits touched no clock, so the leaf window
+is as in R20. The trial's database was neither extracted by the sign-off
+command nor checked for DRC or LVS.
+

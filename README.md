@@ -44,7 +44,10 @@ passed at the top.
 The cause that R19 and R20 share is the top's post-route stage, which
 routes the whole top again and so moves every long net after its repairs.
 Its repairs belong before routing, and its own change must be routed
-incrementally. That work is open, as are the IR hot-spot repair
+incrementally. A trial on R20's routed top (R20 record, section 4) sized
+two drivers and added one buffer, routed only those nets, and cleared all
+three slew violations in a 9-minute detailed route with 0 violations, so
+such a fix stage is feasible; it is not yet in the flow. That work is open, as are the IR hot-spot repair
 (runs/r17_ir_hotspots.rst, a proposal only), the extra DRC rules at the
 top (`top-extra-rules`, runs/r18_top_extra_rules.rst) and a release run.
 
