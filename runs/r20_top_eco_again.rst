@@ -96,9 +96,19 @@ commit f4d1aa9 had failed gatesim on ``mbist_fault`` (22 of 24) and was
 stopped. The top's
 sign-off run (``signoff run signoff/dsc_top.toml -j 8 --record``) started
 at 12:23 UTC on this layout with the bench of the same commit.
-It had passed lock, design, size, bench, structure, equiv, coverage,
-gatesim, crossings, placement, antenna, grid and mutants when the session
-ended and stopped it, so it has no verdict.
+It failed the electrical check, as the flow's extraction had shown:
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed, 2348 s
+           fail slew/func/slow_1p08V_125C: 4 pins over; worst _27289_/C
+           2.601 ns (at most 2.507), _27287_/Y 2.598 ns (at most 2.507)
+
+By 46 minutes it had also passed lock, design, size, bench (15 of 15),
+structure, equiv, coverage, gatesim (20 of 20), crossings, placement,
+antenna, grid, mutants, parasitics, slack (60 of 60), corners, clocks (33
+of 33), constrained, exceptions, sdc and macros. Power, IR, DRC and LVS had
+not ended when the session's end stopped the run.
 
 4  Trial: a small fix routed incrementally
 ==========================================

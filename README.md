@@ -35,8 +35,9 @@ passed at the top.
   slew limit on the flow's extraction (0.621 ns against 0.595 ns at worst).
   The same routing moved the earliest pixel-clock sink 28 ps before the
   leaf window (flat check), where R19 met it with 55 ps.
-  The top's sign-off run on R20 was still running when this README was
-  written (runs/r20_top_eco_again.rst).
+  The top's sign-off run on R20 failed its electrical check on those pins
+  (4 pins over at slow) and passed slack, clocks and the 19 other checks
+  that had ended when the session stopped it (runs/r20_top_eco_again.rst).
 - **R16** (commit f75fa7e, with R10's partition) remains the last top
   layout with SIGNOFF PASS. It started from an older routed database and
   the flow no longer builds it.
@@ -72,7 +73,7 @@ flow's, on its extraction of the final database, unless marked.
 | Setup, every mode | met | partition +1.122 ns (sign-off); top +0.833 ns setup, +1.765 ns recovery at slow | R19, R20 |
 | Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.092 ns fast (sign-off); top +0.069 ns fast | R19, R20 |
 | Capacitance | under the limit, at most 90% (closure margin) | partition 72% (sign-off); top below 90% (R19 reached 93%) | R19, R20 |
-| Slew | under the limit, at most 90% (closure margin) | partition 82% (sign-off); top three pins over the limit, 0.621 ns of 0.595 ns at worst | R19, R20 |
+| Slew | under the limit, at most 90% (closure margin) | partition 82% (sign-off); top 4 pins over the limit at slow (sign-off, worst 2.601 ns of 2.507 ns; an SRAM pin 0.621 ns of 0.595 ns on the flow's extraction) | R19, R20 |
 | Antennas | no violation | partition clean (sign-off); top clean after the stage (R19's sign-off found one net) | R19, R20 |
 | Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast on R19 (nominal RC): fast hold +0.050 ns, func slow setup +0.609 ns | `make handoff-collect`, R19 |
 | Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.305 ns (flat, slow) | `make clock-insertion`, R19 |
