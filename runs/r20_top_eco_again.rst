@@ -108,7 +108,7 @@ By 46 minutes it had also passed lock, design, size, bench (15 of 15),
 structure, equiv, coverage, gatesim (20 of 20), crossings, placement,
 antenna, grid, mutants, parasitics, slack (60 of 60), corners, clocks (33
 of 33), constrained, exceptions, sdc and macros. Power, IR, DRC and LVS had
-not ended when the session's end stopped the run.
+not ended when the run was stopped at the close of work.
 
 4  Trial: a small fix routed incrementally
 ==========================================

@@ -37,7 +37,7 @@ passed at the top.
   leaf window (flat check), where R19 met it with 55 ps.
   The top's sign-off run on R20 failed its electrical check on those pins
   (4 pins over at slow) and passed slack, clocks and the 19 other checks
-  that had ended when the session stopped it (runs/r20_top_eco_again.rst).
+  that had ended when the run was stopped (runs/r20_top_eco_again.rst).
 - **R16** (commit f75fa7e, with R10's partition) remains the last top
   layout with SIGNOFF PASS. It started from an older routed database and
   the flow no longer builds it.
@@ -48,9 +48,10 @@ Its repairs belong before routing, and its own change must be routed
 incrementally. A trial on R20's routed top (R20 record, section 4) sized
 two drivers and added one buffer, routed only those nets, and cleared all
 three slew violations in a 9-minute detailed route with 0 violations, so
-such a fix stage is feasible; it is not yet in the flow. That work is open, as are the IR hot-spot repair
-(runs/r17_ir_hotspots.rst, a proposal only), the extra DRC rules at the
-top (`top-extra-rules`, runs/r18_top_extra_rules.rst) and a release run.
+such a fix stage is feasible. It is not yet in the flow. That work is
+open, as are the IR hot-spot repair (runs/r17_ir_hotspots.rst, a proposal
+only), the extra DRC rules at the top (`top-extra-rules`,
+runs/r18_top_extra_rules.rst) and a release run.
 
 The RTL is frozen. The testbench passes at both levels, with the two
 partition runs that raise its mutant figure by its own bench alone, the one
