@@ -319,18 +319,23 @@ tap-currents-bad:
 # The top's GDS holds the partition's full layout, where the sign-off
 # command's checked copy keeps only a black box (run R18).
 M4D_BUILD = $(TESTS_BUILD)/m4d
-M4D_TOP   = build/dsc_top/results/ihp-sg13g2/dsc_top/base/6_final.gds
-M4D_RUN   = klayout -b -r tests/drc/m4d.drc -rd thr=3
+M4D_TOP   = $(TOP_RESULTS)/6_final.gds
+
+# Runs the deck on a top GDS and holds the marker count to the expected one.
+# Arguments: GDS, report stem, expected markers.
+define m4d_check
+	mkdir -p $(M4D_BUILD)
+	klayout -b -r tests/drc/m4d.drc -rd thr=3 -rd input=$(abspath $(1)) -rd topcell=dsc_top \
+	  -rd report=$(abspath $(M4D_BUILD))/$(2).lyrdb >$(M4D_BUILD)/$(2).log 2>&1
+	$(PYTHON_EXE) tests/drc/m4d_count.py $(M4D_BUILD)/$(2).lyrdb $(3)
+endef
 
 m4d-top: $(M4D_TOP)
-	mkdir -p $(M4D_BUILD)
-	$(M4D_RUN) -rd input=$< -rd topcell=dsc_top -rd report=$(abspath $(M4D_BUILD))/top.lyrdb >$(M4D_BUILD)/top.log 2>&1
-	$(PYTHON_EXE) tests/drc/m4d_count.py $(M4D_BUILD)/top.lyrdb 0
+	$(call m4d_check,$<,top,0)
 
 # One 0.09 um2 Metal4 square added to the top must give one marker.
 m4d-top-bad: $(M4D_TOP)
 	mkdir -p $(M4D_BUILD)
 	$(PYTHON_EXE) tests/cases/m4d_bad/add_small_metal4.py $< $(M4D_BUILD)/bad.gds dsc_top
-	$(M4D_RUN) -rd input=$(abspath $(M4D_BUILD))/bad.gds -rd topcell=dsc_top -rd report=$(abspath $(M4D_BUILD))/bad.lyrdb >$(M4D_BUILD)/bad.log 2>&1
-	$(PYTHON_EXE) tests/drc/m4d_count.py $(M4D_BUILD)/bad.lyrdb 1
+	$(call m4d_check,$(M4D_BUILD)/bad.gds,bad,1)
 	@echo "m4d-top-bad: the added square was found, as it must be"
