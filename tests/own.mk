@@ -3,7 +3,7 @@
 #==============================================================================
 
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad mbist-flat mbist-flat-bad \
-        eco-cap-report eco-cap-report-bad cell-count cell-count-bad \
+        eco-cap-report eco-cap-report-bad eco-net-compare eco-net-compare-bad cell-count cell-count-bad \
         tap-currents tap-currents-bad m4d-top m4d-top-bad
 
 TESTS_BUILD ?= build/tests
@@ -243,6 +243,39 @@ eco-cap-report-bad:
 	fi
 	grep -q 'FLW-84' $(TESTS_BUILD)/eco_cap_report_bad.log
 	@echo "capacitance report reader failed on the wrapped line, as it must"
+
+#------------------------------------------------------------------------------
+# Post-route stage: nets it did not edit
+#------------------------------------------------------------------------------
+
+# The stage's own extraction of the filled route against the final one, on
+# the same extraction script. Only nets with unchanged cells and pins count.
+ECO_NET_BUILD  = $(TESTS_BUILD)/eco_net_compare
+ECO_NET_LENGTH = openroad -no_splash -no_init -threads 1 -exit tests/eco/net_lengths.tcl
+
+eco-net-compare:
+	mkdir -p $(ECO_NET_BUILD)
+	for stage in 5_3_fillcell 6_final; do \
+	  NET_LENGTHS_ODB=$(TOP_RESULTS)/$$stage.odb NET_LENGTHS_OUT=$(ECO_NET_BUILD)/$$stage.tsv \
+	    $(ECO_NET_LENGTH) >$(ECO_NET_BUILD)/$$stage.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) tests/eco/net_compare.py $(TOP_RESULTS)/5_3_fillcell_slow.spef \
+	  $(TOP_RESULTS)/6_final_slow.spef --top 25 \
+	  --lengths $(ECO_NET_BUILD)/5_3_fillcell.tsv $(ECO_NET_BUILD)/6_final.tsv \
+	  >$(ECO_NET_BUILD)/compare.txt || { cat $(ECO_NET_BUILD)/compare.txt; exit 1; }
+	cat $(ECO_NET_BUILD)/compare.txt
+
+# A net cut off before its *END must stop the comparison.
+eco-net-compare-bad:
+	mkdir -p $(ECO_NET_BUILD)
+	if $(PYTHON) tests/eco/net_compare.py tests/cases/eco_net_compare/good.spef \
+	     tests/cases/eco_net_compare/cut.spef >$(ECO_NET_BUILD)/bad.log 2>&1; then \
+	  echo "net comparison passed a SPEF cut inside a net"; exit 1; \
+	fi
+	grep -q '^NET COMPARE FAIL: .*cut.spef: net n2 has no \*END' $(ECO_NET_BUILD)/bad.log
+	$(PYTHON) tests/eco/net_compare.py tests/cases/eco_net_compare/good.spef \
+	  tests/cases/eco_net_compare/good.spef | grep -q '^nets with the same connections  *2$$'
+	@echo "eco-net-compare-bad: failure seen as expected"
 
 # Cell counts by class
 #------------------------------------------------------------------------------
