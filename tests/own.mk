@@ -3,7 +3,8 @@
 #==============================================================================
 
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad mbist-flat mbist-flat-bad \
-        eco-cap-report eco-cap-report-bad eco-net-compare eco-net-compare-bad cell-count cell-count-bad \
+        eco-cap-report eco-cap-report-bad eco-net-compare eco-net-compare-bad \
+        eco-estimate-compare cell-count cell-count-bad \
         tap-currents tap-currents-bad m4d-top m4d-top-bad
 
 TESTS_BUILD ?= build/tests
@@ -264,6 +265,21 @@ eco-net-compare:
 	  --lengths $(ECO_NET_BUILD)/5_3_fillcell.tsv $(ECO_NET_BUILD)/6_final.tsv \
 	  >$(ECO_NET_BUILD)/compare.txt || { cat $(ECO_NET_BUILD)/compare.txt; exit 1; }
 	cat $(ECO_NET_BUILD)/compare.txt
+
+# The flow's global-route estimate, which the repairs before routing read,
+# against the sign-off extraction of the final layout, by routed length.
+# The estimate has no corner scaling, so sign-off's slow copy reads 12% higher
+# from that alone.
+ECO_SIGNOFF_SPEF ?= build/signoff/dsc_top/parasitics/slow_1p08V_125C.spef
+
+eco-estimate-compare: eco-net-compare
+	$(TOP_ORFS) run RUN_SCRIPT=tests/eco/estimate_spef.tcl RUN_LOG_NAME_STEM=estimate_spef \
+	  ESTIMATE_SPEF=$(abspath $(ECO_NET_BUILD))/estimate_slow.spef >$(ECO_NET_BUILD)/estimate.log 2>&1 \
+	  || { tail -20 $(ECO_NET_BUILD)/estimate.log; exit 1; }
+	$(PYTHON) tests/eco/net_compare.py $(ECO_NET_BUILD)/estimate_slow.spef $(ECO_SIGNOFF_SPEF) \
+	  --top 25 --ratio-lengths $(ECO_NET_BUILD)/6_final.tsv >$(ECO_NET_BUILD)/estimate.txt \
+	  || { cat $(ECO_NET_BUILD)/estimate.txt; exit 1; }
+	cat $(ECO_NET_BUILD)/estimate.txt
 
 # A net cut off before its *END must stop the comparison.
 eco-net-compare-bad:

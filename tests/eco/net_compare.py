@@ -126,6 +126,22 @@ def read_lengths(path):
     return lengths
 
 
+LENGTH_BINS = [(0, 50), (50, 200), (200, 500), (500, 1000), (1000, 2000), (2000, 1e9)]
+
+
+def ratio_by_length(same, before, after, lengths):
+    """Ratio of after to before by the routed length in the after file."""
+    print(f"{'routed length (um)':<22}{'nets':>6}{'median':>8}{'p10':>8}{'p90':>8}{'max':>8}")
+    for low, high in LENGTH_BINS:
+        ratios = sorted(after[name][0] / before[name][0] for name in same
+                        if before[name][0] > 0 and low <= lengths[name] < high)
+        if not ratios:
+            continue
+        label = f"{low:g} to {high:g}" if high < 1e8 else f"{low:g} and more"
+        pick = lambda share: ratios[min(len(ratios) - 1, int(share * len(ratios)))]
+        print(f"{label:<22}{len(ratios):>6}{pick(0.5):>8.2f}{pick(0.1):>8.2f}{pick(0.9):>8.2f}{ratios[-1]:>8.2f}")
+
+
 def histogram(title, changes):
     counts = [0] * len(BINS)
     for change in changes:
@@ -146,12 +162,15 @@ def main():
     parser.add_argument("--top", type=int, default=15)
     parser.add_argument("--lengths", nargs=2, metavar=("BEFORE", "AFTER"),
                         help="net_lengths.tcl tables, to part rerouted nets from kept ones")
+    parser.add_argument("--ratio-lengths", metavar="AFTER",
+                        help="net_lengths.tcl table of the after file: ratios by routed length")
     args = parser.parse_args()
 
     try:
         before = read_spef(args.before)
         after = read_spef(args.after)
         lengths = [read_lengths(path) for path in args.lengths] if args.lengths else None
+        ratio_lengths = read_lengths(args.ratio_lengths) if args.ratio_lengths else None
     except (OSError, ValueError, IndexError, SpefError) as error:
         print(f"NET COMPARE FAIL: {error}")
         return 1
@@ -193,6 +212,14 @@ def main():
     if lengths:
         histogram("same routed length (within 0.5 um)", kept)
         histogram("routed length changed", moved)
+    if ratio_lengths:
+        missing = [name for name in same if name not in ratio_lengths]
+        if missing:
+            print(f"NET COMPARE FAIL: {missing[0]} and {len(missing) - 1} more have no routed length")
+            return 1
+        print()
+        print("Same connections, capacitance after over before, all nets")
+        ratio_by_length(same, before, after, ratio_lengths)
     print()
     print("Largest growth among them (fF)")
     header = f"{'net':<40}{'before':>9}{'after':>9}{'change':>9}"
