@@ -15,7 +15,7 @@ PARTITION_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts \
         partition-grt partition-route partition-final partition-extract \
-        partition-abstract partition-abstract-place partition-report \
+        partition-abstract partition-report \
         partition-image partition-image-final partition-signoff partition-all \
         partition-check-floorplan partition-check-floorplan-bad check-floorplan
 
@@ -48,9 +48,15 @@ partition-route: partition-grt
 partition-final: partition-route
 	$(PARTITION_ORFS) finish
 
-partition-extract: partition-final
+# Extraction and views are files of their own, made again only when the
+# routed partition or their scripts change. A later make handoff then reads
+# the files that the sign-off run read, and the top is not rebuilt.
+$(PARTITION_RESULTS)/6_final_slow.spef: $(PARTITION_RESULTS)/6_final.odb flow/common/extract.tcl
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/common/extract.tcl \
 	  RUN_LOG_NAME_STEM=extract EXTRACT_STAGE=6_final
+
+partition-extract: partition-final
+	$(MAKE) --no-print-directory -f Makefile $(PARTITION_RESULTS)/6_final_slow.spef
 
 partition-all: partition-abstract partition-report partition-image-final
 
@@ -105,13 +111,13 @@ PARTITION_ABSTRACT = for corner in fast typ slow; do \
 	    ABSTRACT_SOURCE=$(1) || exit 1; \
 	done
 
-# Early views from placement, for the top's own placement
-partition-abstract-place: partition-place
-	$(call PARTITION_ABSTRACT,3_place)
-
-# Final views from the extracted layout, written over the early ones
-partition-abstract: partition-extract
+# Views from the extracted layout. The slow view is written last.
+$(PARTITION_RESULTS)/dsc_partition_slow.lib: $(PARTITION_RESULTS)/6_final_slow.spef \
+                                             flow/partition/abstract.tcl flow/partition/abstract.sdc
 	$(call PARTITION_ABSTRACT,6_final)
+
+partition-abstract: partition-extract
+	$(MAKE) --no-print-directory -f Makefile $(PARTITION_RESULTS)/dsc_partition_slow.lib
 
 #------------------------------------------------------------------------------
 # Stage reports

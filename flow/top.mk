@@ -66,16 +66,23 @@ top-eco-net-names:
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_net_names.tcl RUN_LOG_NAME_STEM=eco_net_names
 
 # Parasitics of the routed top per corner, as for the partition
-top-extract: top-finish
+$(TOP_RESULTS)/6_final_slow.spef: $(TOP_RESULTS)/6_final.odb flow/common/extract.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/extract.tcl \
 	  RUN_LOG_NAME_STEM=extract EXTRACT_STAGE=6_final
 
+top-extract: top-finish
+	$(MAKE) --no-print-directory -f Makefile $(TOP_RESULTS)/6_final_slow.spef
+
 # LEF and Liberty of the top for chip integration, one session a corner
-top-abstract: top-extract
+$(TOP_RESULTS)/dsc_top_slow.lib: $(TOP_RESULTS)/6_final_slow.spef \
+                                 flow/top/abstract.tcl flow/top/abstract.sdc
 	for corner in fast typ slow; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=flow/top/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner || exit 1; \
 	done
+
+top-abstract: top-extract
+	$(MAKE) --no-print-directory -f Makefile $(TOP_RESULTS)/dsc_top_slow.lib
 
 # Slack per mode, clock and corner of a stage (6_final on extraction)
 TOP_REPORT_STAGE ?= 6_final
