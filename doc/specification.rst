@@ -536,8 +536,14 @@ at 90% to 93% of their capacitance limit, and R20, with drivers above 55%
 sized, left three pins over their slew limit after the post-route stage
 routed the whole top again (runs/r19_clean_rebuild.rst,
 runs/r20_top_eco_again.rst). The stage now routes only the nets that it
-touches, and keeps every other wire as the flow routed it, so the
-extraction it reads still holds for them. In the clean rebuild R21 the top
+touches, and the nets whose stored route holds an extended point, and
+keeps every other wire as the flow routed it. A kept wire still changes
+capacitance when a rerouted net is laid beside it. In R21, 6,618 nets over
+5 fF kept their cells, pins and routed length through the stage, and 295
+of them gained more than 20% on the same extraction script. The worst,
+``net9405`` (2.35 mm), went from 313 to 449 fF, 197 fF of it coupling to
+the rerouted partition write-data net beside it (``make eco-net-compare``).
+In the clean rebuild R21 the top
 met every margin at sign-off (hold +80 ps, slew 86.6%, capacitance 79.8%)
 and in the flat check (hold +63 ps, leaf window 3.644 to 4.096 ns). Fast
 skew (0.257 ns) is 4% above R16's 0.247 ns and so misses the noise band of
