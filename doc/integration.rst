@@ -288,8 +288,10 @@ afterwards and acquisition refills the banks.
 The block is handed over with the views in the following table. ``make
 handoff`` builds both levels from a clean checkout and collects the views of
 each level, with a manifest of their sizes and SHA-1 sums, in
-``build/handoff``. ``make handoff-collect`` collects them from a finished
-build without running the flow again.
+``build/handoff``. On a build that ``make signoff`` has finished, it runs no
+stage again and collects the views that the sign-off runs read, because the
+extraction and the views are made again only when the routed level or their
+scripts change. ``make handoff-collect`` collects them alone.
 
 ==========  ===============================  =============================================
 View        Levels                           Variants
