@@ -45,8 +45,14 @@ partition-grt: partition-cts
 partition-route: partition-grt
 	$(PARTITION_ORFS) route
 
-partition-final: partition-route
+# The flow's GDS merge has a phony prerequisite, so its finish step writes
+# the GDS again on every call, with new timestamps and so a new checksum. It
+# is called only when the routed partition is newer than its GDS.
+$(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/5_route.odb
 	$(PARTITION_ORFS) finish
+
+partition-final: partition-route
+	$(MAKE) --no-print-directory -f Makefile $(PARTITION_RESULTS)/6_final.gds
 
 # Extraction and views are files of their own, made again only when the
 # routed partition or their scripts change. A later make handoff then reads

@@ -58,8 +58,13 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ECO_SCRIPTS) $
 top-eco: top-route
 	$(MAKE) --no-print-directory -f Makefile $(TOP_RESULTS)/5_4_eco.odb
 
-top-finish: top-eco
+# Called only when the post-route stage or the partition's GDS is newer than
+# the top's GDS, as for the partition
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PARTITION_RESULTS)/6_final.gds
 	$(TOP_ORFS) finish
+
+top-finish: top-eco
+	$(MAKE) --no-print-directory -f Makefile $(TOP_RESULTS)/6_final.gds
 
 # Net names of the first routed build, see the script
 top-eco-net-names:
