@@ -18,9 +18,10 @@ and TopMetal2 carry power. The LEF blocks every layer from Metal1 to
 TopMetal2 over the whole outline, so the chip routes no wire and no strap
 across the block. Supply enters only at the taps of section 3.
 
-Every figure below names the run that made it: R10 is the partition's
-sign-off run and R16 the top's, on the layouts that the build folder holds
-after them. The figures will change with the next complete build.
+Every figure below names the run that made it. R10 and R16 are the
+partition's and the top's earlier sign-off runs, and R22 is the release
+build, whose layouts equal R21's. Figures of R10 and R16
+that R22 did not measure again are kept with their run's name.
 
 
 2  Pins
@@ -74,28 +75,28 @@ analysis, and the block's share of the IR drop budget starts at them, so any
 drop in the chip grid up to the taps is outside it.
 
 The following table gives the taps and the current that each drew in the
-top's sign-off IR analysis at the virus power (run R21, 156.4 mW, slow
-corner, 1.08 V, with each partition at 28.04 mW). The currents are read by
+top's sign-off IR analysis at the virus power (run R22, release run,
+158.1 mW, slow corner, 1.08 V, with each partition at 28.47 mW). The currents are read by
 ``make tap-currents`` from the grid currents of that analysis. The five taps
-of each rail carry 144.8 mA together. Static drop is linear in the load, so
+of each rail carry 146.4 mA together. Static drop is linear in the load, so
 at 1.25 times the virus power every current is 1.25 times larger.
 
 =====  =====  ========  =====================  =====================  ========  ========
 Tap    Edge   Fraction  VDD (x, um)            VSS (x, um)            VDD (mA)  VSS (mA)
 =====  =====  ========  =====================  =====================  ========  ========
-N1     north  1/6       1,041.28 to 1,045.28   1,061.28 to 1,065.28   34.4      39.0
-N2     north  1/2       3,177.60 to 3,183.60   3,186.00 to 3,192.00   34.2      35.8
-N3     north  5/6       5,303.20 to 5,307.20   5,323.20 to 5,327.20   39.7      35.6
-S1     south  1/4       1,596.96 to 1,602.96   1,584.00 to 1,590.00   17.4      16.4
-S2     south  3/4       4,779.60 to 4,785.60   4,766.64 to 4,772.64   19.1      18.1
+N1     north  1/6       1,041.28 to 1,045.28   1,061.28 to 1,065.28   34.9      39.5
+N2     north  1/2       3,177.60 to 3,183.60   3,186.00 to 3,192.00   34.7      36.3
+N3     north  5/6       5,303.20 to 5,307.20   5,323.20 to 5,327.20   40.2      36.0
+S1     south  1/4       1,596.96 to 1,602.96   1,584.00 to 1,590.00   17.5      16.5
+S2     south  3/4       4,779.60 to 4,785.60   4,766.64 to 4,772.64   19.2      18.2
 =====  =====  ========  =====================  =====================  ========  ========
 
 Inside the block each tap feeds via arrays over its whole crossing with the
 strap below it and a TopMetal2 bar that runs 200 um along the edge beside it.
-With these sources the static drop at the virus power was 0.281% on VDD and
-0.305% on VSS (run R21), against the top's share of 1.1% given in the
+With these sources the static drop at the virus power was 0.282% on VDD and
+0.306% on VSS (run R22), against the top's share of 1.1% given in the
 specification, section 6.4; before the bars it was 0.958% and 1.014% (run
-R16). The partition's own drop was 0.026% (run R21). The partitions enter
+R16). The partition's own drop was 0.026% (run R22). The partitions enter
 the top's analysis with their sign-off power and not cell by cell, so the
 sign-off command marks the top's power and drop as estimates, and these
 currents are estimates too.
@@ -119,11 +120,11 @@ Clock         Period  Pin                       Slow          Typical       Fast
 
 Every ``pix_clk`` sink at both levels, all 19 SRAM clock pins included,
 arrives in one leaf window, which the specification, section 5.5, sets at
-3.6 to 4.2 ns at the slow corner before derate. On R16 with R10's
-partition, measured flat by ``make clock-insertion``, the 7,662 sinks
-arrived at 3.603 to 4.112 ns at slow and at 1.598 to 1.833 ns at fast
-before derate, and the derated insertion was 4.318 ns (limit 5.1 ns) with a
-skew of 0.535 ns (limit 0.8 ns).
+3.6 to 4.2 ns at the slow corner before derate. On R22, measured flat
+by ``make clock-insertion`` on both levels' sign-off extractions, the
+7,662 sinks arrived at 3.719 to 4.177 ns at slow and at 1.594 to 1.833 ns
+at fast before derate, and the derated insertion was 4.386 ns (limit
+5.1 ns) with a skew of 0.481 ns (limit 0.8 ns).
 
 The display post-processor shares ``pix_clk`` and must match this latency.
 Its own leaves must land in the same 3.6 to 4.2 ns window at the slow

@@ -543,11 +543,14 @@ capacitance when a rerouted net is laid beside it. In R21, 6,618 nets over
 of them gained more than 20% on the same extraction script. The worst,
 ``net9405`` (2.35 mm), went from 313 to 449 fF, 197 fF of it coupling to
 the rerouted partition write-data net beside it (``make eco-net-compare``).
-In the clean rebuild R21 the top
-met every margin at sign-off (hold +80 ps, slew 86.6%, capacitance 79.8%)
-and in the flat check (hold +63 ps, leaf window 3.644 to 4.096 ns). Fast
-skew (0.257 ns) is 4% above R16's 0.247 ns and so misses the noise band of
-the last margin by 5 ps (runs/r21_clean_signoff.rst).
+In the clean rebuilds R21 and R22, which give the same layout, the top
+meets every margin at sign-off (hold +80 ps, slew 86.6%, capacitance
+79.8%). The flat check on both levels' sign-off extractions gives hold
++61 ps and a leaf window of 3.719 to 4.177 ns, 23 ps inside its end. Fast
+skew is 0.251 ns against 0.241 ns for R16 on the same extraction, 4% more,
+and so misses the noise band of the last margin by 10 ps
+(runs/r22_clean_signoff.rst). The R16 figures in the table above read the
+top's nominal extraction.
 
 ===========================  ==========  ========  ================================================
 Setting                      Level       R10, R16  Now
@@ -895,8 +898,8 @@ placed                18,925        21,727        97,427         R10, R16
 with antenna diodes   19,241        22,906        99,870         R10, R16
 placed                20,296        21,809        102,993        R19, R20
 with antenna diodes   20,582        23,031        105,359        R19, R20
-placed                20,296        21,809        102,993        R21
-with antenna diodes   20,582        23,017        105,345        R21
+placed                20,296        21,809        102,993        R21, R22
+with antenna diodes   20,582        23,017        105,345        R21, R22
 first estimate        14,000        16,000        72,000
 ====================  ============  ============  =============  ========
 

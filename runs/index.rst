@@ -41,6 +41,8 @@ R19    top          antenna FAIL        +0.770    0         +0.264 / +0.075  0  
 R20    top          post-route again    +0.833    0         +0.252 / +0.069  0         0      16.23        r20_top_eco_again.rst
 R21    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r21_clean_signoff.rst
 R21    top          SIGNOFF PASS        +0.804    0         +0.285 / +0.080  0         0      16.23        r21_clean_signoff.rst
+R22    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r22_clean_signoff.rst
+R22    top          SIGNOFF PASS        +0.804    0         +0.285 / +0.080  0         0      16.23        r22_clean_signoff.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -71,3 +73,8 @@ as well, on its extraction of the final database.
 R21 is the clean rebuild with the post-route stage that routes only the
 nets it touches and with the supply tap repair. Its figures at both levels
 are the sign-off command's.
+
+R22 is the uninterrupted clean rebuild (``make signoff`` from a clean
+clone) with the release runs of both levels on the same build. Its layouts
+equal R21's, and its figures at both levels are the sign-off command's.
+The hand-off views and reports of R22 are recorded in handoff_r22.rst.

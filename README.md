@@ -11,55 +11,58 @@ is built in IHP SG13G2 with OpenROAD-flow-scripts, as two levels:
 
 ![Top-level layout](doc/images/dsc_top_route.png)
 
-The picture is the routed top of run R21 with the four partitions in a row
-along the north edge and the top strip below them
-(runs/r21_clean_signoff.rst).
+The picture is the routed top of run R22 (the same layout as R21) with the
+four partitions in a row along the north edge and the top strip below them
+(runs/r22_clean_signoff.rst).
 
 ## Status
 
-The requirements count a design as signed off when one `make signoff` from
-a clean checkout gives SIGNOFF PASS at every level and the project's own
-checks pass.
+**Release 1.0**, from run R22. Both levels give SIGNOFF PASS in complete
+runs of the sign-off command, the release runs included, and every own
+check passes, on one build from a clean checkout. The design is still not
+counted as signed off in the requirements' sense, because the `make
+signoff` of that build did not run through: its top sign-off run was
+stopped by the machine's OOM killer (pending row `clean-signoff-run`).
 
-- **R21**, `make -j3 signoff SIGNOFF_FLAGS=--record` from a clean clone of
-  commit 43a3fce, thread counts pinned at 8. The partition gives **SIGNOFF
-  PASS** (29 checks) with the same figures as R19. The top's post-route
-  stage stopped three times on its way to routing only what it touches.
-  Each stop was mended in the stage's own scripts, and the build went on
-  from the filled route at commit 6de20b4, which differs from 43a3fce only
-  in those scripts, the tap repair and the specification. So R21 is one
-  clean build of 6de20b4's flow, resumed once, and not a single
-  uninterrupted `make signoff`.
-- The top's sign-off run on R21 gives **SIGNOFF PASS** (30 checks), DRC
-  and LVS included. Of the project's own checks every one passed but
-  `make ir-total`. It stopped because the top's IR analysis had charged
-  each partition R10's 28.04 mW, where the partition now draws 28.47 mW.
-  The top's configuration now charges 28.47 mW (commit 0e39193). With it,
-  the top's power and IR checks, run again on R21's layout, pass (0.282%
-  VDD, 0.306% VSS), and `make ir-total` passes at 0.353% (VDD) and 0.382%
-  (VSS) at 1.25 times the virus power. Until one uninterrupted `make
-  signoff` shows all of this, the design is not counted as signed off
-  (pending row `clean-signoff-run`).
-- The closure margins of the specification (section 5.6) hold at both
-  levels but one: fast hold +80 ps at the top (+63 ps flat), slew at most 86.6% and
-  capacitance at most 79.8% of their limits, and the leaf window met with
-  44 ps at its start and 104 ps at its end. Setup, recovery, insertion and
-  slow skew are better than R16. Fast skew is 0.257 ns against R16's
-  0.247 ns, 10 ps (4%) worse, beyond the 2% noise of that margin.
-- The supply tap repair (via arrays over each tap and a 200 um TopMetal2
-  bar beside it) is in the flow. The top's worst drop fell from 1.014% to
-  0.305% of the supply, against its 1.1% share, and no part of the top
-  reaches 80% of the share (R21 record, section 2).
+- **R22**, `make -j3 signoff SIGNOFF_FLAGS=--record JOBS=8` from a clean
+  clone of commit a492391, with an empty build folder and the flow's
+  thread counts pinned at 8. The partition's flow and sign-off run (SIGNOFF
+  PASS, 29 checks) and the top's flow ran without a stop. The top's
+  filled route and post-route database are identical to R21's by SHA-1.
+- The release runs (`signoff run --release`) of both levels on that build
+  give **SIGNOFF PASS**: the partition with 30 checks, its own bench
+  catching 27 of 30 mutants and 18 of 20 control mutants, and the top with
+  31 checks, DRC (the kit's main rules) and LVS included.
+- The top's `make signoff` run ran beside the top's release run and was
+  killed when the two ran out of the machine's 47 GB, after 26 of its checks
+  had passed. `make own-checks` then ran by hand on the build against the
+  release run and passed: flat timing, clock insertion, scan shift, flat
+  memory BIST, the four-state check, `ir-total` and `ir-untied`.
+- `make handoff` on the build collected every view and report without
+  running a flow stage again (runs/handoff_r22.rst).
 
-Still open are a release run, `make handoff` on R21's build, the extra DRC rules at the top
-(`top-extra-rules`), and the classes of post-route cells that still belong
-before routing (port, partition-output and SRAM-input buffers and far clock
-pins). The stage now routes only the nets it touches, but it still adds
-644 placed cells and 293 diodes after routing.
+Commits after a492391 change the make graph (the flow's finish step,
+extraction and views run only when their inputs are newer), the own
+comparison targets and the documents. Every recipe that builds the layout
+is that of a492391.
 
-The RTL is frozen. The testbench passes at both levels, with the two
-partition runs that raise its mutant figure by its own bench alone, the one
-that binds at a release, from 25 to 27 of 30 (R4, section 5).
+Still open:
+
+- Fast pixel-clock skew is 0.251 ns against R16's 0.241 ns on the same
+  sign-off extraction, 4% more where the specification's closure margins
+  (section 5.6) allow 2% of noise (pending row `top-closure-margins`). The
+  other margins hold, the leaf window's end with 23 ps against 20.
+- The post-route stage still adds 644 placed cells and 293 diodes after
+  routing. Most of these classes cannot move before routing with the
+  present repair margins, since nets over 0.5 mm read up to 3.2 times their
+  global-route estimate at sign-off (R22, section 3).
+- The kit's extra DRC rules have no result at the top (`top-extra-rules`).
+  A release of over 10,000 cells leaves them out.
+- The sign-off IR solver joins each partition's supply pins into one node
+  (`ir-partition-tie`, a fault of the command). `make ir-untied` stands in
+  and passes.
+
+The RTL is frozen.
 
 ## Targets and results
 
@@ -68,26 +71,26 @@ Sign-off figures are the command's.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3, R21 |
-| Testbench on RTL | every run passes | every top and partition run passes | signoff bench, R4, R21 |
-| Coverage | 90% lines and branches | partition 100% lines, 98.4% branches; pass at the top | signoff coverage, R19, R21 |
-| Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20 (both benches), 27 of 30, 18 of 20 by its own bench; top pass | signoff mutants, R4, R19, R21 |
-| Setup, every mode | met | partition +1.122 ns; top +0.804 ns setup, +1.761 ns recovery at slow | R21 |
-| Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.092 ns; top +0.080 ns at fast | R21 |
-| Capacitance | under the limit, at most 90% (closure margin) | partition 72%; top 79.8% (lateral table `A_DOUT[34]`) | R21 |
-| Slew | under the limit, at most 90% (closure margin) | partition 82%; top 86.6% (lateral table `A_DIN[47]`) | R21 |
-| Antennas | no violation | both levels clean | R21 |
-| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast: fast hold +0.063 ns, func slow setup +0.620 ns | `make flat-timing`, R21 |
-| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.301 ns (flat, slow) | `make clock-insertion`, R21 |
-| Pixel clock skew | at most 0.8 ns | 0.475 ns slow, 0.257 ns fast (flat) | `make clock-insertion`, R21 |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | 3.644 to 4.096 ns (flat) | `make clock-insertion`, R21 |
-| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.026% (VDD) and 0.024% (VSS); top 0.281% (VDD) and 0.305% (VSS) after the tap repair (R16 before it: 0.958% and 1.014%); without the solver's tie of the partition pins the top gives 0.558% (VDD) and 0.496% (VSS); both levels added up at 1.25 times the virus power 0.353% (VDD) and 0.382% (VSS), with the top's power and IR run again on R21 at the corrected partition charge | R16, R21, `make ir-untied`, `make ir-total` |
-| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles) | `make mbist-flat`, R21 |
-| Scan | every chain shifts | 4 partition and 24 top chains, 0 mismatches | `make scan-shift`, R21 |
-| Four-state check | no control output unknown after reset | pass on the final netlists | `make xcheck`, R21 |
-| DRC and LVS | clean | partition clean (sign-off, R21); top clean (sign-off, the kit's main rules); M4.d on the merged top 0 markers (R18) | R18, R21 |
-| Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | 2,494,858 um2 (sign-off goal passes); top 16,227,957 um2 | R21 |
-| Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes; top 21,809 without diodes, of which the post-route stage adds 644 (and 293 diodes) | `make cell-count`, R21 |
+| Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3, R22 |
+| Testbench on RTL | every run passes | every top and partition run passes | signoff bench, R4, R22 |
+| Coverage | 90% lines and branches | partition 100% lines, 98.4% branches; pass at the top | signoff coverage, R19, R22 |
+| Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20 (both benches), 27 of 30, 18 of 20 by its own bench at the release; top 30 of 30, 16 of 20 | signoff mutants, R4, R19, R22 |
+| Setup, every mode | met | partition +1.122 ns; top +0.804 ns setup at slow | R22 |
+| Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.092 ns; top +0.080 ns at fast | R22 |
+| Capacitance | under the limit, at most 90% (closure margin) | partition 72%; top 79.8% (lateral table `A_DOUT[34]`) | R22 |
+| Slew | under the limit, at most 90% (closure margin) | partition 82%; top 86.6% (lateral table `A_DIN[47]`) | R22 |
+| Antennas | no violation | both levels clean | R22 |
+| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast: fast hold +0.061 ns, func slow setup +0.537 ns (sign-off extraction of both levels) | `make flat-timing`, R22 |
+| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.386 ns (flat, slow) | `make clock-insertion`, R22 |
+| Pixel clock skew | at most 0.8 ns | 0.481 ns slow, 0.251 ns fast (flat) | `make clock-insertion`, R22 |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | 3.719 to 4.177 ns (flat) | `make clock-insertion`, R22 |
+| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.026% (VDD) and 0.024% (VSS); top 0.282% (VDD) and 0.306% (VSS) after the tap repair (R16 before it: 0.958% and 1.014%); without the solver's tie of the partition pins the top gives 0.558% (VDD) and 0.496% (VSS); both levels added up at 1.25 times the virus power 0.353% (VDD) and 0.382% (VSS) | R16, R22, `make ir-untied`, `make ir-total` |
+| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles) | `make mbist-flat`, R22 |
+| Scan | every chain shifts | 4 partition and 24 top chains, 0 mismatches | `make scan-shift`, R22 |
+| Four-state check | no control output unknown after reset | pass on the final netlists | `make xcheck`, R22 |
+| DRC and LVS | clean | partition clean (sign-off with the extra rules, R22); top clean (sign-off, the kit's main rules); M4.d on the merged top 0 markers (R18) | R18, R22 |
+| Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | 2,494,858 um2 (sign-off goal passes); top 16,227,957 um2 | R22 |
+| Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes; top 21,809 without diodes, of which the post-route stage adds 644 (and 293 diodes) | `make cell-count`, R22 |
 | Partition utilisation | 54% at floorplan | 53.90% | R1 |
 
 ## Tools
