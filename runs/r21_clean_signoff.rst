@@ -199,6 +199,14 @@ Check                                  Result
 ``make ir-untied``                     PASS, 0.558% (VDD) against the top's 1.1% share
 =====================================  ======================================================
 
+The flat timing and clock figures in this table read the top's nominal
+extraction (``top nominal RC, one extraction`` in their verdicts), from a
+run of the targets before the top's sign-off run had ended. The build's own
+``make own-checks`` wrote them again on the sign-off extraction, and those
+figures were not reported here: hold +0.061 ns, setup +0.537 ns, insertion
+4.386 ns, skew 0.481 and 0.251 ns, leaf window 3.719 to 4.177 ns. R22,
+with the same layout, gives them (runs/r22_clean_signoff.rst, section 7).
+
 The leaf window holds 44 ps at its start and 104 ps at its end, against
 the closure margin of 20 ps. The stage's estimate of the start (3.628 ns)
 lay 16 ps early. Fast skew is 0.257 ns against R16's 0.247 ns, 4% more and
