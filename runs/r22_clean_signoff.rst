@@ -152,9 +152,14 @@ the make's run (its sign-off process held 12.9 GB):
 By then it had passed 26 checks (rtl, macros, routing, ir, sdc, slack,
 clocks and electrical among them), with the figures of the release run.
 ``make signoff`` stopped there, so its own checks did not run and the top's
-rows of ``runs/signoff.csv`` were not renewed. R22 is therefore again not
+rows of ``runs/signoff.csv`` were not renewed by it. R22 is therefore again not
 the uninterrupted ``make signoff`` that the requirements count as sign-off.
 Two sign-off runs of the top do not fit in this machine's memory together.
+
+The top's power row of ``runs/signoff.csv`` (156.41 to 158.13 mW) was
+renewed afterwards by ``signoff run signoff/dsc_top.toml --only power,ir
+--record`` on the same build, with an output folder of its own. Its other
+rows equal the release run's figures.
 
 The release run went on to the end. Its folder was linked as
 ``build/signoff/dsc_top``, the killed run's folder kept as

@@ -26,7 +26,7 @@ dsc_top,exceptions,23
 dsc_top,hold_slack_ns,0.080271
 dsc_top,max_delays_ns,30
 dsc_top,period_ns,10
-dsc_top,power_mw,156.406
+dsc_top,power_mw,158.126
 dsc_top,setup_slack_ns,0.804107
 dsc_top,synth_cells,17253
 dsc_top,timed_endpoints,31170
