@@ -258,8 +258,8 @@ extraction, and the leaf window's end holds only 23 ps.
 After ``git pull`` of ab10190 into the build's checkout, ``make handoff``
 ran on the build. It called every flow stage of both levels, and each
 found its results up to date, so no database, GDS, view or extraction
-changed (SHA-256 of the 36 result files before and after, section 9 of the
-hand-off record). It then collected the views and reports
+changed (SHA-256 of the 36 result files before and after). It then
+collected the 41 views and reports, and every flat check in them passed
 (runs/handoff_r22.rst).
 
 9  Not checked
