@@ -5,9 +5,9 @@
 """Compares the total capacitance of every net in two SPEF files of one level.
 
 Nets whose connections and cells are the same in both files are the ones
-the post-route stage did not edit. Their change in capacitance shows what routing
-them again, or routing next to them, did. The script reports and does not
-judge, but it stops on any line it cannot read.
+the post-route stage did not edit. Their change in capacitance shows what
+routing them again, or routing next to them, did. The script reports and
+does not judge, but it stops on any net line it cannot read.
 """
 
 import argparse
@@ -62,7 +62,7 @@ def read_spef(path):
                 if section == "ports" and len(words) >= 2 and words[1] in ("I", "O", "B"):
                     continue
                 if key != "*D_NET":
-                    if section in (None, "header") and key.startswith("*"):
+                    if section is None and key.startswith("*"):
                         continue
                     raise SpefError(f"{where}: unread line: {line.strip()}")
 
