@@ -266,7 +266,14 @@ collected the 41 views and reports, and every flat check in them passed
 ==============
 
 No uninterrupted ``make signoff`` passed (section 5). The make graph of
-ab10190 was run on a finished build only, not from an empty build folder.
+ab10190 was not run from an empty build folder. On a copy of the build with
+the partition's GDS, extraction and views deleted, ``make
+partition-abstract`` ran the finish step, the extraction and the views
+again, and gave a database, Liberty views and LEF identical to R22's by
+SHA-256. The same test of the top was stopped: the regenerated partition
+LEF, which the top's flow lists among its LEFs, made the flow's own
+detailed route of the top out of date, so the test would have rebuilt the
+top's route and not only its final files.
 The kit's extra DRC rules were not run at the top. The figures of the
 killed run were not compared with the release run's item by item. The
 rerouted nets' capacitance changes of section 3 were measured on the flow's
