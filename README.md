@@ -41,10 +41,10 @@ stopped by the machine's OOM killer (pending row `clean-signoff-run`).
 - `make handoff` on the build collected every view and report without
   running a flow stage again (runs/handoff_r22.rst).
 
-Commits after a492391 change the make graph (the flow's finish step,
-extraction and views run only when their inputs are newer), the own
-comparison targets and the documents. Every recipe that builds the layout
-is that of a492391.
+Commits after a492391 change the make graph (the flow's finish step runs
+only when the routed level is newer than its GDS), the docstring of one
+report script and the documents. Every recipe that builds the layout is
+that of a492391.
 
 Still open:
 
