@@ -169,7 +169,7 @@ The release run went on to the end. Its folder was linked as
 6  Release runs
 ===============
 
-Both release runs read the build of section 1 and 2 and gave SIGNOFF
+Both release runs read the build of sections 1 and 2 and gave SIGNOFF
 PASS:
 
 .. code-block:: text
