@@ -102,17 +102,17 @@ and the area at or above 80% of the top's 1.1% share (``make ir-maps``,
 bins of about 16 um), beside R16 before the repair. The partition's layout
 did not change, and its figures are R21's own sign-off run.
 
-=========  ====  =============================================  =================  ===========
-Level      Rail  Worst drop and place, R16                      R21                Above 80%,
-                                                                                   R16 / R21
-=========  ====  =============================================  =================  ===========
-top        VDD   0.958% at ``place9381`` (2867, 896)            0.281% (2863, 903)  1.89 / 0 mm2
-top        VSS   1.014% at ``place9360`` (2836, 900)            0.305% at          3.86 / 0 mm2
+=========  ====  =============================================  ===================  ===========
+Level      Rail  Worst drop and place, R16                      R21                  Above 80%,
+                                                                                     R16 / R21
+=========  ====  =============================================  ===================  ===========
+top        VDD   0.958% at ``place9381`` (2867, 896)            0.281% (2863, 903)   1.89 / 0 mm2
+top        VSS   1.014% at ``place9360`` (2836, 900)            0.305% at            3.86 / 0 mm2
                                                                 ``place9371``
                                                                 (2843, 908)
-partition  VDD   0.024% (R10)                                   0.026%             0 / 0 mm2
-partition  VSS   0.027% (R10)                                   0.024%             0 / 0 mm2
-=========  ====  =============================================  =================  ===========
+partition  VDD   0.024% (R10)                                   0.026%               0 / 0 mm2
+partition  VSS   0.027% (R10)                                   0.024%               0 / 0 mm2
+=========  ====  =============================================  ===================  ===========
 
 The aim of the specification (section 6.4) is met: the top's worst drop is
 0.305%, below 0.55%, and no part of it reaches 80% of its share. The worst
