@@ -43,14 +43,14 @@ ended with 0 violations and 0 antenna violations.
 The following table gives the figures by stage (worst slack in ns, slow /
 fast corner, functional mode of the flow's report).
 
-===========  ==============  ==============  ==============================  ==============================
-Stage        Setup           Hold            Top pix_clk sinks, slow (ns)    Partition pix_clk sinks, slow
-===========  ==============  ==============  ==============================  ==============================
-CTS          n/a             n/a             3.02 to 4.15 (placement est.)   3.85 (mean, placement est.)
-GRT          n/a             n/a             3.73 to 4.21 (global route)     3.90 (mean, global route)
-Route        +0.262 / +3.21  +0.051 / -0.030 3.23 to 3.53                    3.40 to 3.58
-After ECO    +0.808 / +3.19  +0.157 / +0.021 3.75 to 4.05                    3.92 to 4.10
-===========  ==============  ==============  ==============================  ==============================
+===========  ==============  ===============  ==============================  ==============================
+Stage        Setup           Hold             Top pix_clk sinks, slow (ns)    Partition pix_clk sinks, slow
+===========  ==============  ===============  ==============================  ==============================
+CTS          n/a             n/a              3.02 to 4.15 (placement est.)   3.85 (mean, placement est.)
+GRT          n/a             n/a              3.73 to 4.21 (global route)     3.90 (mean, global route)
+Route        +0.262 / +3.21  +0.051 / -0.030  3.23 to 3.53                    3.40 to 3.58
+After ECO    +0.808 / +3.19  +0.157 / +0.021  3.75 to 4.05                    3.92 to 4.10
+===========  ==============  ===============  ==============================  ==============================
 
 Partition sinks are its ``pix_clk`` pin arrival plus the 0.912 ns middle of
 its internal latency from the slow view. Before the ECO, hold failed on 12

@@ -45,14 +45,14 @@ mixes two runs; the final database is the later run's alone.
 The following table gives worst slack per group at the final stage (ns,
 functional mode; shift and bist as printed in the report).
 
-============  ==============  ==============
-Group         Setup slow/fast Hold slow/fast
-============  ==============  ==============
-pix_clk       +0.782 / +3.174 +0.135 / +0.033
-acq_clk       +8.293 / +9.530 +0.240 / +0.072
-ring_clk      +17.84 / +20.91 +0.239 / +0.072
-asynchronous  +1.110 / +6.623 +0.565 / +0.203
-============  ==============  ==============
+============  ================  ===============
+Group         Setup slow/fast   Hold slow/fast
+============  ================  ===============
+pix_clk       +0.782 / +3.174   +0.135 / +0.033
+acq_clk       +8.293 / +9.530   +0.240 / +0.072
+ring_clk      +17.84 / +20.91   +0.239 / +0.072
+asynchronous  +1.110 / +6.623   +0.565 / +0.203
+============  ================  ===============
 
 Pixel-clock sinks at slow before derate: top 3.757 to 4.072 ns, partition
 pins 3.013 to 3.212 ns, so partition sinks 3.93 to 4.12 ns with the
