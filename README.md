@@ -42,8 +42,8 @@ stopped by the machine's OOM killer (pending row `clean-signoff-run`).
   running a flow stage again (runs/handoff_r22.rst).
 
 Commits after a492391 change the make graph (the flow's finish step runs
-only when the routed level is newer than its GDS), the docstring of one
-report script and the documents. Every recipe that builds the layout is
+only when the routed level is newer than its GDS), the docstring and one
+unused header branch of a report script, and the documents. Every recipe that builds the layout is
 that of a492391.
 
 Still open:
@@ -66,7 +66,9 @@ The RTL is frozen.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`.
+Each figure names the run that made it; the records are in `runs/`. R22
+built commit a492391, R21 commits 43a3fce and 6de20b4, R19 commit
+6b29bf6.
 Sign-off figures are the command's.
 
 | Target | Requirement | Measured | Run |
