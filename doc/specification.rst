@@ -543,8 +543,9 @@ capacitance when a rerouted net is laid beside it. In R21, 6,618 nets over
 of them gained more than 20% on the same extraction script. The worst,
 ``net9405`` (2.35 mm), went from 313 to 449 fF, 197 fF of it coupling to
 the rerouted partition write-data net beside it (``make eco-net-compare``).
-In the clean rebuilds R21 and R22, which give the same layout, the top
-meets every margin at sign-off (hold +80 ps, slew 86.6%, capacitance
+In the clean rebuilds R21, R22 and R23, which give the same layout (R23
+is the first uninterrupted ``make signoff``), the top meets every margin at
+sign-off (hold +80 ps, slew 86.6%, capacitance
 79.8%). The flat check on both levels' sign-off extractions gives hold
 +61 ps and a leaf window of 3.719 to 4.177 ns, 23 ps inside its end. Fast
 skew is 0.251 ns against 0.241 ns for R16 on the same extraction, 4% more,

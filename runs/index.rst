@@ -43,6 +43,9 @@ R21    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0  
 R21    top          SIGNOFF PASS        +0.804    0         +0.285 / +0.080  0         0      16.23        r21_clean_signoff.rst
 R22    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r22_clean_signoff.rst
 R22    top          SIGNOFF PASS        +0.804    0         +0.285 / +0.080  0         0      16.23        r22_clean_signoff.rst
+R23    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r23_clean_signoff.rst
+R23    top          SIGNOFF PASS        +0.804    0         +0.285 / +0.080  0         0      16.23        r23_clean_signoff.rst
+R24    top          window trim, flat   +0.670    0         +0.223 / +0.035  0         0      16.23        r24_item3_classes.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -74,7 +77,17 @@ R21 is the clean rebuild with the post-route stage that routes only the
 nets it touches and with the supply tap repair. Its figures at both levels
 are the sign-off command's.
 
-R22 is the uninterrupted clean rebuild (``make signoff`` from a clean
-clone) with the release runs of both levels on the same build. Its layouts
-equal R21's, and its figures at both levels are the sign-off command's.
-The hand-off views and reports of R22 are recorded in handoff_r22.rst.
+R22 is a clean rebuild (``make signoff`` from a clean clone) whose top
+sign-off run was stopped by the OOM killer, with the release runs of both
+levels on the same build. Its layouts equal R21's, and its figures at both
+levels are the sign-off command's. The hand-off views and reports of R22
+are recorded in handoff_r22.rst.
+
+R23 is the first uninterrupted ``make signoff`` from a clean clone. Its
+layouts equal R21's and R22's, and its figures at both levels are the
+sign-off command's.
+
+R24 rebuilds the top from global placement with the flow of the branch
+``item3`` at 6 threads, on a copy of R22's build. Its figures are the flat
+check's on the flow's extraction of the top and the partition's sign-off
+extraction, after the trim stage.

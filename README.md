@@ -11,40 +11,37 @@ is built in IHP SG13G2 with OpenROAD-flow-scripts, as two levels:
 
 ![Top-level layout](doc/images/dsc_top_route.png)
 
-The picture is the routed top of run R22 (the same layout as R21) with the
-four partitions in a row along the north edge and the top strip below them
-(runs/r22_clean_signoff.rst).
+The picture is the routed top of run R22 (the same layout as R21 and R23)
+with the four partitions in a row along the north edge and the top strip
+below them (runs/r22_clean_signoff.rst).
 
 ## Status
 
-**Release 1.0**, from run R22. Both levels give SIGNOFF PASS in complete
-runs of the sign-off command, the release runs included, and every own
-check passes, on one build from a clean checkout. The design is still not
-counted as signed off in the requirements' sense, because the `make
-signoff` of that build did not run through: its top sign-off run was
-stopped by the machine's OOM killer (pending row `clean-signoff-run`).
+**Release 1.0**, signed off by run R23: one uninterrupted `make signoff`
+from a clean checkout gave SIGNOFF PASS at both levels, in complete runs of
+the sign-off command, and every own check passed.
 
-- **R22**, `make -j3 signoff SIGNOFF_FLAGS=--record JOBS=8` from a clean
-  clone of commit a492391, with an empty build folder and the flow's
-  thread counts pinned at 8. The partition's flow and sign-off run (SIGNOFF
-  PASS, 29 checks) and the top's flow ran without a stop. The top's
-  filled route and post-route database are identical to R21's by SHA-1.
-- The release runs (`signoff run --release`) of both levels on that build
-  give **SIGNOFF PASS**: the partition with 30 checks, its own bench
-  catching 27 of 30 mutants and 18 of 20 control mutants, and the top with
-  31 checks, DRC (the kit's main rules) and LVS included.
-- The top's `make signoff` run ran beside the top's release run and was
-  killed when the two ran out of the machine's 47 GB, after 26 of its checks
-  had passed. `make own-checks` then ran by hand on the build against the
-  release run and passed: flat timing, clock insertion, scan shift, flat
-  memory BIST, the four-state check, `ir-total` and `ir-untied`.
-- `make handoff` on the build collected every view and report without
-  running a flow stage again (runs/handoff_r22.rst).
+- **R23**, `make -j3 signoff SIGNOFF_FLAGS=--record JOBS=8` from a clean
+  clone of commit fde82c8, with an empty build folder and the flow's
+  thread counts pinned at 8, in 3 hours 50 minutes without a stop: both
+  levels' flows to GDS, the post-route stage included, the sign-off runs
+  of both levels (`SIGNOFF PASS dsc_partition: 29 passed`, `SIGNOFF PASS
+  dsc_top: 30 passed`) and the own checks (flat timing, clock insertion,
+  scan shift, flat memory BIST, the four-state check, `ir-total` and
+  `ir-untied`). Its databases are identical to R21's and R22's by SHA-1,
+  and so are its figures (runs/r23_clean_signoff.rst).
+- **R22** built the same layout from commit a492391. Its release runs
+  (`signoff run --release`) give **SIGNOFF PASS** at both levels: the
+  partition with 30 checks, its own bench catching 27 of 30 mutants and
+  18 of 20 control mutants, and the top with 31 checks, DRC (the kit's
+  main rules) and LVS included. `make handoff` on that build collected
+  every view and report without running a flow stage again
+  (runs/handoff_r22.rst). The release runs and the hand-off were not
+  repeated on R23's build.
 
-Commits after a492391 change the make graph (the flow's finish step runs
-only when the routed level is newer than its GDS), the docstring and one
-unused header branch of a report script, and the documents. Every recipe that builds the layout is
-that of a492391.
+Commits after fde82c8 change only records and documents. The branch
+`item3` holds a flow change that is not part of release 1.0 (run R24,
+below).
 
 Still open:
 
@@ -53,9 +50,13 @@ Still open:
   (section 5.6) allow 2% of noise (pending row `top-closure-margins`). The
   other margins hold, the leaf window's end with 23 ps against 20.
 - The post-route stage still adds 644 placed cells and 293 diodes after
-  routing. Most of these classes cannot move before routing with the
-  present repair margins, since nets over 0.5 mm read up to 3.2 times their
-  global-route estimate at sign-off (R22, section 3).
+  routing. Nets over 0.5 mm read up to 3.2 times their global-route
+  estimate at sign-off (R22, section 3). Run R24, on the branch `item3`,
+  makes the port, partition-output and far clock pin buffers at placement
+  and repairs before routing with the post-route stage's margins; its
+  post-route stage adds 174 cells and 82 diodes, and a new stage trims the
+  leaf window on the routed layout. That flow has no sign-off run of its
+  own yet and is not merged (runs/r24_item3_classes.rst).
 - The kit's extra DRC rules have no result at the top (`top-extra-rules`).
   A release of over 10,000 cells leaves them out.
 - The sign-off IR solver joins each partition's supply pins into one node
@@ -66,33 +67,33 @@ The RTL is frozen.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`. R22
-built commit a492391, R21 commits 43a3fce and 6de20b4, R19 commit
-6b29bf6.
+Each figure names the run that made it; the records are in `runs/`. R23
+built commit fde82c8, R22 commit a492391, R21 commits 43a3fce and 6de20b4,
+R19 commit 6b29bf6. R21, R22 and R23 built the same databases.
 Sign-off figures are the command's.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3, R22 |
-| Testbench on RTL | every run passes | every top and partition run passes | signoff bench, R4, R22 |
-| Coverage | 90% lines and branches | partition 100% lines, 98.4% branches; pass at the top | signoff coverage, R19, R22 |
-| Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20 (both benches), 27 of 30, 18 of 20 by its own bench at the release; top 30 of 30, 16 of 20 | signoff mutants, R4, R19, R22 |
-| Setup, every mode | met | partition +1.122 ns; top +0.804 ns setup at slow | R22 |
-| Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.092 ns; top +0.080 ns at fast | R22 |
-| Capacitance | under the limit, at most 90% (closure margin) | partition 72%; top 79.8% (lateral table `A_DOUT[34]`) | R22 |
-| Slew | under the limit, at most 90% (closure margin) | partition 82%; top 86.6% (lateral table `A_DIN[47]`) | R22 |
-| Antennas | no violation | both levels clean | R22 |
-| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast: fast hold +0.061 ns, func slow setup +0.537 ns (sign-off extraction of both levels) | `make flat-timing`, R22 |
-| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.386 ns (flat, slow) | `make clock-insertion`, R22 |
-| Pixel clock skew | at most 0.8 ns | 0.481 ns slow, 0.251 ns fast (flat) | `make clock-insertion`, R22 |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | 3.719 to 4.177 ns (flat) | `make clock-insertion`, R22 |
-| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.026% (VDD) and 0.024% (VSS); top 0.282% (VDD) and 0.306% (VSS) after the tap repair (R16 before it: 0.958% and 1.014%); without the solver's tie of the partition pins the top gives 0.558% (VDD) and 0.496% (VSS); both levels added up at 1.25 times the virus power 0.353% (VDD) and 0.382% (VSS) | R16, R22, `make ir-untied`, `make ir-total` |
-| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles) | `make mbist-flat`, R22 |
-| Scan | every chain shifts | 4 partition and 24 top chains, 0 mismatches | `make scan-shift`, R22 |
-| Four-state check | no control output unknown after reset | pass on the final netlists | `make xcheck`, R22 |
-| DRC and LVS | clean | partition clean (sign-off with the extra rules, R22); top clean (sign-off, the kit's main rules); M4.d on the merged top 0 markers (R18) | R18, R22 |
-| Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | 2,494,858 um2 (sign-off goal passes); top 16,227,957 um2 | R22 |
-| Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes; top 21,809 without diodes, of which the post-route stage adds 644 (and 293 diodes) | `make cell-count`, R22 |
+| Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3, R23 |
+| Testbench on RTL | every run passes | every top and partition run passes | signoff bench, R4, R23 |
+| Coverage | 90% lines and branches | partition 100% lines, 98.4% branches; pass at the top | signoff coverage, R19, R23 |
+| Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20 (both benches), 27 of 30, 18 of 20 by its own bench at the release; top 30 of 30, 16 of 20 | signoff mutants, R4, R19, R22 (release), R23 |
+| Setup, every mode | met | partition +1.122 ns; top +0.804 ns setup at slow | R23 |
+| Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.092 ns; top +0.080 ns at fast | R23 |
+| Capacitance | under the limit, at most 90% (closure margin) | partition 72%; top 79.8% (lateral table `A_DOUT[34]`) | R23 |
+| Slew | under the limit, at most 90% (closure margin) | partition 82%; top 86.6% (lateral table `A_DIN[47]`) | R23 |
+| Antennas | no violation | both levels clean | R23 |
+| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast: fast hold +0.061 ns, func slow setup +0.537 ns (sign-off extraction of both levels) | `make flat-timing`, R23 |
+| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.386 ns (flat, slow) | `make clock-insertion`, R23 |
+| Pixel clock skew | at most 0.8 ns | 0.481 ns slow, 0.251 ns fast (flat) | `make clock-insertion`, R23 |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | 3.719 to 4.177 ns (flat) | `make clock-insertion`, R23 |
+| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.026% (VDD) and 0.024% (VSS); top 0.282% (VDD) and 0.306% (VSS) after the tap repair (R16 before it: 0.958% and 1.014%); without the solver's tie of the partition pins the top gives 0.558% (VDD) and 0.496% (VSS); both levels added up at 1.25 times the virus power 0.353% (VDD) and 0.382% (VSS) | R16, R23, `make ir-untied`, `make ir-total` |
+| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles) | `make mbist-flat`, R23 |
+| Scan | every chain shifts | 4 partition and 24 top chains, 0 mismatches | `make scan-shift`, R23 |
+| Four-state check | no control output unknown after reset | pass on the final netlists | `make xcheck`, R23 |
+| DRC and LVS | clean | partition clean (sign-off with the extra rules, R23); top clean (sign-off, the kit's main rules); M4.d on the merged top 0 markers (R18) | R18, R23 |
+| Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | 2,494,858 um2 (sign-off goal passes); top 16,227,957 um2 | R23 |
+| Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes; top 21,809 without diodes, of which the post-route stage adds 644 (and 293 diodes) | `make cell-count`, R23 |
 | Partition utilisation | 54% at floorplan | 53.90% | R1 |
 
 ## Tools
