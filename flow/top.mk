@@ -46,7 +46,7 @@ top-route: top-grt
 # of its own between the filled route and the final stage. Only the nets it
 # touches are routed again. Its database replaces the flow's 5_route.odb, so
 # that 'finish' starts from it.
-TOP_ECO_SCRIPTS = flow/top/eco_timing.tcl flow/top/eco_layout.tcl flow/top/eco_route.tcl \
+TOP_ECO_SCRIPTS = flow/top/eco_timing.tcl flow/top/eco_layout.tcl flow/top/eco_route.tcl flow/top/port_buffers.tcl \
                   flow/top/clock_arrivals.tcl flow/top/supply_bars.tcl
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ECO_SCRIPTS) $(TOP_CONFIG)

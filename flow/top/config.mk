@@ -94,6 +94,24 @@ export SCAN_CHAINS           = 16 pix_clk 17 pix_clk 18 pix_clk 19 pix_clk \
 export SCAN_CHAIN_MAX        = 1000
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
+# After global placement, each partition output with a load farther than
+# this (um) from its pin gets a buffer beside the pin (long nets that
+# cannot be repaired by sizing; see flow/top/post_global_place.tcl).
+export TOP_PARTITION_REACH = 300
+
+# Margins (%) of the design-rule repair before routing (placement, global
+# route). The global-route estimate, which that repair reads, gives nets of
+# 0.5 to 2 mm a median 1.15 to 1.38 times less capacitance than the sign-off
+# extraction (p90 2.4 to 2.5 times, run R22, section 3). With no margin, the
+# post-route stage of R22 added 264 slew and capacitance buffers at its own
+# margin of 40% on the same estimate, and buffered 134 SRAM inputs whose
+# drivers met the limit on the estimate but not on the extracted wires
+# (0.24 to 0.66 ns on the placement estimate, 100 of them above 60% of the
+# limit). The same 40% is used here, so that these repairs are made before
+# routing; the post-route stage keeps its own margins for what is left.
+export SLEW_MARGIN = 40
+export CAP_MARGIN  = 40
+
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
@@ -101,6 +119,11 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export CTS_CLUSTER_SIZE   = 8
 export CTS_BUF_DISTANCE   = 100
 export HOLD_SLACK_MARGIN  = 0.05
+
+# Register clock pins that the tree leaves farther than ECO_CLOCK_PIN_REACH
+# from their driver are grouped, within this half perimeter (um) and at
+# most 8 to a group, and each group gets one buffer (flow/top/clock_groups.tcl).
+export CLOCK_GROUP_SPAN = 100
 
 # The pixel trunk is built by hand before the tree builder runs, with its
 # spine at this height (um) in the strip.
@@ -127,12 +150,14 @@ export PIX_WINDOW_MARGIN        = 0.035
 export PIX_PARTITION_LATE_ERROR = 0.22
 
 # Inputs whose nearest load lies farther than this (um) from the pin get a
-# buffer beside the pin (antenna rules; see flow/top/eco_timing.tcl).
+# buffer beside the pin (antenna rules), after global placement and again
+# in the post-route stage (flow/top/port_buffers.tcl).
 export ECO_PORT_REACH = 100
 
 # Register clock pins whose clock driver lies farther than this (um) away
-# get a buffer beside them (clock slew after routing again; see
-# flow/top/eco_timing.tcl).
+# get a buffer: after the tree is built, one for each group of such pins
+# (flow/top/clock_groups.tcl), and in the post-route stage one for each pin
+# that is still that far away or has a slow edge (flow/top/eco_timing.tcl).
 export ECO_CLOCK_PIN_REACH = 300
 
 # Drivers whose load on the extracted wires exceeds their capacitance limit

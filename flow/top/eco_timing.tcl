@@ -169,9 +169,15 @@ unset_timing_derate
 
 # First, the partitions' pix_clk pins are balanced: each partition leaf
 # whose pin the clock reaches before the latest partition pin gets delay
-# cells in front of it. Each cell is the largest whose delay at the slow
-# corner in place is at most 1/0.6 times what is still needed. On the first
-# layout of run R14 the partition pins spread over 0.38 ns after routing.
+# cells in front of it, one sg13g2_buf_2 at a time while at least 0.6 times
+# its delay is still needed, up to eight. On the first layout of run R14 the
+# partition pins spread over 0.38 ns after routing. Delay cells are not
+# used here: the stage reads a new cell's delay without the wires that
+# routing gives it, and in a run with the placement-stage buffers of
+# flow/top/post_global_place.tcl one sg13g2_dlygate4sd1_1 in front of
+# pix_trunk_part3 read 0.15 ns here and 0.35 ns after routing, which put
+# u_part3's pin 0.4 ns after the others and missed the leaf window's end.
+set part_pad_cells [list sg13g2_buf_2 [dict get $pad_cells sg13g2_buf_2]]
 sta::worst_slack_cmd max
 set partitions {}
 foreach inst [$block getInsts] {
@@ -180,10 +186,10 @@ foreach inst [$block getInsts] {
 set pin_latest [tcl::mathfunc::max {*}[lmap part $partitions {pix_arrival [get_pins $part/pix_clk] slow}]]
 foreach part $partitions {
   regexp {(\d+)$} $part -> index
-  for {set step 0} {$step < 4} {incr step} {
+  for {set step 0} {$step < 8} {incr step} {
     sta::worst_slack_cmd max
     set pin_time [pix_arrival [get_pins $part/pix_clk] slow]
-    set cell [pick_pad_cell [expr {$pin_latest - $pin_time}] $pad_cells]
+    set cell [pick_pad_cell [expr {$pin_latest - $pin_time}] $part_pad_cells]
     utl::info FLW 76 [format "pix_clk pin of %s at %.3f ns at slow, %.3f ns before the latest partition pin" \
                         $part $pin_time [expr {$pin_latest - $pin_time}]]
     if {$cell eq ""} break
@@ -198,7 +204,11 @@ foreach part $partitions {
 # own sinks later without moving the partitions', so that all sinks span
 # little more than the partitions' own spread. On run R15 the top's
 # earliest sinks lay 0.25 ns before the partitions', and the window was
-# missed at its end by 57 ps with a spread of 0.568 ns in 0.6 ns.
+# missed at its end by 57 ps with a spread of 0.568 ns in 0.6 ns. Up to
+# eight rounds are made: in a run with the placement-stage buffers of
+# flow/top/post_global_place.tcl, tap_region2's earliest sink lay 0.48 ns
+# before the partitions' after routing, which four buffers did not cover,
+# and the leaf window's start was missed.
 set bounds     [partition_latency_bounds]
 set late_error $::env(PIX_PARTITION_LATE_ERROR)
 set buffer_delay [dict get $pad_cells sg13g2_buf_2]
@@ -215,7 +225,7 @@ proc partition_sink_bounds {bounds} {
   list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
 }
 set round 0
-while {$round < 4} {
+while {$round < 8} {
   sta::worst_slack_cmd max
   lassign [partition_sink_bounds $bounds] part_early part_late
   set taps {}
@@ -383,102 +393,13 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # ----------------------------------------------------------------------------
-# Output ports
+# Ports
 # ----------------------------------------------------------------------------
-# A buffer placed at (x, y) in database units, driven from the net
-# from_net, drives a new net of the given name; the pins and ports in moved
-# leave from_net for the new net. Both port sections below use it.
-proc buffer_at_pin {master name x y from_net net_name moved} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  $inst setSourceType NETLIST
-  set new_net [odb::dbNet_create $block $net_name]
-  foreach term $moved {
-    $term disconnect
-    $term connect $new_net
-  }
-  [$inst findITerm A] connect $from_net
-  [$inst findITerm X] connect $new_net
-  return $inst
-}
-
-# Every output that switches leaves through a buffer of its own. Scan
-# stitching ends some chains on a register whose output net also feeds
-# logic, so the port shares that net (scan_out[16], [17] and [23] in run
-# R13). Such a port gets a buffer beside its pin, on a net of the port's
-# name.
-set buffered 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  set driver NULL
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-      incr loads
-    }
-  }
-  if {$driver eq "NULL" || [llength [$net getBTerms]] != 1} continue
-  set master [[$driver getInst] getMaster]
-  if {$loads == 0 && [string match {sg13g2_buf_*} [$master getName]]} continue
-  if {[string match {sg13g2_tie*} [$master getName]]} continue
-  set name [$bterm getName]
-  # The net that keeps the register's loads gives up the port's name.
-  if {[$net getName] eq $name} { $net rename portbuf_${buffered}_in }
-  set net_name $name
-  if {[$block findNet $net_name] ne "NULL"} { set net_name portbuf_${buffered}_out }
-  lassign [$bterm getFirstPinLocation] found x y
-  if {!$found} { utl::error FLW 71 "output $name has no pin shape" }
-  buffer_at_pin sg13g2_buf_1 portbuf_$buffered $x $y $net $net_name [list $bterm]
-  utl::info FLW 72 "output $name: buffer portbuf_$buffered on [$net getName]"
-  incr buffered
-}
-global_connect
-
-# ----------------------------------------------------------------------------
-# Input ports
-# ----------------------------------------------------------------------------
-# An input port's wire has no driver inside the block, so only diodes
-# protect the gates on it while it is etched. Some input buffers sit about
-# 1 mm from their pins, and on the first layout of run R14 one such wire
-# (scan_in[13], Metal2) kept an antenna violation through three repair
-# rounds. Each input but the clocks whose nearest load lies more than
-# ECO_PORT_REACH (um) from its pin gets a buffer beside the pin, which
-# drives all of its loads.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] { lappend clock_ports [get_property $source full_name] }
-}
-set core [$block getCoreArea]
-set input_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT"} continue
-  set name [$bterm getName]
-  set net  [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports} continue
-  lassign [$bterm getFirstPinLocation] found px py
-  if {!$found} { utl::error FLW 77 "input $name has no pin shape" }
-  set nearest ""
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
-  }
-  if {$nearest eq "" || [to_um $nearest] <= $::env(ECO_PORT_REACH)} continue
-  set x [expr {min(max($px, [$core xMin] + 2000), [$core xMax] - 2000)}]
-  set y [expr {min(max($py, [$core yMin] + 2000), [$core yMax] - 2000)}]
-  buffer_at_pin sg13g2_buf_4 portin_$input_buffers $x $y $net portin_${input_buffers}_net \
-    [$net getITerms]
-  utl::info FLW 78 [format "input %s: nearest load %.0f um away, buffer portin_%d" \
-                      $name [to_um $nearest] $input_buffers]
-  incr input_buffers
-}
-global_connect
+# The placement stage buffers ports by the same rules
+# (flow/top/port_buffers.tcl); what routing leaves is buffered here.
+source flow/top/port_buffers.tcl
+set buffered [buffer_output_ports portbuf]
+set input_buffers [buffer_input_ports portin $::env(ECO_PORT_REACH) 0]
 
 # ----------------------------------------------------------------------------
 # Long nets from the partitions
@@ -491,12 +412,8 @@ global_connect
 # on the extracted wires gets a buffer beside its pin, which drives all of
 # the net's loads.
 set partition_buffers 0
-foreach pin [get_pins u_part*/*] {
-  if {[get_property $pin direction] ne "output"} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {![llength $loads]} continue
+foreach item [partition_output_loads] {
+  lassign $item pin net loads
   set worst 0.0
   foreach load $loads {
     set worst [expr {max($worst, [get_property $load slew_max])}]

@@ -1,7 +1,8 @@
 # ============================================================================
-# post_cts.tcl  Branch padding, port budgets and repair after CTS
+# post_cts.tcl  Far clock pins, branch padding, port budgets and repair
 # ============================================================================
 
+source flow/top/clock_groups.tcl
 source flow/top/clock_pad.tcl
 
 # The port budgets count from the mean leaf arrival, which exists only once

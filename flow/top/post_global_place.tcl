@@ -104,3 +104,46 @@ dict for {part span} $spans {
 utl::info FLW 30 "$moved registers placed below the partition feed gaps"
 
 source flow/common/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Ports and partition outputs
+# ----------------------------------------------------------------------------
+# These buffers were made by the post-route stage until run R22, which
+# found them on the extracted wires: 6 output ports, 41 input ports and 26
+# partition outputs. Their cause is the placement, so they are made here,
+# once the scan chains have their ports, and repair and legalisation treat
+# them as every other cell. The post-route stage applies the same rules to
+# what is left.
+source flow/top/port_buffers.tcl
+set outputs [buffer_output_ports portbuf_place]
+set inputs  [buffer_input_ports portin_place $::env(ECO_PORT_REACH) 1]
+
+# The port buffers above were made in the database; the estimate is made
+# again before the resizer inserts buffers of its own (else EST-0104).
+estimate_parasitics -placement
+
+# A net that a partition output drives cannot be repaired by sizing its
+# driver. In run R22 the post-route stage buffered 26 partition outputs
+# whose slowest load saw more than 1.5 ns on the extracted wires; after
+# global placement each of them had a load 325 to 1,005 um from its pin,
+# and of the 102 others, 34 had one beyond 300 um. Each partition output
+# with a load farther than TOP_PARTITION_REACH (um) from its pin gets a
+# buffer 6 um below the pin, which drives all of the net's loads.
+set partition_buffers 0
+foreach item [partition_output_loads] {
+  lassign $item pin net loads
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+  set far 0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    set far [expr {max($far, abs($x - $px) + abs($y - $py))}]
+  }
+  if {[port_to_um $far] <= $::env(TOP_PARTITION_REACH)} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+    -location [list [port_to_um $px] [expr {[port_to_um $py] - 6.0}]] \
+    -buffer_name partbuf_place_$partition_buffers
+  utl::info FLW 114 [format "partition output %s: farthest load %.0f um away, buffer partbuf_place_%d" \
+                      [get_full_name $pin] [port_to_um $far] $partition_buffers]
+  incr partition_buffers
+}
+utl::info FLW 115 "placement buffers: $outputs output ports, $inputs input ports, $partition_buffers partition outputs"
