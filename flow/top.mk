@@ -44,8 +44,7 @@ top-route: top-grt
 
 # Post-route ECO on extracted parasitics: hold and design rules, as a stage
 # of its own between the filled route and the final stage. Only the nets it
-# touches are routed again. Its database replaces the flow's 5_route.odb, so
-# that 'finish' starts from it.
+# touches are routed again. The trim stage below reads its database.
 TOP_ECO_SCRIPTS = flow/top/eco_timing.tcl flow/top/eco_layout.tcl flow/top/eco_route.tcl flow/top/port_buffers.tcl \
                   flow/top/clock_arrivals.tcl flow/top/supply_bars.tcl
 
@@ -53,10 +52,20 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ECO_SCRIPTS) $
 	$(TOP_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  EXTRACT_STAGE=5_3_fillcell
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# The pixel clock's leaf window measured again on the routed stage and
+# trimmed (flow/top/window_trim.tcl). Its database replaces 5_route.odb.
+TOP_TRIM_SCRIPTS = flow/top/window_trim.tcl flow/top/eco_layout.tcl flow/top/eco_route.tcl \
+                   flow/top/clock_arrivals.tcl
+
+$(TOP_RESULTS)/5_5_trim.odb: $(TOP_RESULTS)/5_4_eco.odb $(TOP_TRIM_SCRIPTS) $(TOP_CONFIG)
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_5_trim_extract \
+	  EXTRACT_STAGE=5_4_eco
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/window_trim.tcl RUN_LOG_NAME_STEM=5_5_trim
 	cp $@ $(TOP_RESULTS)/5_route.odb
 
 top-eco: top-route
-	$(MAKE) --no-print-directory -f Makefile $(TOP_RESULTS)/5_4_eco.odb
+	$(MAKE) --no-print-directory -f Makefile $(TOP_RESULTS)/5_5_trim.odb
 
 # Called only when the post-route stage or the partition's GDS is newer than
 # the top's GDS, as for the partition

@@ -149,6 +149,13 @@ export PIX_SINK_LATEST   = 4.2
 export PIX_WINDOW_MARGIN        = 0.035
 export PIX_PARTITION_LATE_ERROR = 0.22
 
+# The routed post-route stage is measured again and trimmed with pads of
+# this delay (ns, sg13g2_buf_2 in place at slow), centred on the window's
+# middle less the shift (ns) by which sign-off's extraction reads the
+# window later than the flow's (flow/top/window_trim.tcl).
+export PIX_PAD_DELAY     = 0.11
+export PIX_SIGNOFF_SHIFT = 0.08
+
 # Inputs whose nearest load lies farther than this (um) from the pin get a
 # buffer beside the pin (antenna rules), after global placement and again
 # in the post-route stage (flow/top/port_buffers.tcl).

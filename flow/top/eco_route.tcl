@@ -2,7 +2,10 @@
 # eco_route.tcl  Incremental routing of the top after its timing ECO
 # ============================================================================
 
-# Sourced at the end of flow/top/eco_timing.tcl, in the same session.
+# Sourced at the end of flow/top/eco_timing.tcl, in the same session, and
+# of flow/top/window_trim.tcl. The caller sets eco_stage, the name of the
+# database that it writes, and eco_supply_bars, 1 where the supply tap
+# repair is still to be made.
 
 # ----------------------------------------------------------------------------
 # Touched nets
@@ -47,7 +50,7 @@ if {!$guides_routed} {
 # Detailed routing and antennas
 # ----------------------------------------------------------------------------
 proc route_all {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_stage}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # Antenna repair rounds, each with a margin on the ratio. In the clean
@@ -70,8 +73,10 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
 # Fill and supply
 # ----------------------------------------------------------------------------
 # The tap repair adds only TopMetal2 and TopVia2, which no signal uses, so it
-# can follow routing.
-source flow/top/supply_bars.tcl
+# can follow routing. It is made once, in the post-route stage.
+if {$::eco_supply_bars} {
+  source flow/top/supply_bars.tcl
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -79,4 +84,4 @@ check_placement -verbose
 if {![design_is_routed]} {
   utl::error FLW 62 "the ECO left unrouted nets"
 }
-orfs_write_db $results/5_4_eco.odb
+orfs_write_db $results/${::eco_stage}.odb

@@ -499,4 +499,6 @@ place_changed_cells $before
 check_placement -verbose
 orfs_write_db $results/5_4_eco_edit.odb
 
+set eco_stage 5_4_eco
+set eco_supply_bars 1
 source flow/top/eco_route.tcl
