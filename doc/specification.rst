@@ -474,6 +474,16 @@ buffer in front of each top region tap whose earliest sink lies within
 0.03 ns of the window's start, which moves the top's own sinks later
 without moving the partitions'.
 
+The post-route stage reads its own new cells without wires, and on run
+R24 its estimate of the window was 0.1 ns late. A trim stage
+(``flow/top/window_trim.tcl``) therefore extracts the routed post-route
+stage, measures the sinks again without a late correction, puts
+``sg13g2_buf_2`` cells in front of region taps whose earliest sink lies
+more than half a pad before the partitions' earliest sink, and centres the
+window on its middle less 0.08 ns, the amount by which the sign-off
+extraction put both ends of R22's window later than the flow's. It routes
+only the nets that it touched.
+
 Clock gates are ``sg13g2_slgcp_1`` behind ``dsc_clock_gate``, with the test
 enable driven by ``test_mode`` or ``scan_enable``. They gate the register
 file, the geometry registers, the packing holding registers and the BIST
@@ -552,18 +562,23 @@ and so misses the noise band of the last margin by 10 ps
 (runs/r22_clean_signoff.rst). The R16 figures in the table above read the
 top's nominal extraction.
 
-===========================  ==========  ========  ================================================
-Setting                      Level       R10, R16  Now
-===========================  ==========  ========  ================================================
-``HOLD_SLACK_MARGIN``        partition   0.15 ns   0.25 ns
-``SLEW_MARGIN``              partition   20%       35%
-``CAP_MARGIN``               partition   20%       30%
-``ECO_HOLD_MARGIN``          top         0.05 ns   0.10 ns, hold repair on the extracted wires
-``ECO_CAP_SIZE_MARGIN``      top         15%       45%, drivers above 55% of their limit sized up
-``ECO_MACRO_PIN_SLEW``       top         0.45 ns   0.35 ns, SRAM inputs above it buffered
-``PIX_WINDOW_MARGIN``        top         0.030 ns  0.035 ns at both ends of the window
-post-route routing           top         whole     touched nets only, rest of the route kept
-===========================  ==========  ========  ================================================
+===============================  =========  ==========  ===============================================
+Setting                          Level      R10, R16    Now
+===============================  =========  ==========  ===============================================
+``HOLD_SLACK_MARGIN``            partition  0.15 ns     0.25 ns
+``SLEW_MARGIN``                  partition  20%         35%
+``CAP_MARGIN``                   partition  20%         30%
+``ECO_HOLD_MARGIN``              top        0.05 ns     0.10 ns, hold repair on the extracted wires
+``ECO_CAP_SIZE_MARGIN``          top        15%         45%, drivers above 55% of their limit sized up
+``ECO_MACRO_PIN_SLEW``           top        0.45 ns     0.35 ns, SRAM inputs above it buffered
+``PIX_WINDOW_MARGIN``            top        0.030 ns    0.035 ns at both ends of the window
+post-route routing               top        whole       touched nets only, rest of the route kept
+``SLEW_MARGIN``, ``CAP_MARGIN``  top        0%          40% before routing, the post-route stage's own
+``TOP_PARTITION_REACH``          top        none        300 um, partition outputs buffered at placement
+port buffers                     top        post-route  after global placement, same rules
+far clock pins                   top        post-route  after the tree, one buffer a group of up to 8
+leaf window trim                 top        none        on the routed post-route stage, 0.08 ns shift
+===============================  =========  ==========  ===============================================
 
 
 6  Floorplan and power
@@ -956,17 +971,21 @@ The classes are formed as follows.
   unused enables and the read port's data input) and 178 the reset or data
   pins of registers without a reset and of the reset registers. At the top,
   470 hold SRAM pins and 101 register pins.
-* Port buffers are the flow's ``input*`` and ``output*`` and the post-route
+* Port buffers are the flow's ``input*`` and ``output*``, the placement
+  stage's ``portbuf_place*`` and ``portin_place*``, and the post-route
   stage's ``portbuf*`` and ``portin*``.
 * Repair buffers are ``place*``, ``fanout*``, ``wire*``, ``load_slew*`` and
-  ``max_cap*`` from design-rule repair, and the post-route stage's
-  ``partbuf*`` and ``macrobuf*``. No ``split*`` or ``rebuffer*`` cell is
+  ``max_cap*`` from design-rule repair, the placement stage's
+  ``partbuf_place*``, and the post-route stage's ``partbuf*`` and
+  ``macrobuf*``. No ``split*`` or ``rebuffer*`` cell is
   left.
 * Hold cells are ``hold*`` (``sg13g2_dlygate4sd3_1``).
 * Clock tree cells are ``clkbuf*``, ``clkload*`` and ``delaybuf*`` of the
   tree builder, the top's hand-built trunk and region taps
   (``pix_trunk*``, ``pix_tap_region*``), the delay pads (``pix_pad*``) and
-  the post-route stage's ``clkslew*`` buffers and tree buffer copies.
+  the group buffers of far clock pins after the tree (``clkslew_group*``),
+  the post-route stage's ``clkslew*`` buffers and tree buffer copies, and
+  the trim stage's pads (``pix_pad_*_trim*``).
 * Scan adds no cell of its own beyond the 8 buffers on each partition's
   scan ports. Every flop in a chain is a mux-D scan flop that replaces a
   plain flop one for one (1,515 per partition, 3,089 at the top), and the
