@@ -176,9 +176,16 @@ A top sign-off run on the first stage's layout was stopped after about
 30 minutes, once the flat check had shown the window missed; the checks
 that had ended by then had passed. The run
 on the trimmed layout started at 06:48 UTC, beside nothing but R23's own
-checks; section 7 gives its result.
+checks; section 7 gives what is known of it.
 
 7  Sign-off of the trimmed layout
 =================================
 
-Not yet read.
+The run had passed every check before DRC that the log showed (slack,
+clocks, electrical, IR, routing, RTL, LVS among them; slew 0.432 ns of
+0.595, 72.7%, and capacitance 51.9 fF of 64, 81.1%) when the machine
+stopped, with DRC still running. Its build folder and report were lost
+with the machine, so the run has no result and the figures in this
+paragraph come from its log as last read, not from a report. The flow of
+this branch was then merged, and its first clean ``make signoff`` is the
+next run of the index.

@@ -39,9 +39,11 @@ the sign-off command, and every own check passed.
   (runs/handoff_r22.rst). The release runs and the hand-off were not
   repeated on R23's build.
 
-Commits after fde82c8 change only records and documents. The branch
-`item3` holds a flow change that is not part of release 1.0 (run R24,
-below).
+Commits after fde82c8 up to 753f1b7 (tag `release-1.0`) change only
+records and documents. The merge of the branch `item3` after them changes
+the top's flow (run R24, below): the release-1.0 figures above are not
+figures of that flow, and no clean `make signoff` of it has run yet
+(pending row `clean-signoff-run`).
 
 Still open:
 
@@ -49,14 +51,14 @@ Still open:
   sign-off extraction, 4% more where the specification's closure margins
   (section 5.6) allow 2% of noise (pending row `top-closure-margins`). The
   other margins hold, the leaf window's end with 23 ps against 20.
-- The post-route stage still adds 644 placed cells and 293 diodes after
-  routing. Nets over 0.5 mm read up to 3.2 times their global-route
-  estimate at sign-off (R22, section 3). Run R24, on the branch `item3`,
-  makes the port, partition-output and far clock pin buffers at placement
-  and repairs before routing with the post-route stage's margins; its
+- Release 1.0's post-route stage adds 644 placed cells and 293 diodes
+  after routing. Nets over 0.5 mm read up to 3.2 times their global-route
+  estimate at sign-off (R22, section 3). The merged flow of run R24 makes
+  the port, partition-output and far clock pin buffers at placement and
+  repairs before routing with the post-route stage's margins; its
   post-route stage adds 174 cells and 82 diodes, and a new stage trims the
-  leaf window on the routed layout. That flow has no sign-off run of its
-  own yet and is not merged (runs/r24_item3_classes.rst).
+  leaf window on the routed layout (runs/r24_item3_classes.rst). Its
+  sign-off run was lost when the machine stopped.
 - The kit's extra DRC rules have no result at the top (`top-extra-rules`).
   A release of over 10,000 cells leaves them out.
 - The sign-off IR solver joins each partition's supply pins into one node
