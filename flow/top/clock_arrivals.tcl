@@ -121,6 +121,39 @@ proc arrival_spread {pins corner {clock pix_clk}} {
        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]
 }
 
+# The earliest and latest pix_clk sink of all partitions at the slow corner,
+# in ns: each partition's pix_clk pin plus the bounds of its internal
+# latency ({earliest latest}, as partition_latency_bounds gives them).
+proc partition_sink_bounds {bounds} {
+  lassign $bounds inside_early inside_late
+  set early {}
+  set late {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "dsc_partition"} continue
+    set pin_time [pix_arrival [get_pins [$inst getName]/pix_clk] slow]
+    lappend early [expr {$pin_time + $inside_early}]
+    lappend late  [expr {$pin_time + $inside_late}]
+  }
+  list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+
+# Earliest and latest sink at the slow corner of each trunk branch, as a
+# dict {branch {low high}}, gated and SRAM branches counted with their tap
+proc tap_arrival_ranges {} {
+  set taps {}
+  dict for {branch pins} [pix_sink_groups] {
+    regsub {^(gated_|sram_)+} $branch {} tap
+    lassign [arrival_spread $pins slow] low high
+    if {[dict exists $taps $tap]} {
+      lassign [dict get $taps $tap] other_low other_high
+      set low  [expr {min($low, $other_low)}]
+      set high [expr {max($high, $other_high)}]
+    }
+    dict set taps $tap [list $low $high]
+  }
+  return $taps
+}
+
 # Puts one padding cell in front of the named buffer, on its input net, 4 um
 # below it. The caller estimates the new wires where it needs them.
 proc pad_in_front {target cell name} {

@@ -212,33 +212,11 @@ foreach part $partitions {
 set bounds     [partition_latency_bounds]
 set late_error $::env(PIX_PARTITION_LATE_ERROR)
 set buffer_delay [dict get $pad_cells sg13g2_buf_2]
-proc partition_sink_bounds {bounds} {
-  lassign $bounds inside_early inside_late
-  set early {}
-  set late {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "dsc_partition"} continue
-    set pin_time [pix_arrival [get_pins [$inst getName]/pix_clk] slow]
-    lappend early [expr {$pin_time + $inside_early}]
-    lappend late  [expr {$pin_time + $inside_late}]
-  }
-  list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
-}
 set round 0
 while {$round < 8} {
   sta::worst_slack_cmd max
   lassign [partition_sink_bounds $bounds] part_early part_late
-  set taps {}
-  dict for {branch pins} [pix_sink_groups] {
-    regsub {^(gated_|sram_)+} $branch {} tap
-    lassign [arrival_spread $pins slow] low high
-    if {[dict exists $taps $tap]} {
-      lassign [dict get $taps $tap] other_low other_high
-      set low  [expr {min($low, $other_low)}]
-      set high [expr {max($high, $other_high)}]
-    }
-    dict set taps $tap [list $low $high]
-  }
+  set taps [tap_arrival_ranges]
   set padded 0
   dict for {tap range} $taps {
     lassign $range low high

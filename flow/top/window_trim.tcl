@@ -33,39 +33,9 @@ unset_timing_derate
 # the earliest and latest clock tree path of its slow view. The routing is
 # done, so no late error is added.
 set bounds [partition_latency_bounds]
-proc trim_partition_bounds {bounds} {
-  lassign $bounds inside_early inside_late
-  set early {}
-  set late {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "dsc_partition"} continue
-    set pin_time [pix_arrival [get_pins [$inst getName]/pix_clk] slow]
-    lappend early [expr {$pin_time + $inside_early}]
-    lappend late  [expr {$pin_time + $inside_late}]
-  }
-  list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
-}
-
-# Earliest and latest sink of each region tap, gated and SRAM branches
-# included
-proc trim_tap_ranges {} {
-  set taps {}
-  dict for {branch pins} [pix_sink_groups] {
-    regsub {^(gated_|sram_)+} $branch {} tap
-    lassign [arrival_spread $pins slow] low high
-    if {[dict exists $taps $tap]} {
-      lassign [dict get $taps $tap] other_low other_high
-      set low  [expr {min($low, $other_low)}]
-      set high [expr {max($high, $other_high)}]
-    }
-    dict set taps $tap [list $low $high]
-  }
-  return $taps
-}
-
 proc trim_window {bounds} {
-  lassign [trim_partition_bounds $bounds] low high
-  dict for {tap range} [trim_tap_ranges] {
+  lassign [partition_sink_bounds $bounds] low high
+  dict for {tap range} [tap_arrival_ranges] {
     lassign $range tap_low tap_high
     set low  [expr {min($low, $tap_low)}]
     set high [expr {max($high, $tap_high)}]
@@ -93,9 +63,9 @@ utl::info FLW 118 [format "pix_clk sinks %.3f to %.3f ns at slow on the routed s
 # Region taps whose earliest sink lies more than half a pad before the
 # partitions' earliest sink, while their latest sink stays a pad before
 # the partitions' latest
-lassign [trim_partition_bounds $bounds] part_early part_late
+lassign [partition_sink_bounds $bounds] part_early part_late
 set padded 0
-dict for {tap range} [trim_tap_ranges] {
+dict for {tap range} [tap_arrival_ranges] {
   if {![string match tap_region* $tap]} continue
   lassign $range tap_low tap_high
   set count 0
