@@ -553,14 +553,14 @@ capacitance when a rerouted net is laid beside it. In R21, 6,618 nets over
 of them gained more than 20% on the same extraction script. The worst,
 ``net9405`` (2.35 mm), went from 313 to 449 fF, 197 fF of it coupling to
 the rerouted partition write-data net beside it (``make eco-net-compare``).
-In the clean rebuilds R21, R22 and R23, which give the same layout (R23
-is the first uninterrupted ``make signoff``), the top meets every margin at
-sign-off (hold +80 ps, slew 86.6%, capacitance
-79.8%). The flat check on both levels' sign-off extractions gives hold
-+61 ps and a leaf window of 3.719 to 4.177 ns, 23 ps inside its end. Fast
-skew is 0.251 ns against 0.241 ns for R16 on the same extraction, 4% more,
-and so misses the noise band of the last margin by 10 ps
-(runs/r22_clean_signoff.rst). The R16 figures in the table above read the
+In the clean rebuilds R21, R22 and R23, which give the same layout, the
+top met every margin at sign-off but fast skew: 0.251 ns against 0.241 ns
+for R16 on the same extraction, 4% more, 10 ps beyond the noise band
+(runs/r22_clean_signoff.rst). With the placement-stage buffers, the
+pre-route margins and the trim stage of sections 5.5 and 8.3, the clean
+``make signoff`` R25 meets every margin at both levels: top hold +81 ps
+(sign-off) and +44 ps (flat), slew 72.6%, capacitance 81.0%, leaf window
+3.661 to 4.048 ns, fast skew 0.204 ns (runs/r25_clean_signoff.rst). The R16 figures in the table above read the
 top's nominal extraction.
 
 ===============================  =========  ==========  ===============================================

@@ -46,6 +46,8 @@ R22    top          SIGNOFF PASS        +0.804    0         +0.285 / +0.080  0  
 R23    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r23_clean_signoff.rst
 R23    top          SIGNOFF PASS        +0.804    0         +0.285 / +0.080  0         0      16.23        r23_clean_signoff.rst
 R24    top          window trim, flat   +0.670    0         +0.223 / +0.035  0         0      16.23        r24_item3_classes.rst
+R25    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r25_clean_signoff.rst
+R25    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0         0      16.23        r25_clean_signoff.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are

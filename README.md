@@ -11,54 +11,31 @@ is built in IHP SG13G2 with OpenROAD-flow-scripts, as two levels:
 
 ![Top-level layout](doc/images/dsc_top_route.png)
 
-The picture is the routed top of run R22 (the same layout as R21 and R23)
-with the four partitions in a row along the north edge and the top strip
-below them (runs/r22_clean_signoff.rst).
+The picture is the routed top of run R25, with the four partitions in a
+row along the north edge and the top strip below them
+(runs/r25_clean_signoff.rst).
 
 ## Status
 
-**Release 1.0**, signed off by run R23: one uninterrupted `make signoff`
-from a clean checkout gave SIGNOFF PASS at both levels, in complete runs of
-the sign-off command, and every own check passed.
+**Run R25** signs off the current flow: one uninterrupted `make -j3 signoff
+SIGNOFF_FLAGS=--record JOBS=8` from a clean clone of commit 8ef9c96, with
+an empty build folder and the flow's threads pinned at 8, gave `SIGNOFF
+PASS dsc_partition: 29 passed` and `SIGNOFF PASS dsc_top: 30 passed`, and
+every own check passed, in 1 hour 47 minutes. Every closure margin of the
+specification (section 5.6) holds at both levels
+(runs/r25_clean_signoff.rst). The post-route and trim stages add 175
+placed cells and 93 diodes; port, partition-output and far clock pin
+buffers are made at placement and after the tree (runs/r24_item3_classes.rst).
+Commit e62e76c after it moves two procedures into one file; the stages it
+touches gave identical databases on R25's build.
 
-- **R23**, `make -j3 signoff SIGNOFF_FLAGS=--record JOBS=8` from a clean
-  clone of commit fde82c8, with an empty build folder and the flow's
-  thread counts pinned at 8, in 3 hours 50 minutes without a stop: both
-  levels' flows to GDS, the post-route stage included, the sign-off runs
-  of both levels (`SIGNOFF PASS dsc_partition: 29 passed`, `SIGNOFF PASS
-  dsc_top: 30 passed`) and the own checks (flat timing, clock insertion,
-  scan shift, flat memory BIST, the four-state check, `ir-total` and
-  `ir-untied`). Its databases are identical to R21's and R22's by SHA-1,
-  and so are its figures (runs/r23_clean_signoff.rst).
-- **R22** built the same layout from commit a492391. Its release runs
-  (`signoff run --release`) give **SIGNOFF PASS** at both levels: the
-  partition with 30 checks, its own bench catching 27 of 30 mutants and
-  18 of 20 control mutants, and the top with 31 checks, DRC (the kit's
-  main rules) and LVS included. `make handoff` on that build collected
-  every view and report without running a flow stage again
-  (runs/handoff_r22.rst). The release runs and the hand-off were not
-  repeated on R23's build.
-
-Commits after fde82c8 up to 753f1b7 (tag `release-1.0`) change only
-records and documents. The merge of the branch `item3` after them changes
-the top's flow (run R24, below): the release-1.0 figures above are not
-figures of that flow, and no clean `make signoff` of it has run yet
-(pending row `clean-signoff-run`).
+Release 1.0 (tag `release-1.0`, run R23) is the earlier flow; its release
+runs and hand-off (R22) were not repeated on R25's build.
 
 Still open:
 
-- Fast pixel-clock skew is 0.251 ns against R16's 0.241 ns on the same
-  sign-off extraction, 4% more where the specification's closure margins
-  (section 5.6) allow 2% of noise (pending row `top-closure-margins`). The
-  other margins hold, the leaf window's end with 23 ps against 20.
-- Release 1.0's post-route stage adds 644 placed cells and 293 diodes
-  after routing. Nets over 0.5 mm read up to 3.2 times their global-route
-  estimate at sign-off (R22, section 3). The merged flow of run R24 makes
-  the port, partition-output and far clock pin buffers at placement and
-  repairs before routing with the post-route stage's margins; its
-  post-route stage adds 174 cells and 82 diodes, and a new stage trims the
-  leaf window on the routed layout (runs/r24_item3_classes.rst). Its
-  sign-off run was lost when the machine stopped.
+- The release runs (`--release`) and `make handoff` have not run on the
+  R25 layout.
 - The kit's extra DRC rules have no result at the top (`top-extra-rules`).
   A release of over 10,000 cells leaves them out.
 - The sign-off IR solver joins each partition's supply pins into one node
