@@ -46,8 +46,8 @@ The RTL is frozen.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`. R23
-built commit fde82c8, R22 commit a492391, R21 commits 43a3fce and 6de20b4,
+Each figure names the run that made it; the records are in `runs/`. R25 built
+commit 8ef9c96, R23 commit fde82c8, R22 commit a492391, R21 commits 43a3fce and 6de20b4,
 R19 commit 6b29bf6. R21, R22 and R23 built the same databases.
 Sign-off figures are the command's.
 
@@ -57,22 +57,22 @@ Sign-off figures are the command's.
 | Testbench on RTL | every run passes | every top and partition run passes | signoff bench, R4, R23 |
 | Coverage | 90% lines and branches | partition 100% lines, 98.4% branches; pass at the top | signoff coverage, R19, R23 |
 | Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20 (both benches), 27 of 30, 18 of 20 by its own bench at the release; top 30 of 30, 16 of 20 | signoff mutants, R4, R19, R22 (release), R23 |
-| Setup, every mode | met | partition +1.122 ns; top +0.804 ns setup at slow | R23 |
-| Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.092 ns; top +0.080 ns at fast | R23 |
-| Capacitance | under the limit, at most 90% (closure margin) | partition 72%; top 79.8% (lateral table `A_DOUT[34]`) | R23 |
-| Slew | under the limit, at most 90% (closure margin) | partition 82%; top 86.6% (lateral table `A_DIN[47]`) | R23 |
-| Antennas | no violation | both levels clean | R23 |
-| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast: fast hold +0.061 ns, func slow setup +0.537 ns (sign-off extraction of both levels) | `make flat-timing`, R23 |
-| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.386 ns (flat, slow) | `make clock-insertion`, R23 |
-| Pixel clock skew | at most 0.8 ns | 0.481 ns slow, 0.251 ns fast (flat) | `make clock-insertion`, R23 |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | 3.719 to 4.177 ns (flat) | `make clock-insertion`, R23 |
+| Setup, every mode | met | partition +1.122 ns; top +0.746 ns setup at slow | R25 |
+| Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.092 ns; top +0.081 ns at fast | R25 |
+| Capacitance | under the limit, at most 90% (closure margin) | partition 72%; top 81.0% (range table `A_DOUT[3]`) | R25 |
+| Slew | under the limit, at most 90% (closure margin) | partition 82%; top 72.6% (range table `A_DIN[7]`) | R25 |
+| Antennas | no violation | both levels clean | R25 |
+| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast: fast hold +0.044 ns, func slow setup +0.554 ns (sign-off extraction of both levels) | `make flat-timing`, R25 |
+| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.250 ns (flat, slow) | `make clock-insertion`, R25 |
+| Pixel clock skew | at most 0.8 ns | 0.406 ns slow, 0.204 ns fast (flat) | `make clock-insertion`, R25 |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | 3.661 to 4.048 ns (flat) | `make clock-insertion`, R25 |
 | Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.026% (VDD) and 0.024% (VSS); top 0.282% (VDD) and 0.306% (VSS) after the tap repair (R16 before it: 0.958% and 1.014%); without the solver's tie of the partition pins the top gives 0.558% (VDD) and 0.496% (VSS); both levels added up at 1.25 times the virus power 0.353% (VDD) and 0.382% (VSS) | R16, R23, `make ir-untied`, `make ir-total` |
 | Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles) | `make mbist-flat`, R23 |
 | Scan | every chain shifts | 4 partition and 24 top chains, 0 mismatches | `make scan-shift`, R23 |
 | Four-state check | no control output unknown after reset | pass on the final netlists | `make xcheck`, R23 |
 | DRC and LVS | clean | partition clean (sign-off with the extra rules, R23); top clean (sign-off, the kit's main rules); M4.d on the merged top 0 markers (R18) | R18, R23 |
 | Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | 2,494,858 um2 (sign-off goal passes); top 16,227,957 um2 | R23 |
-| Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes; top 21,809 without diodes, of which the post-route stage adds 644 (and 293 diodes) | `make cell-count`, R23 |
+| Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes; top 21,706 without diodes, of which the post-route and trim stages add 175 (and 93 diodes) | `make cell-count`, R25 |
 | Partition utilisation | 54% at floorplan | 53.90% | R1 |
 
 ## Tools
