@@ -560,8 +560,8 @@ for R16 on the same extraction, 4% more, 10 ps beyond the noise band
 pre-route margins and the trim stage of sections 5.5 and 8.3, the clean
 ``make signoff`` R25 meets every margin at both levels: top hold +81 ps
 (sign-off) and +44 ps (flat), slew 72.6%, capacitance 81.0%, leaf window
-3.661 to 4.048 ns, fast skew 0.204 ns (runs/r25_clean_signoff.rst). The R16 figures in the table above read the
-top's nominal extraction.
+3.661 to 4.048 ns, fast skew 0.204 ns (runs/r25_clean_signoff.rst). The
+R16 figures in the table above read the top's nominal extraction.
 
 ===============================  =========  ==========  ===============================================
 Setting                          Level      R10, R16    Now

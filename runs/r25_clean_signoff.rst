@@ -47,12 +47,16 @@ flat setup, func slow              n/a                    +0.537 ns             
 top slew of its limit              n/a                    86.6%                  72.6% (0.432/0.595)
 top capacitance of its limit       n/a                    79.8%                  81.0% (51.9/64 fF)
 insertion, derated (5.1 ns)        4.318 ns               4.386 ns               4.250 ns
-skew slow / fast (0.8 ns)          0.535 / 0.247 ns       0.481 / 0.251 ns       0.406 / 0.204 ns
-leaf window (3.6 to 4.2 ns)        3.603 to 4.112 ns      3.719 to 4.177 ns      3.661 to 4.048 ns
+skew slow / fast (0.8 ns)          0.535 / 0.247 ns (a)   0.481 / 0.251 ns       0.406 / 0.204 ns
+leaf window (3.6 to 4.2 ns)        3.603 to 4.112 ns (a)  3.719 to 4.177 ns      3.661 to 4.048 ns
 power at the virus load            n/a                    158.13 mW              156.42 mW
 IR drop, worst rail (tied)         n/a                    0.306% VSS             0.286% VSS
 IR drop untied (ir-untied)         n/a                    0.558% VDD             0.554% VDD
 =================================  =====================  =====================  =====================
+
+(a) R16's flat figures read the top's nominal extraction; on the
+sign-off extraction R16's fast skew is 0.241 ns, the figure that the
+closure margin compares with.
 
 The partition's figures equal R23's (setup +1.122 ns, hold +0.092 ns fast,
 slew 81.9%, capacitance 72.0%). Every closure margin of the specification
