@@ -8,7 +8,7 @@ JOBS    ?= 8
 
 .PHONY: all ci ci-function ci-flow vectors check-vectors model-test bench bench-partition \
         bench-top coverage-mutants early-partition early-top signoff signoff-partition \
-        signoff-top signoff-own-checks own-checks ir-maps ir-total ir-total-bad ir-untied \
+        signoff-top signoff-own-checks release-signoff own-checks ir-maps ir-total ir-total-bad ir-untied \
         ir-untied-bad handoff clean
 
 all: ci
@@ -91,8 +91,17 @@ signoff: signoff-partition signoff-top signoff-own-checks
 
 signoff-partition: partition-signoff
 
-signoff-top: partition-abstract top-all
+# The top's run charges each partition its own sign-off run's power, so it
+# starts only after that run has ended; the top's flow runs beside it.
+signoff-top: partition-abstract top-all signoff-partition
 	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dsc_top
+
+# The release bars on a build that make signoff has finished: the partition,
+# then the top, one at a time (two top runs side by side ran out of memory
+# in run R22), each in a folder of its own. No flow stage runs here.
+release-signoff:
+	$(SIGNOFF) run signoff/dsc_partition.toml -j $(JOBS) --release --out build/signoff/dsc_partition.release
+	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) --release --out build/signoff/dsc_top.release
 
 signoff-own-checks: signoff-partition signoff-top
 	$(MAKE) --no-print-directory own-checks

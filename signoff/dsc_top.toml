@@ -130,11 +130,13 @@ reason = "the verdict is held once written, and ring_clk reads it only after the
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Each partition's power over the virus window, from its own sign-off run
-# (28.47 mW since the hold margin of R19), so that the top's drop counts the
-# partitions' current too.
-[power]
-macro_mw.dsc_partition = 28.47
+# Each partition instance is charged its own sign-off run's power over the
+# virus window, the command's default for a hardened block, so that the
+# top's drop counts the partitions' current too. The top's run therefore
+# follows the partition's (Makefile, signoff-top), and make ir-total fails
+# when a partition's charge in the top's IR run differs from that run's
+# power by more than 0.1%. A typed figure went stale once: the top charged
+# 28.04 mW while the partition drew 28.47 mW (run R21).
 
 # ----------------------------------------------------------------------------
 # Design rule decks

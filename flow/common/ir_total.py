@@ -193,14 +193,14 @@ def main():
         top_report, top = read_level(arguments.top_run, arguments.instances)
 
         # The top's drop at the partition pins holds only if the top's run
-        # charged every partition at least the partition's own power.
+        # charged every partition the partition's own power, within 0.1%.
         own_watts = partition_report["power_mw"] / 1000.0
         if set(top["VDD"]["instances"]) != set(top["VSS"]["instances"]):
             raise CheckError(f"{arguments.top_run}/ir: the partition instances differ between the rails")
         for net in NETS:
             for name in top[net]["instances"]:
                 charged = top[net]["power"].get(name)
-                if charged is None or charged < own_watts * 0.999:
+                if charged is None or abs(charged - own_watts) > own_watts * 0.001:
                     raise CheckError(f"{arguments.top_run}/ir/{net}.tcl: {name} charged "
                                      f"{charged} W, the partition's own run gives {own_watts:.5f} W")
     except CheckError as error:
