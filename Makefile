@@ -50,6 +50,7 @@ coverage-mutants:
 # Own checks: four-state, scan shift, flat memory BIST
 # ----------------------------------------------------------------------------
 include tests/own.mk
+include eco/background/background.mk
 -include flow/flat.mk
 
 # ----------------------------------------------------------------------------

@@ -160,3 +160,60 @@ are graded on the same scale as above.
      - Writes fill a pending set, and COMMIT makes the whole set active at
        the next frame start.
      - ``test=virus`` (update committed in mid-frame)
+
+
+3  Review of the background level
+=================================
+
+The background level of release 1.2 (specification, section 11) changes the
+architecture, so it was reviewed in the same way against the requirements,
+the plan of the change, and the released specification, interface and RTL.
+The following table gives the faults that were shown and their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BG-1
+     - Frames run back to back, with pixel (0, 0) of a frame issued in the
+       cycle after (799, 599) of the previous one. A frame copy loaded at
+       the sum stage's input changes while (792..799, 599) are still in the
+       nine marker stages, so these out-of-sector pixels leave with the new
+       frame's level. A copy loaded from the select's own stage gives (0, 0),
+       out of sector whenever the apex is at or above line 0, the old level.
+     - serious
+     - The copy is loaded while the first pixel is in marker stage 7, so it
+       changes on exactly the edge on which that pixel reaches the output
+       select (marker stage 8 and partial capture, edge 9).
+     - ``test=background`` (two back-to-back frames with different levels,
+       (0, 0) and (792..799, 599) checked), equivalence in the change's
+       sign-off run against the resynthesised patched RTL
+   * - BG-2
+     - The ring-side copy was planned on ``pix_clk`` leaves. It is loaded
+       by the handshake's ring-side result and read back by the ring node,
+       so it would form two crossings that the configuration does not list,
+       fail equivalence on its clock source and have no chain of its own
+       domain.
+     - moderate
+     - The ring-side copy is a ``ring_clk`` register behind the ring node's
+       copy clock gate, stitched into a ``ring_clk`` chain. The pending and
+       active registers sit behind their existing clock gates.
+     - ``test=background_reset``, crossings and equivalence in the change's
+       sign-off run, ``make scan-shift`` on the change's layout
+   * - BG-3
+     - The top's clock buffers are clustered to the fanout limit of 8, which
+       holds on clock nets, and leave only a few free slots near the sum
+       stage. Sixteen frame-copy flops would overload those leaves, failing
+       the electrical check and moving their sinks late in the window, or
+       reach leaves beyond the flow's far-pin distance.
+     - moderate
+     - The change adds its own clock buffers, one per group of at most eight
+       new sinks, driven from a branch with spare fanout, and the leaf window
+       is measured again.
+     - electrical checks in the change's sign-off run, ``make
+       clock-insertion`` on the change's layout

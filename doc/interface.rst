@@ -314,6 +314,8 @@ Addr    Name             Access  Domain       Reset     Bits
 0x12    ``RANGE_SCALE``  RW      pixel, pend  0x0000    [15:0] unsigned
 0x13    ``ANGLE_START``  RW      pixel, pend  0x0000    [15:0] signed
 0x14    ``BEAM_SCALE``   RW      pixel, pend  0x0000    [15:0] unsigned
+0x15    ``BACKGROUND``   RW      pixel, pend  0x0000    [15:0] unsigned, out-of-sector level,
+                                                        present from release 1.2
 0x1F    ``COMMIT``       W       pixel        0x0000    any data, reads 0
 ======  ===============  ======  ===========  ========  ======================================
 
@@ -344,6 +346,10 @@ the last value written with DONE, not the pixel-side register. The pixel-side
 values are cleared by a pixel reset, and the copies by a ring reset, so after
 the reset of one of the two domains the copies and the registers can differ.
 
+``BACKGROUND`` is a geometry register in every respect. Release 1.1 has no
+register at 0x15, so there a read returns 0x0000 and ERROR and a write
+returns ERROR. ``ID`` is the same in both releases.
+
 A table write (CMD 0x03) uses ADDR as follows: bit 7 must be 0, bit 6
 selects the table (0 range, 1 lateral) and bits 5:0 give the phase. Data byte
 3 holds bits 63:56 of the table word and byte 10 bits 7:0. The word layout is
@@ -365,6 +371,13 @@ A normal start loads both tables while the converter is idle, writes the
 five geometry registers, writes COMMIT and then sets ``ENABLE``. To change
 tables the host clears ``ENABLE``, waits for ``IDLE`` and loads them. To
 change geometry it writes the new values and COMMIT at any time.
+
+From release 1.2 the pending set also holds ``BACKGROUND``. Every
+out-of-sector pixel of a frame carries the ``BACKGROUND`` value of the set
+that is active for that frame, so a new level is written with or without
+other geometry and takes effect with COMMIT, from pixel (0, 0) of the first
+frame that starts after the COMMIT. A host that never writes it gets 0, and
+the output is then bit-exact with release 1.1.
 
 While ``mbist_mode`` is high the raster issues no pixel and the tables belong
 to the BIST controller, so the host must not load tables in that mode. BIST
@@ -397,6 +410,11 @@ COMMIT and a frame start in one pixel      the set becomes active at the followi
 cycle                                      start
 geometry write and a frame start that      the write stays in the pending set and needs a
 applies a COMMIT, in one pixel cycle       further COMMIT
+``BACKGROUND`` write during a frame        as any geometry write. Every out-of-sector
+(release 1.2)                              pixel of the frame keeps the active level
+last pixels of a frame and the first of    each pixel carries the ``BACKGROUND`` of its
+the next, back to back, with a new         own frame's active set, so (799, 599) has the
+``BACKGROUND`` committed (release 1.2)     old level and (0, 0) the new one
 two COMMITs before one frame start         one update with the pending set at that start
 ``ENABLE`` cleared and set in one frame    the value at the end of the frame decides,
                                            frames continue if it is 1
@@ -433,8 +451,11 @@ pixel        Pipeline, FIFO, raster, geometry (pending   Acquisition keeps writi
              and active), ``ENABLE``, the commit flag,   ring refuses frames for pixel-domain
              BIST state and ``bist_fail`` are cleared    targets while ``PIX_RESET`` is set, and
              and ``m_pix_tvalid`` is low. Tables and     its copies keep the last accepted values.
-             banks keep their contents.                  A transfer in flight is discarded and
-                                                         returns REFUSED.
+             banks keep their contents. From release     A transfer in flight is discarded and
+             1.2 the geometry includes ``BACKGROUND``    returns REFUSED.
+             and the sum stage's frame copy, so
+             out-of-sector pixels are 0 until a new
+             value is written and committed.
 acquisition  ``s_acq_tready`` is low. The range          The pixel side goes on reading the banks,
              counter, holding and write registers and    which keep their contents. The ring
              write flags are cleared. After release,     domain keeps ``ACQ_ERROR``.
@@ -444,9 +465,10 @@ acquisition  ``s_acq_tready`` is low. The range          The pixel side goes on 
 ring         The node and delay line are flushed and     The pixel-side geometry, tables and
              ``ring_out_strobe`` is low. Ring-side       ``ENABLE`` are unchanged. A transfer
              copies and sticky bits are cleared. Frames  already launched is carried out once if
-             during reset are dropped whole.             the pixel side has sampled its request,
-                                                         otherwise not at all, and its STATUS
-                                                         byte is lost.
+             during reset are dropped whole. From        the pixel side has sampled its request,
+             release 1.2 this includes the copy of       otherwise not at all, and its STATUS
+             ``BACKGROUND``, which reads 0 while the     byte is lost. Out-of-sector pixels keep
+             pixel side keeps its level.                 the active ``BACKGROUND``.
 ===========  ==========================================  ==========================================
 
 After a pixel reset the host waits until ``PIX_RESET`` reads 0, then writes

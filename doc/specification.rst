@@ -69,7 +69,9 @@ non-negative value.
 -------------------------
 
 The display has x = 0 to 799 and y = 0 to 599, scanned y-major. The geometry
-is held in five registers, whose active set is used for a whole frame.
+is held in five registers, and from release 1.2 in a sixth, ``BACKGROUND``.
+Their active set is used for a whole frame. The following table gives their
+formats.
 
 ===============  ===============  ==========================================
 Register         Format           Meaning
@@ -79,6 +81,8 @@ Register         Format           Meaning
 ``RANGE_SCALE``  unsigned 16      range samples per CORDIC magnitude unit
 ``ANGLE_START``  signed 16        angle of beam 0, 2^16 units per turn
 ``BEAM_SCALE``   unsigned 16      beams per CORDIC angle unit
+``BACKGROUND``   unsigned 16      level of out-of-sector pixels, present
+                                  from release 1.2
 ===============  ===============  ==========================================
 
 The first step forms ``dx = x - APEX_X`` and ``dy = y - APEX_Y`` as signed
@@ -181,8 +185,19 @@ index. With ``S(b, r)`` the stored unsigned sample:
     sum    = part_-1 + part_0 + part_+1 + part_+2    25 bits
     pixel  = clamp((sum + 2) >>> 2, 0, 65535)
 
-An out-of-sector pixel is 0. This follows from the zero coefficients and is
-also forced in ``dsc_sum``.
+The sum of an out-of-sector pixel is 0, because all its coefficients are
+zero. The select in front of the sum register then replaces it:
+
+::
+
+    out = pixel        if in_sector
+    out = BACKGROUND   otherwise (BACKGROUND of the frame's active set)
+
+This select is present from release 1.2. Release 1.1 forces an
+out-of-sector pixel to 0 in ``dsc_sum``. ``BACKGROUND`` resets to 0, so
+with ``BACKGROUND`` never written the output is bit-exact with release 1.1.
+In-sector pixels, throughput, latency and the frame and line markers are the
+same in both releases.
 
 
 3  Pixel pipeline
@@ -198,6 +213,25 @@ coefficients.
 Geometry is taken from the active set. ``dsc_scale`` keeps its own copy,
 loaded when the first pixel of a frame enters it, so that a set activated at
 a frame start never reaches the pixels of the previous frame.
+
+From release 1.2 ``dsc_sum`` also keeps a frame copy of ``BACKGROUND`` for
+its output select. Its marker delay has nine stages, numbered 0 to 8, and stage k is loaded at edge k + 1 of the read path below. The copy
+is loaded from the active set while the first pixel of a frame (start of
+frame marker) is in marker stage 7, so it changes on exactly the edge that
+moves this pixel into marker stage 8 and its partials into the partial
+capture register (edge 9). From that edge on the pixel stands at the
+output select, and the sum register takes it at edge 10 with the new level.
+On the edge on which the copy changes, the sum register takes the previous
+pixel, which was still selected against the old copy. With back-to-back
+frames that is (799, 599) of the previous frame. Each edge by which the
+change came earlier would give one more pixel of the previous frame the new
+level, up to (792..799, 599) for a copy loaded at the sum stage's input,
+and a change at edge 10 would give pixel (0, 0) the old level. The active
+set changes on the edge on which pixel (0, 0) enters the raster's pixel
+register, 33 cycles before the copy with ``CORDIC_ITERATIONS`` = 14, and
+stays as it is until the next frame start at least 480,000 cycles later, so
+the copy always takes the set of its own frame. A pixel reset clears the
+copy.
 
 The read path from the top's request register to the top's sum register is
 limited to ten cycles. Every partition port is registered on both sides, so
@@ -1060,3 +1094,75 @@ The RTL is frozen from the first placement at both levels, with
 ``CORDIC_ITERATIONS`` = 14. A later RTL change needs a reason from a report,
 a review or a failing test, and coverage runs in continuous integration
 from the freeze on.
+
+
+11  Background level, release 1.2
+=================================
+
+Release 1.2 gives out-of-sector pixels a programmable level, so that the
+sector edge stays visible on a dark display and the level can match the
+display post-processor's own fill. The register is ``BACKGROUND`` (ring
+address 0x15), a geometry register of the pending set. Its format is given
+in section 2.1, the output select in section 2.5, the sum stage's frame
+copy in section 3, and its access, ordering and reset rules in the
+interface specification (sections 8 to 10). Everything in this section is
+present from release 1.2.
+
+11.1  Registers
+---------------
+
+The change adds four 16-bit registers, an address decode in the ring node
+and the crossing, and one 16-bit select in ``dsc_sum``. The following table
+lists the registers.
+
+==========================================  ========  =====================  ===========
+Register                                    Clock     Clock gate             Cleared by
+==========================================  ========  =====================  ===========
+``u_ring_node.background_copy``             ring_clk  ``u_copy_gate``        ring reset
+``u_config_cdc.pending_background``         pix_clk   ``u_pending_gate``     pixel reset
+``u_config_cdc.background`` (active)        pix_clk   ``u_active_gate``      pixel reset
+``u_sum.frame_background``                  pix_clk   none, load enable      pixel reset
+==========================================  ========  =====================  ===========
+
+A write to 0x15 travels through the existing crossing as a register write
+(address in the payload's address field, value in data bits 15:0), so the
+change adds no crossing and no synchroniser. The ring-side copy is loaded by
+the transfer's result like the other copies. Its flops go into an existing
+``ring_clk`` chain and the other three registers' flops into existing
+``pix_clk`` chains, so the number of chains is unchanged. The partition is
+unchanged.
+
+11.2  Change method
+-------------------
+
+The change is made as a functional ECO on the released top. The frozen RTL,
+scripts and database stay as they are, and ``make`` still rebuilds them.
+The RTL, model and testbench changes are patches in ``eco/background/``,
+which ``make eco-background-sources`` applies to copies in
+``build/eco/background/`` together with a design file that names the
+patched copies. The change has its own sign-off configuration of the top,
+``signoff/dsc_top_background.toml``, with the same specification's limits.
+
+11.3  Verification
+------------------
+
+The patched testbench keeps the ten runs of the top's configuration
+(section 9) and adds two. The change's configuration runs all twelve on
+the patched RTL.
+
+==========================  ========================================================
+Run                         Purpose
+==========================  ========================================================
+``+test=background``        read-back of 0x15; a write refused while the crossing
+                            is busy (pixel clock held); a ring reset alone in
+                            mid-frame with a write in the first cycle after it;
+                            two back-to-back frames with different ``BACKGROUND``
+                            values, each checked against the model, with pixel
+                            (0, 0) and (792..799, 599) out of sector; a COMMIT in
+                            the cycle of a frame start, which leaves the level
+                            pending for one more frame
+``+test=background_reset``  a ring reset and a pixel reset, each alone in
+                            mid-frame with an access in the first cycle after
+                            it: the pixel reset clears the pending and active
+                            values, the ring reset only the ring-side copy
+==========================  ========================================================
