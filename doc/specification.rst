@@ -1164,5 +1164,10 @@ Run                         Purpose
 ``+test=background_reset``  a ring reset and a pixel reset, each alone in
                             mid-frame with an access in the first cycle after
                             it: the pixel reset clears the pending and active
-                            values, the ring reset only the ring-side copy
+                            values, the ring reset only the ring-side copy;
+                            an acquisition reset alone while a bank word waits
+                            in the write register; a register write refused
+                            for a late verdict next to a table write, which
+                            must leave the tables unchanged; short beams of
+                            one partition back to back in a flat frame
 ==========================  ========================================================

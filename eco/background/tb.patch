@@ -8,7 +8,7 @@
    localparam logic [7:0] REG_COMMIT      = 8'h1F;
  
    localparam logic [15:0] ID_VALUE = 16'hD5C0;
-@@ -57,6 +58,28 @@
+@@ -57,6 +58,32 @@
  
    localparam int MAX_PRINTED = 40;
  
@@ -20,6 +20,10 @@
 +  localparam logic [15:0] DROPPED_LEVEL   = 16'hF00F;
 +  localparam string       LEVEL_CASE_A    = "background_first";
 +  localparam string       LEVEL_CASE_B    = "background_second";
++  localparam logic [15:0] FLAT_LEVEL      = 16'h2D4B;
++  localparam int          FLAT_LINES      = 40;
++  localparam int          CUT_BEAM        = 65;
++  localparam int          CUT_RANGE       = 44;
 +
 +  // The level cases are written only by the change's model, into its copy.
 +  // They take the frame and tables of the released sector case.
@@ -37,7 +41,7 @@
    typedef logic [15:0][7:0] frame_t;
  
    // ==========================================================================
-@@ -134,6 +157,8 @@
+@@ -134,6 +161,8 @@
    logic [16:0] geometry_b [0:4];
    logic [16:0] expect_a   [0:PIXELS-1];
    logic [16:0] expect_b   [0:PIXELS-1];
@@ -46,7 +50,7 @@
  
    // ==========================================================================
    // Bench state
-@@ -175,6 +200,18 @@
+@@ -175,14 +204,30 @@
    // output ready pattern
    int     ready_percent = 100;
    int     ready_hold_cycles = 0;
@@ -60,12 +64,24 @@
 +  bit          outside [0:PIXELS-1];
 +  logic [15:0] frame_level [0:MAX_FRAMES-1];
 +  bit          cleared_frame [0:MAX_FRAMES-1];
++  bit          flat_frame [0:MAX_FRAMES-1];
 +  logic [15:0] cleared_pixel = '0;
 +  longint      boundary_pixels = 0;
  
    // acquisition source
    bit     acq_streaming = 1'b0;
-@@ -213,7 +250,11 @@
+   int     acq_beam = 0;
+   int     acq_range = 0;
+   int     acq_junk_beam = -1;
++  int     acq_junk_from = 0;
+   int     acq_stop_beam = -1;
+   int     acq_last_range = RANGES - 1;
++  int     acq_next_last = RANGES - 1;
++  int     acq_beam_step = 1;
+   int     acq_beam_ends [$];
+   int     acq_beams_left = 0;
+   longint acq_cycle = 0;
+@@ -213,7 +258,11 @@
      real period_ns;
      if ($value$plusargs("period_ns=%f", period_ns))
        pix_half_ns = period_ns / 2.0;
@@ -78,7 +94,7 @@
    end
  
    initial begin
-@@ -265,8 +306,16 @@
+@@ -265,8 +314,16 @@
    // ==========================================================================
    // Pixel output
    // ==========================================================================
@@ -96,7 +112,7 @@
        m_pix_tready = 1'b0;
        ready_hold_cycles--;
      end
-@@ -324,6 +373,20 @@
+@@ -324,6 +381,24 @@
      index    = y * WIDTH + x;
      expected = (mon_frame >= b_from_frame) ? expect_b[index] : expect_a[index];
      source   = (mon_frame >= b_from_frame) ? "update" : "first";
@@ -106,6 +122,10 @@
 +      else if (cleared_frame[mon_frame]) begin
 +        expected = (y == 0) ? 17'h00000 : {1'b0, cleared_pixel};
 +        source   = "cleared";
++      end
++      else if (flat_frame[mon_frame]) begin
++        expected = {1'b0, FLAT_LEVEL};
++        source   = "flat";
 +      end
 +      else if (outside[index]) begin
 +        expected = {1'b0, frame_level[mon_frame]};
@@ -117,7 +137,28 @@
      pixels_checked++;
      if (pattern_only) begin
        if (m_pix_tdata !== 16'h0000 && m_pix_tdata !== 16'h5555 && m_pix_tdata !== 16'hAAAA) begin
-@@ -813,10 +876,13 @@
+@@ -410,7 +485,7 @@
+     s_acq_tvalid = acq_streaming;
+     s_acq_tuser  = acq_beam[6:0];
+     s_acq_tlast  = (acq_range == acq_last_range);
+-    s_acq_tdata  = (acq_beam == acq_junk_beam) ? ~sample : sample;
++    s_acq_tdata  = (acq_beam == acq_junk_beam && acq_range >= acq_junk_from) ? ~sample : sample;
+   end
+ 
+   always @(posedge acq_clk) begin
+@@ -460,9 +535,9 @@
+           if (acq_beams_left == 0)
+             acq_streaming = 1'b0;
+         end
+-        acq_last_range = (acq_beam_ends.size() != 0) ? acq_beam_ends.pop_front() : RANGES - 1;
++        acq_last_range = (acq_beam_ends.size() != 0) ? acq_beam_ends.pop_front() : acq_next_last;
+         acq_range = 0;
+-        acq_beam  = (acq_beam + 1) % BEAMS;
++        acq_beam  = (acq_beam + acq_beam_step) % BEAMS;
+         acq_beams_done++;
+       end
+       else
+@@ -813,10 +888,13 @@
    // ==========================================================================
    // Sequence helpers
    // ==========================================================================
@@ -133,7 +174,7 @@
      if (!second) begin
        for (int i = 0; i < SAMPLES; i++)
          frame_data[i] = 17'h10000;
-@@ -826,8 +892,8 @@
+@@ -826,8 +904,8 @@
          geometry[i] = 17'h10000;
        for (int i = 0; i < PIXELS; i++)
          expect_a[i] = 17'h10000;
@@ -144,7 +185,7 @@
        $readmemh({prefix, "_geometry.hex"}, geometry);
        $readmemh({prefix, "_expect.hex"}, expect_a);
        missing = 0;
-@@ -1622,6 +1688,286 @@
+@@ -1622,6 +1700,381 @@
    endtask
  
    // ==========================================================================
@@ -338,10 +379,11 @@
 +  endtask
 +
 +  task automatic run_background_reset();
-+    frame_t     request;
-+    longint     start_cycle;
-+    logic [7:0] status;
-+    int         frame;
++    frame_t      request;
++    longint      start_cycle;
++    logic [7:0]  status;
++    int          frame;
++    logic [16:0] flat_geometry [0:4];
 +    watchdog_ns = 3.0e6;
 +    load_levels(LEVEL_CASE_A, LEVEL_CASE_B);
 +    level_check   = 1'b1;
@@ -353,10 +395,50 @@
 +    load_tables("background_reset");
 +    reg_write(REG_BACKGROUND, level_a[0][15:0], DONE, "first level write");
 +    commit("first level");
++
++    // The APEX_X write waits in the crossing while pix_clk is held, and the
++    // table write behind it is refused. Whether the APEX_X write is carried
++    // out afterwards or not, the pending set keeps its value and no table
++    // word may change.
++    @(negedge pix_clk);
++    pix_held = 1'b1;
++    reg_write(REG_APEX_X, geometry[0][15:0], REFUSED, "APEX_X write with pix_clk held");
++    table_write(16, ~table_data[16][63:0], REFUSED, "table write behind the held APEX_X write");
++    pix_held = 1'b0;
++    wait_ring_cycles(20);
++    status_check((1 << ST_BUSY) | (1 << ST_REFUSED), 1 << ST_REFUSED, "STATUS after the held APEX_X write");
++    reg_write(REG_STATUS, 16'h0100, DONE, "REFUSED clear after the held write");
++
++    // stream stops after the fill
 +    wait_beams(fill_base, BEAMS + 1, "bank fill");
++    acq_stop_beam      = acq_beam;
 +    frame              = mon_frame + 1;
 +    frame_level[frame] = level_a[0][15:0];
 +    enable("first level");
++
++    // Acquisition reset between the load and the write of a partition 1
++    // word with inverted samples (ranges 40 and 44 of beam 65). The word
++    // loads on the third acq_clk edge after the port takes range 44, and the
++    // reset falls half a cycle after that load, before the write enables
++    // rise. The bank must keep the old word, which lines 28 to 31 read.
++    wait_line(frame, 11, "frame before acquisition reset");
++    if (acq_streaming)
++      fail("acquisition still streaming after the bank fill");
++    @(negedge acq_clk);
++    acq_beam      = CUT_BEAM;
++    acq_range     = 0;
++    acq_junk_beam = CUT_BEAM;
++    acq_junk_from = CUT_RANGE - 4;
++    acq_stop_beam = CUT_BEAM;
++    acq_streaming = 1'b1;
++    do
++      @(negedge acq_clk);
++    while (acq_range <= CUT_RANGE);
++    repeat (3) @(negedge acq_clk);
++    acq_rst_n = 1'b0;
++    repeat (20) @(posedge acq_clk);
++    @(negedge acq_clk);
++    acq_rst_n = 1'b1;
 +
 +    // ring reset in mid-frame, second level pending, after which the
 +    // frame goes on with the first level
@@ -425,13 +507,67 @@
 +    frame_level[frame] = 16'h0000;
 +    enable("after pixel reset");
 +    wait_line(frame, 15, "frame after pixel reset");
++
++    // flat frame
++    // Both tables pass the sample at (b0, r0) through, and RANGE_SCALE = 0
++    // puts every pixel at range 0 and phase 0, so the range table needs only
++    // word 0. With range 0 of every beam and the level both at FLAT_LEVEL,
++    // every pixel of the frame must be FLAT_LEVEL.
++    #(3.3);
++    pix_rst_n = 1'b0;
++    wait_ring_cycles(8);
++    @(negedge ring_clk);
++    pix_rst_n = 1'b1;
++    repeat (300) @(posedge pix_clk);
++    status_check(1 << ST_PIX_RESET, 16'h0000, "STATUS before the flat frame");
++    table_write(0, PASS_WORD, DONE, "flat: range table word 0");
++    for (int word = TABLE_WORDS / 2; word < TABLE_WORDS; word++)
++      table_write(word, PASS_WORD, DONE, $sformatf("flat: table word %0d", word));
++    flat_geometry    = geometry;
++    flat_geometry[2] = 17'h00000;
++    program_geometry(flat_geometry, "flat");
++    reg_write(REG_BACKGROUND, FLAT_LEVEL, DONE, "flat: BACKGROUND write");
++    commit("flat");
++
++    // range 0 of every beam, written by beams that end at range 4
++    for (int beam = 0; beam < BEAMS; beam++) begin
++      frame_data[beam * RANGES]     = {1'b0, FLAT_LEVEL};
++      frame_data[beam * RANGES + 8] = {1'b0, ~FLAT_LEVEL};
++    end
++    @(negedge acq_clk);
++    acq_beam       = 0;
++    acq_range      = 0;
++    acq_last_range = 4;
++    acq_next_last  = 4;
++    acq_junk_from  = 0;
++    acq_stop_beam  = -1;
++    acq_beams_left = BEAMS;
++    acq_streaming  = 1'b1;
++    wait_beams(acq_beams_done, BEAMS, "range 0 fill");
++
++    // Partition 3 then takes beams of 13 samples back to back, so its bank 0
++    // loads the word of range 4 five cycles after the word of range 12 of
++    // the beam before, with the write flag still set. A pixel that reads
++    // range 0 in that window must take the new word. Range 8 holds the
++    // inverted level, so the word before can never pass for it.
++    @(negedge acq_clk);
++    acq_beam       = 3;
++    acq_range      = 0;
++    acq_last_range = 12;
++    acq_next_last  = 12;
++    acq_beam_step  = 4;
++    acq_streaming  = 1'b1;
++    frame             = mon_frame + 1;
++    flat_frame[frame] = 1'b1;
++    enable("flat");
++    wait_line(frame, FLAT_LINES, "flat frame");
 +  endtask
 +
 +  // ==========================================================================
    // Main
    // ==========================================================================
    initial begin
-@@ -1630,19 +1976,21 @@
+@@ -1630,19 +2083,21 @@
        test_name = "";
      note($sformatf("test %s", test_name));
      case (test_name)
