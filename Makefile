@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 8
 
 .PHONY: all ci ci-function ci-flow vectors check-vectors model-test bench bench-partition \
-        bench-top coverage-mutants early-partition early-top signoff signoff-partition \
+        bench-top bench-background coverage-mutants early-partition early-top signoff signoff-partition \
         signoff-top signoff-own-checks release-signoff own-checks ir-maps ir-total ir-total-bad ir-untied \
         ir-untied-bad handoff clean
 
@@ -35,6 +35,10 @@ bench-top:
 
 bench-partition:
 	$(SIGNOFF) run signoff/dsc_partition.toml -j $(JOBS) --only lock,design,bench --out build/signoff/dsc_partition.bench
+
+# The background-level change's bench, on the patched copy of the sources
+bench-background: eco-background-sources
+	$(SIGNOFF) run signoff/dsc_top_background.toml -j $(JOBS) --only lock,design,bench --out build/signoff/dsc_top_background.bench
 
 coverage-mutants:
 	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) --only coverage,mutants --out build/signoff/dsc_top.mutants
@@ -71,7 +75,7 @@ early-top: top-netlist
 ci: ci-function ci-flow
 
 ci-function: check-vectors model-test xcheck xcheck-bad eco-cap-report eco-cap-report-bad \
-             bench coverage-mutants
+             bench bench-background coverage-mutants
 
 ci-flow: partition-place early-partition check-floorplan top-netlist early-top
 
