@@ -8,7 +8,7 @@ JOBS    ?= 8
 
 .PHONY: all ci ci-function ci-flow vectors check-vectors model-test bench bench-partition \
         bench-top bench-background coverage-mutants early-partition early-top signoff signoff-partition \
-        signoff-top signoff-own-checks release-signoff own-checks ir-maps ir-total ir-total-bad ir-untied \
+        signoff-top signoff-own-checks release-signoff own-checks ir-total ir-total-bad ir-untied \
         ir-untied-bad handoff clean
 
 all: ci
@@ -115,16 +115,9 @@ own-checks: flat-timing clock-insertion scan-shift mbist-flat ir-total ir-untied
 	$(MAKE) xcheck XCHECK_NETLIST=$(TOP_FINAL)/6_final.v XCHECK_PARTITION_NETLIST=$(PARTITION_FINAL)/6_final.v
 
 # ----------------------------------------------------------------------------
-# IR drop maps from the sign-off runs (red is each level's limit)
+# IR drop maps, before and after the tap repair
 # ----------------------------------------------------------------------------
-IR_MAPS ?= build/ir
-
-ir-maps:
-	mkdir -p $(IR_MAPS)
-	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_partition/ir/VDD.voltage.csv $(IR_MAPS)/ir_partition_vdd.png --limit-pct 0.5
-	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_partition/ir/VSS.voltage.csv $(IR_MAPS)/ir_partition_vss.png --limit-pct 0.5 --ground
-	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_top/ir/VDD.voltage.csv $(IR_MAPS)/ir_top_vdd.png --limit-pct 1.1
-	$(PYTHON) flow/common/ir_map.py build/signoff/dsc_top/ir/VSS.voltage.csv $(IR_MAPS)/ir_top_vss.png --limit-pct 1.1 --ground
+include flow/ir_maps.mk
 
 # ----------------------------------------------------------------------------
 # IR drop of both levels at 1.25 times the virus power

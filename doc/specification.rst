@@ -742,7 +742,10 @@ losing timing, and IR maps are kept before and after the repair.
 
 Before the repair (R16) the top's worst drop was 1.014% on VSS and 0.958% on
 VDD, 92% and 87% of its share, and 3.86 mm2 (VSS) and 1.89 mm2 (VDD) of the
-top lay at or above 80% of the share. Most of that drop sat in the single
+top lay at or above 80% of the share. Redrawn on R26's filled route, the
+state that the post-route stage starts from, the sign-off solver gives
+0.996% (VSS) and 0.959% (VDD), with 3.84 mm2 and 1.79 mm2 at or above 80%
+of the share. Most of that drop sat in the single
 TopVia2 array of each tap and in the TopMetal1 strap beneath it, and the whole
 strip rose by about 0.65% before the grid spread the current (run R17). The
 partition used 5% of its share and needs no repair. The repair aims at the
@@ -765,6 +768,51 @@ high, because bars wider than 5 um must keep 5 um from the grid's first
 TopMetal2 strap. The repair adds 10 bars and 118 via arrays (1,430 cuts) in
 all. Windows of 200 um that hold a bar reach at most 49.7% of TopMetal2
 against the 70% maximum.
+
+The following table gives the static drop of run R26 at the virus power,
+as the sign-off command's IR check gives it. Before the repair is the
+filled route ahead of the post-route stage (``make ir-pretap``), after it
+the final layout of the sign-off run. The top's figures tie each partition
+to one node. Without that tie (``make ir-untied``) the top gives 0.554% on
+VDD and 0.492% on VSS after the repair.
+
+=====================================  ========  ========  ===============
+Level and state                        VDD       VSS       At 80% or more
+=====================================  ========  ========  ===============
+partition, final                       0.026%    0.024%    none
+top, before the repair                 0.959%    0.996%    1.79 / 3.84 mm2
+top, after the repair                  0.271%    0.286%    none
+=====================================  ========  ========  ===============
+
+The maps below are made by ``make ir-maps IR_RUN=R26`` from these runs. Each
+bin of 16 um (8 um in the partition) shows its worst pin. The top's partitions
+are drawn at the drop of their tied node, since the partition's own map
+covers their inside. Both maps of a top rail share one scale, and the
+partition's maps use 0.5 mV at full scale, a tenth of its share.
+
+.. figure:: images/ir_top_vdd_pretap_r26.png
+
+   Top, VDD, before the tap repair (run R26)
+
+.. figure:: images/ir_top_vdd_r26.png
+
+   Top, VDD, after the tap repair (run R26)
+
+.. figure:: images/ir_top_vss_pretap_r26.png
+
+   Top, VSS, before the tap repair (run R26)
+
+.. figure:: images/ir_top_vss_r26.png
+
+   Top, VSS, after the tap repair (run R26)
+
+.. figure:: images/ir_partition_vdd_r26.png
+
+   Partition, VDD (run R26)
+
+.. figure:: images/ir_partition_vss_r26.png
+
+   Partition, VSS (run R26)
 
 6.5  Outline at freeze
 ----------------------

@@ -88,7 +88,8 @@ The project needs these installed tools:
   and the merged-layout M4.d check.
 - Tcl 8.6 (`tclsh`), for the post-route stage's report-reader test
   (installed by `.ci/run` if missing).
-- Python 3 with numpy and pytest (installed by `.ci/run`).
+- Python 3 with numpy and pytest (installed by `.ci/run`), and matplotlib 3.7
+  or newer for the IR maps (`pip install matplotlib`, not used in CI).
 
 ## Use
 
@@ -106,6 +107,7 @@ runs `make ci`. The main targets are:
 | `make handoff-bad` | the collection must stop on a missing view (`tests/cases/handoff_missing`) |
 | `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window, acquisition and ring tree insertion |
 | `make xcheck`, `make scan-shift`, `make mbist-flat` | the project's own checks |
+| `make ir-pretap`, `make ir-maps IR_RUN=R26` | the sign-off command's power and IR checks on the top's filled route before the tap repair (`signoff/dsc_top_pretap.toml`); maps of both levels with colour bar in mV and per cent, die coordinates, partitions and taps, each top rail before and after the repair on one scale (`make ir-maps-bad` feeds a cut voltage file) |
 | `make ir-total` | static drop of both levels added up from their sign-off runs and held to 2% at 1.25 times the virus power |
 | `make ir-untied` | the top's static drop solved again with each partition cut into pieces along its TopMetal1 straps (38 strap pairs by 8 bands) that draw the power of the partition cells beside them and that the solver does not tie together, next to the same solve with the partition tied, held to the top's 1.1% share; `make ir-untied-bad` cuts the partition's power report inside its last number |
 | `make cell-count`, `make tap-currents` | placed cells of both levels by class and stage; current per supply tap from the top's sign-off IR run |
