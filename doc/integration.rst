@@ -12,16 +12,15 @@ Foehnwall-DSC Integration Notes
 
 Foehnwall-DSC is delivered as one hard block, ``dsc_top``, which contains
 four placements of the hardened ``dsc_partition`` and 19 SRAMs of the IHP
-SG13G2 kit. Its outline is 6,369.60 um by 2,547.72 um (run R16), derived in
+SG13G2 kit. Its outline is 6,369.60 um by 2,547.72 um (run R26), derived in
 the specification, section 6.5. Signals use Metal1 to Metal5, and TopMetal1
 and TopMetal2 carry power. The LEF blocks every layer from Metal1 to
 TopMetal2 over the whole outline, so the chip routes no wire and no strap
 across the block. Supply enters only at the taps of section 3.
 
-Every figure below names the run that made it. R10 and R16 are the
-partition's and the top's earlier sign-off runs, and R22 is the release
-build, whose layouts equal R21's. Figures of R10 and R16
-that R22 did not measure again are kept with their run's name.
+These notes describe release 1.1, which is commit 0445ef5 as built by run
+R26, a clean build whose sign-off and release runs passed at both levels.
+Every figure below names the run that made it.
 
 
 2  Pins
@@ -30,7 +29,7 @@ that R22 did not measure again are kept with their run's name.
 The signal pins sit on the die edge, west and east pins on Metal3
 (0.8 um by 0.2 um, 4.2 um apart) and south pins on Metal2 (0.2 um by
 0.8 um, 2.88 um apart). The north edge has supply taps only. The following
-table gives the pin groups of the top's LEF (run R16), with the position
+table gives the pin groups of the top's LEF (run R26), with the position
 along the edge from the south-west corner. Within a bus, bit 0 has the
 lowest position.
 
@@ -75,28 +74,30 @@ analysis, and the block's share of the IR drop budget starts at them, so any
 drop in the chip grid up to the taps is outside it.
 
 The following table gives the taps and the current that each drew in the
-top's sign-off IR analysis at the virus power (run R22, release run,
-158.1 mW, slow corner, 1.08 V, with each partition at 28.47 mW). The currents are read by
-``make tap-currents`` from the grid currents of that analysis. The five taps
-of each rail carry 146.4 mA together. Static drop is linear in the load, so
+top's sign-off IR analysis at the virus power (run R26, 156.4 mW, slow
+corner, 1.08 V, with each partition charged its own sign-off run's
+28.47 mW). The currents are read by ``make tap-currents`` from the grid
+currents of that analysis. The five taps of each rail carry 144.8 mA
+together. Static drop is linear in the load, so
 at 1.25 times the virus power every current is 1.25 times larger.
 
 =====  =====  ========  =====================  =====================  ========  ========
 Tap    Edge   Fraction  VDD (x, um)            VSS (x, um)            VDD (mA)  VSS (mA)
 =====  =====  ========  =====================  =====================  ========  ========
-N1     north  1/6       1,041.28 to 1,045.28   1,061.28 to 1,065.28   34.9      39.5
-N2     north  1/2       3,177.60 to 3,183.60   3,186.00 to 3,192.00   34.7      36.3
-N3     north  5/6       5,303.20 to 5,307.20   5,323.20 to 5,327.20   40.2      36.0
-S1     south  1/4       1,596.96 to 1,602.96   1,584.00 to 1,590.00   17.5      16.5
-S2     south  3/4       4,779.60 to 4,785.60   4,766.64 to 4,772.64   19.2      18.2
+N1     north  1/6       1,041.28 to 1,045.28   1,061.28 to 1,065.28   34.6      39.2
+N2     north  1/2       3,177.60 to 3,183.60   3,186.00 to 3,192.00   34.4      36.0
+N3     north  5/6       5,303.20 to 5,307.20   5,323.20 to 5,327.20   40.0      35.8
+S1     south  1/4       1,596.96 to 1,602.96   1,584.00 to 1,590.00   16.9      16.0
+S2     south  3/4       4,779.60 to 4,785.60   4,766.64 to 4,772.64   18.8      17.8
 =====  =====  ========  =====================  =====================  ========  ========
 
 Inside the block each tap feeds via arrays over its whole crossing with the
 strap below it and a TopMetal2 bar that runs 200 um along the edge beside it.
-With these sources the static drop at the virus power was 0.282% on VDD and
-0.306% on VSS (run R22), against the top's share of 1.1% given in the
-specification, section 6.4; before the bars it was 0.958% and 1.014% (run
-R16). The partition's own drop was 0.026% (run R22). The partitions enter
+With these sources the static drop at the virus power was 0.271% on VDD and
+0.286% on VSS (run R26), against the top's share of 1.1% given in the
+specification, section 6.4. On R26's filled route before the bars it was
+0.959% and 0.996% (R16: 0.958% and 1.014%). The partition's own drop was
+0.026% (run R26). The partitions enter
 the top's analysis with their sign-off power and not cell by cell, so the
 sign-off command marks the top's power and drop as estimates, and these
 currents are estimates too.
@@ -108,29 +109,29 @@ currents are estimates too.
 The block has three clocks, all entering as ports and asynchronous to each
 other. The following table gives the mean clock arrival at each domain's
 port registers, counted from the clock pin with the SDC's port driver
-(``sg13g2_buf_4``), as the sign-off run measured it (run R16).
+(``sg13g2_buf_4``), as the sign-off run measured it (run R26).
 
 ============  ======  ========================  ============  ============  ============
 Clock         Period  Pin                       Slow          Typical       Fast
 ============  ======  ========================  ============  ============  ============
-``pix_clk``   10 ns   south, middle             3.901 ns      2.482 ns      1.698 ns
-``acq_clk``   20 ns   west                      3.033 ns      1.947 ns      1.358 ns
-``ring_clk``  40 ns   south                     1.014 ns      0.646 ns      0.438 ns
+``pix_clk``   10 ns   south, middle             3.884 ns      2.473 ns      1.698 ns
+``acq_clk``   20 ns   west                      3.015 ns      1.932 ns      1.345 ns
+``ring_clk``  40 ns   south                     0.945 ns      0.601 ns      0.407 ns
 ============  ======  ========================  ============  ============  ============
 
 Every ``pix_clk`` sink at both levels, all 19 SRAM clock pins included,
 arrives in one leaf window, which the specification, section 5.5, sets at
-3.6 to 4.2 ns at the slow corner before derate. On R22, measured flat
+3.6 to 4.2 ns at the slow corner before derate. On R26, measured flat
 by ``make clock-insertion`` on both levels' sign-off extractions, the
-7,662 sinks arrived at 3.719 to 4.177 ns at slow and at 1.594 to 1.833 ns
-at fast before derate, and the derated insertion was 4.386 ns (limit
-5.1 ns) with a skew of 0.481 ns (limit 0.8 ns).
+7,662 sinks arrived at 3.661 to 4.048 ns at slow and at 1.577 to 1.772 ns
+at fast before derate, and the derated insertion was 4.250 ns (limit
+5.1 ns) with a skew of 0.406 ns (limit 0.8 ns).
 
 The display post-processor shares ``pix_clk`` and must match this latency.
 Its own leaves must land in the same 3.6 to 4.2 ns window at the slow
 corner, counted from the same source edge as this block's ``pix_clk`` pin,
 and the registers at its end of the pixel stream should be clocked at the
-mean arrival of this block's pixel port registers (3.901 ns at slow on R16),
+mean arrival of this block's pixel port registers (3.884 ns at slow on R26),
 because the port budgets of section 5.1 count from that arrival. A clock
 driver at the pin that is weaker than ``sg13g2_buf_4`` moves every arrival
 of the block later by the difference. The beamformer and the neighbouring
@@ -170,10 +171,11 @@ Ports                                      Clock       Input delay  Output delay
 The scan ports take the clock of their chain (section 7), which gives 3 ns
 on ``pix_clk``, 6 ns on ``acq_clk`` and 12 ns on ``ring_clk`` in the func
 and bist modes, and 12 ns on every chain in shift mode. Inputs are driven
-by ``sg13g2_buf_4`` and outputs loaded with 20 fF. The spread of the port
-registers' clock arrivals around the mean was at most 0.249 ns on
-``pix_clk``, 0.143 ns on ``acq_clk`` and 0.162 ns on ``ring_clk`` at slow
-(run R16).
+by ``sg13g2_buf_4`` and outputs loaded with 20 fF. The budgets are those
+of the SDCs in the hand-off of run R26. The port registers' clock arrivals
+lay at most 0.235 ns from the mean on ``pix_clk`` (91 registers), 0.118 ns
+on ``acq_clk`` (27) and 0.068 ns on ``ring_clk`` (288) at slow, as the
+sign-off run measured them (run R26).
 
 The resets carry no budget. Inside the block each reset reaches every
 register within one pixel period (10 ns).
@@ -238,7 +240,7 @@ The block has 24 chains. None crosses a clock domain or a level, and none
 holds more than 1,000 flops. Reset registers and synchroniser flops are in
 no chain. The following table lists the chains by port bit, with their
 lengths as the scan shift check traced them on the final netlists (run
-R16 with R10's partition).
+R26).
 
 ==============  =========  ==========  ==========  ==========
 Port bit        Level      Instance    Clock       Flops
@@ -271,7 +273,7 @@ at 100 MHz. It is run as follows:
    Acquisition may keep streaming, since ``s_acq_tready`` stays low.
 3. Wait for ``mbist_done``. The test takes 20,480 access cycles (about
    205 us), and the flat final netlist raised ``mbist_done`` 20,525
-   ``pix_clk`` cycles after the pixel reset was released (run R16).
+   ``pix_clk`` cycles after the pixel reset was released (run R26).
 4. Read ``mbist_fail``, which is 0 when every SRAM passed and is valid while
    ``mbist_done`` is high. Both results can also be read over the ring, as
    bits 4 (``MBIST_DONE``) and 5 (``MBIST_FAIL``) of the STATUS register.
@@ -305,7 +307,8 @@ netlist     ``dsc_top``, ``dsc_partition``   Verilog after routing, antenna diod
 SPEF        ``dsc_top``, ``dsc_partition``   slow, typ and fast
 SDC         ``dsc_top``, ``dsc_partition``   one per mode: func, shift, bist
 reports     both levels and flat             timing and clock reports per mode and corner
-IR maps     both levels                      ``make ir-maps``, from the sign-off runs
+IR maps     both levels                      ``make ir-maps``, from the sign-off runs,
+                                             the top before and after its tap repair
 ==========  ===============================  =============================================
 
 The Liberty models carry the port timing of the interface specification,
@@ -364,8 +367,9 @@ Target                                Result
                                       checks and the floorplan check
 ====================================  ===========================================================
 
-The partition took 28 minutes from synthesis to its views and its sign-off
-run 37 minutes (run R10). The top's flow took 96 minutes to the filled
-route beside other runs, its post-route stage with the final stages 55
-minutes, and its sign-off run 151 minutes (run R16). With ``make -j3
-signoff`` the partition's sign-off runs beside the top's flow.
+On the machine of run R26 the partition took 10 minutes from synthesis to
+its views and its sign-off run 12 minutes. The top's flow took 42 minutes
+to its views, its sign-off run 58 minutes and the own checks 10, so
+``make -j3 signoff`` ended in 2 hours, with the partition's sign-off run
+beside the top's flow. ``make release-signoff`` took 68 minutes and ``make
+handoff`` on the finished build 16.

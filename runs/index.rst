@@ -48,6 +48,8 @@ R23    top          SIGNOFF PASS        +0.804    0         +0.285 / +0.080  0  
 R24    top          window trim, flat   +0.670    0         +0.223 / +0.035  0         0      16.23        r24_item3_classes.rst
 R25    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r25_clean_signoff.rst
 R25    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0         0      16.23        r25_clean_signoff.rst
+R26    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r26_release_1_1.rst
+R26    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0         0      16.23        r26_release_1_1.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -93,3 +95,10 @@ R24 rebuilds the top from global placement with the flow of the branch
 ``item3`` at 6 threads, on a copy of R22's build. Its figures are the flat
 check's on the flow's extraction of the top and the partition's sign-off
 extraction, after the trim stage.
+
+R25 is the clean ``make signoff`` of that flow after its merge. R26 is the
+clean build of release 1.1 (commit 0445ef5): ``make signoff``, the release
+runs of both levels and ``make handoff`` on the same build, whose layouts
+equal R25's. Its figures at both levels are the sign-off command's, and its
+hand-off excerpt is handoff_reports_r26.txt. The extra design rules of
+the kit on its top are recorded in the same file.
