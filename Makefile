@@ -55,6 +55,7 @@ coverage-mutants:
 # ----------------------------------------------------------------------------
 include tests/own.mk
 include eco/background/background.mk
+-include eco/background/eco.mk
 -include flow/flat.mk
 
 # ----------------------------------------------------------------------------

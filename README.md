@@ -11,69 +11,82 @@ is built in IHP SG13G2 with OpenROAD-flow-scripts, as two levels:
 
 ![Top-level layout](doc/images/dsc_top_route.png)
 
-The picture is the routed top of run R25, with the four partitions in a
+The picture is the routed top of run R26, with the four partitions in a
 row along the north edge and the top strip below them
-(runs/r25_clean_signoff.rst).
+(runs/r26_release_1_1.rst).
 
-## Status
+## Releases
 
-**Run R25** signs off the current flow: one uninterrupted `make -j3 signoff
-SIGNOFF_FLAGS=--record JOBS=8` from a clean clone of commit 8ef9c96, with
-an empty build folder and the flow's threads pinned at 8, gave `SIGNOFF
-PASS dsc_partition: 29 passed` and `SIGNOFF PASS dsc_top: 30 passed`, and
-every own check passed, in 1 hour 47 minutes. Every closure margin of the
-specification (section 5.6) holds at both levels
-(runs/r25_clean_signoff.rst). The post-route and trim stages add 175
-placed cells and 93 diodes; port, partition-output and far clock pin
-buffers are made at placement and after the tree (runs/r24_item3_classes.rst).
-Commit e62e76c after it moves two procedures into one file; the stages it
-touches gave identical databases on R25's build.
+A release is named by the commit that its clean build built and by that
+run. The following table lists them.
 
-Release 1.0 (tag `release-1.0`, run R23) is the earlier flow; its release
-runs and hand-off (R22) were not repeated on R25's build.
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | fde82c8 (its records end at 753f1b7) | R23 | first release: both levels signed off from a clean clone, release runs and hand-off of the same layouts (R22) |
+| 1.1 | 0445ef5 | R26 | the post-route cell classes and the leaf-window trim stage of R24 and R25; each partition charged its own sign-off run's power at the top by the command's default; `make release-signoff` |
+
+Release 1.1 is signed off. One clean build of commit 0445ef5 (run R26),
+from an empty build folder with the flow's threads pinned at 8, gave in
+`make -j3 signoff JOBS=8` `SIGNOFF PASS dsc_partition: 30 passed` and
+`SIGNOFF PASS dsc_top: 31 passed` with every own check passing, then in
+`make release-signoff` (`--release`, partition then top) `SIGNOFF PASS` at
+both levels, 30 and 31 passed. `make handoff` on the same build then ran no flow stage again (the 67 result files of both levels have the same SHA-256 before and after) and collected 42 views and reports, every flat check passing (runs/handoff_reports_r26.txt). Every closure margin of the
+specification (section 5.6) holds. The routed databases of both levels are
+identical to R25's by SHA-1.
+
+The commits after 0445ef5 change no file that a target of release 1.1
+reads, apart from docs and records. They add the IR maps and their
+before-repair run (`flow/ir_maps.mk`, `signoff/dsc_top_pretap.toml`), the
+extra-rules run (`tests/drc/`), and the background-level change of release
+1.2 in progress (`eco/background/`, `signoff/dsc_top_background.toml`,
+`make bench-background` in CI), and the Makefile includes their targets.
 
 Still open:
 
-- The release runs (`--release`) and `make handoff` have not run on the
-  R25 layout.
-- The kit's extra DRC rules have no result at the top (`top-extra-rules`).
-  A release of over 10,000 cells leaves them out.
+- @@EXTRA@@
 - The sign-off IR solver joins each partition's supply pins into one node
-  (`ir-partition-tie`, a fault of the command). `make ir-untied` stands in
-  and passes.
+  (`ir-partition-tie`, a fault of the command, tried again with signoff
+  1.6d on R26). `make ir-untied` stands in and passes at 0.554%.
+- Release 1.2, the programmable background level, is not made yet: its
+  specification, patches, bench and sign-off configuration for the bench
+  are in place, the ECO layout script and its sign-off are not.
+- Mutants of the release draw that survive: the partition's own bench
+  leaves 3 of 30 and 2 of 20 (control), the top's bench 4 of 20 (control).
+  The patched bench of release 1.2 catches three of the top's four.
 
-The RTL is frozen.
+The RTL is frozen; the lock holds it as released.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`. R25 built
-commit 8ef9c96, R23 commit fde82c8, R22 commit a492391, R21 commits 43a3fce and 6de20b4,
-R19 commit 6b29bf6. R21, R22 and R23 built the same databases.
-Sign-off figures are the command's.
+Every figure in the following table comes from run R26, the clean build of
+commit 0445ef5 (release 1.1), unless its row says otherwise. Sign-off
+figures are the command's; flat figures are the own checks' on the sign-off
+extractions of both levels.
 
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (bench_frame_cycles) | signoff bench, R3, R23 |
-| Testbench on RTL | every run passes | every top and partition run passes | signoff bench, R4, R23 |
-| Coverage | 90% lines and branches | partition 100% lines, 98.4% branches; pass at the top | signoff coverage, R19, R23 |
-| Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20 (both benches), 27 of 30, 18 of 20 by its own bench at the release; top 30 of 30, 16 of 20 | signoff mutants, R4, R19, R22 (release), R23 |
-| Setup, every mode | met | partition +1.122 ns; top +0.746 ns setup at slow | R25 |
-| Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.092 ns; top +0.081 ns at fast | R25 |
-| Capacitance | under the limit, at most 90% (closure margin) | partition 72%; top 81.0% (range table `A_DOUT[3]`) | R25 |
-| Slew | under the limit, at most 90% (closure margin) | partition 82%; top 72.6% (range table `A_DIN[7]`) | R25 |
-| Antennas | no violation | both levels clean | R25 |
-| Flat timing across the levels | met in every mode and corner | pass in func, shift and bist at slow and fast: fast hold +0.044 ns, func slow setup +0.554 ns (sign-off extraction of both levels) | `make flat-timing`, R25 |
-| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.250 ns (flat, slow) | `make clock-insertion`, R25 |
-| Pixel clock skew | at most 0.8 ns | 0.406 ns slow, 0.204 ns fast (flat) | `make clock-insertion`, R25 |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | 3.661 to 4.048 ns (flat) | `make clock-insertion`, R25 |
-| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.026% (VDD) and 0.024% (VSS); top 0.282% (VDD) and 0.306% (VSS) after the tap repair (R16 before it: 0.958% and 1.014%); without the solver's tie of the partition pins the top gives 0.558% (VDD) and 0.496% (VSS); both levels added up at 1.25 times the virus power 0.353% (VDD) and 0.382% (VSS) | R16, R23, `make ir-untied`, `make ir-total` |
-| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist (20,525 cycles) | `make mbist-flat`, R23 |
-| Scan | every chain shifts | 4 partition and 24 top chains, 0 mismatches | `make scan-shift`, R23 |
-| Four-state check | no control output unknown after reset | pass on the final netlists | `make xcheck`, R23 |
-| DRC and LVS | clean | partition clean (sign-off with the extra rules, R23); top clean (sign-off, the kit's main rules); M4.d on the merged top 0 markers (R18) | R18, R23 |
-| Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | 2,494,858 um2 (sign-off goal passes); top 16,227,957 um2 | R23 |
-| Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes; top 21,706 without diodes, of which the post-route and trim stages add 175 (and 93 diodes) | `make cell-count`, R25 |
-| Partition utilisation | 54% at floorplan | 53.90% | R1 |
+| Target | Requirement | Measured |
+|---|---|---|
+| Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (`bench_frame_cycles`) |
+| Testbench on RTL | every run passes | every run passes: the top's ten and the partition's own twelve |
+| Coverage | 90% lines and branches | partition 100% lines, 98.4% branches; top 98.6% lines, 96.7% branches |
+| Mutants (release draw) | 85% of all, 70% of control | partition 27 of 30 and 18 of 20 by its own bench; top 30 of 30 and 16 of 20 |
+| Setup, every mode | met | partition +1.122 ns; top +0.746 ns (func, slow) |
+| Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.092 ns; top +0.081 ns at fast |
+| Capacitance | under the limit, at most 90% (closure margin) | partition 72.0% (46.05 fF, `B_DOUT[25]`); top 81.0% (51.87 fF, range table `A_DOUT[3]`) |
+| Slew | under the limit, at most 90% (closure margin) | partition 81.9% (0.487 ns, `A_DIN[19]`); top 72.6% (0.432 ns, range table `A_DIN[7]`) |
+| Antennas | no violation | both levels clean |
+| Flat timing across the levels | met in every mode and corner | func, shift and bist pass at slow and fast: fast hold +0.044 ns, func slow setup +0.554 ns (`make flat-timing`) |
+| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.250 ns (flat, slow) |
+| Pixel clock skew | at most 0.8 ns | 0.406 ns slow, 0.204 ns fast (flat) |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | 3.661 to 4.048 ns over 7,662 sinks (`make clock-insertion`) |
+| Power at the virus load | figure for IR | partition 28.47 mW; top 156.40 mW with each partition charged its own run's 28.47 mW |
+| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.026% (VDD), 0.024% (VSS); top, partitions tied, 0.271% (VDD), 0.286% (VSS); untied 0.554% (VDD), 0.492% (VSS) (`make ir-untied`); both levels added up at 1.25 times 0.339% (VDD), 0.357% (VSS) (`make ir-total`); before the tap repair 0.959% (VDD), 0.996% (VSS) (`make ir-pretap`; R16 read 0.958% and 1.014%) |
+| Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist in 20,525 cycles (`make mbist-flat`) |
+| Scan | every chain shifts | 4 partition and 24 top chains, 0 mismatches (`make scan-shift`) |
+| Four-state check | no control output unknown after reset | pass on the final netlists (`make xcheck`) |
+| DRC and LVS | clean | partition clean with the extra rules (862 rules); top clean on the kit's main rules (590 rules); LVS clean at both levels; M4.d on the merged top 0 markers (`make m4d-top`) |
+| Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | partition 2,494,858 um2, top 16,227,957 um2 (sign-off goals pass) |
+| Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes; top 21,706 without diodes, of which the post-route and trim stages add 175 (and 93 diodes) (`make cell-count`) |
+| Partition utilisation | 54% at floorplan | 53.90% (`make partition-check-floorplan`) |
 
 ## Tools
 
