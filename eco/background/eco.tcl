@@ -356,7 +356,7 @@ set moved 0
 foreach iterm [$address_bit getITerms] {
   if {![$iterm isInputSignal]} continue
   set load [$iterm getInst]
-  if {$load eq $address_flop || [scan::is_register $load] || [$load getName] eq "background_frame_addr0_n"
+  if {$load eq $address_flop || [scan::is_register $load] || [$load getName] eq "background_frame_addr0_n_cell"
       || [string match background_frame_addr_* [$load getName]] || [is_buffer $load]} continue
   if {[reaches_data $load [list $address_flop] 2]} continue
   if {[[$load getMaster] getName] ne "sg13g2_inv_1"} {
