@@ -54,6 +54,7 @@ coverage-mutants:
 # Own checks: four-state, scan shift, flat memory BIST
 # ----------------------------------------------------------------------------
 include tests/own.mk
+include tests/drc/extra.mk
 include eco/background/background.mk
 -include eco/background/eco.mk
 -include flow/flat.mk

@@ -175,7 +175,50 @@ judges it.
 6  Extra design rules at the top
 ================================
 
-@@EXTRA@@
+R12 ran the sign-off command's decks with the extra rules, which had not
+ended after three hours. R18 ran the kit's extra deck alone in deep mode
+with three threads. Its first rule (``NW.a``) had not ended after two hours,
+on one core most of the time, because the deck derives about 470 layers
+before its first rule and, in deep mode, carries the top's 1.4 million fill
+cells through all of them. ``NW.a`` itself needs only NWell and one derived
+layer.
+
+This third attempt splits the deck. ``tests/drc/extra_rules.py`` writes one
+deck a rule from the kit's ``sg13g2_maximal.drc`` at run time, each reading
+and deriving only the layers that its rule needs. Each runs in a KLayout
+process of its own in tiled mode (500 um tiles, 20 um borders, 8 threads),
+with a time-out of its own, the cheapest rules first, and the whole set
+within a budget. It ran on R26's merged top GDS (the partitions' full layout
+included) from 21:20 to 23:51 UTC, with a budget of 9,000 s and a time-out of
+1,200 s a rule. The release run of the top and the hand-off ran beside it
+for their first 55 minutes, so it did not run beside CI alone. The table is
+``runs/extra_rules_r26.txt``.
+
+============================  =====
+Result                        Rules
+============================  =====
+ended clean                   210
+gave markers                  0
+did not end                   62
+============================  =====
+
+Every rule that ended was clean, so no fix was needed in the flow. Of the
+62 without a result, ``pSD.d`` ran 855 s into its share of the budget and
+was stopped. The other 61 were cut by the spent budget after 1 to 46 s,
+which says nothing of their cost. They include the five latch-up rules
+(``LU.*``), which took 330 to 400 s each on the partition and grow a layer
+in up to 200 steps, and the front-end rules that derive many layers
+(``Gat.a3``, ``Cnt.f``, ``NW.c*``, ``NW.e*``, ``pSD.*``). The
+``top-extra-rules`` row of ``signoff/pending`` lists the 62.
+
+The same runner on the partition's GDS ended with all 272 rules clean (deep
+mode, two jobs of two threads). In tiled mode it gave 226 ``pSD.d`` markers
+there, all on one tile line and none in flat mode, so tiles can make false
+markers along their cuts. The committed script now checks a marker again in
+flat mode, and ``make extra-rules-bad`` shows that a marker and a time-out
+each fail the set. The top's run used a revision of the script of 21:20 UTC,
+before its deep mode and flat re-check were added, and a clean rule in
+tiles is not checked again without tiles.
 
 7  Weaknesses and what was not run
 ==================================

@@ -43,13 +43,23 @@ extra-rules run (`tests/drc/`), and the background-level change of release
 
 Still open:
 
-- @@EXTRA@@
+- The kit's extra DRC rules at the top (`top-extra-rules`, 'tool:'): a
+  third attempt ran each rule alone in tiles on R26's merged top; 210 of
+  272 ended clean, none gave a marker, and 62 have no result
+  (runs/extra_rules_r26.txt).
 - The sign-off IR solver joins each partition's supply pins into one node
   (`ir-partition-tie`, a fault of the command, tried again with signoff
   1.6d on R26). `make ir-untied` stands in and passes at 0.554%.
-- Release 1.2, the programmable background level, is not made yet: its
-  specification, patches, bench and sign-off configuration for the bench
-  are in place, the ECO layout script and its sign-off are not.
+- Release 1.2, the programmable background level, is not made. Its
+  specification, RTL, model and bench patches (`eco/background/`) and the
+  patched bench in CI are in place. `make eco-background` makes the ECO
+  layout on R26's routed top (273 cells added, none moved, 1,775 nets
+  rerouted), and its sign-off run without DRC, LVS and the bench passes all
+  but `equiv`, which pairs a marker register's input with another copy of
+  the request register than the resynthesis does. On that layout the own
+  checks pass, but flat fast hold is +0.010 ns, below the +20 ps closure
+  margin (runs/r27_background_eco.rst). DRC, LVS, the complete and release
+  runs, the hand-off and `make signoff` with the ECO have not run.
 - Mutants of the release draw that survive: the partition's own bench
   leaves 3 of 30 and 2 of 20 (control), the top's bench 4 of 20 (control).
   The patched bench of release 1.2 catches three of the top's four.
@@ -83,7 +93,7 @@ extractions of both levels.
 | Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist in 20,525 cycles (`make mbist-flat`) |
 | Scan | every chain shifts | 4 partition and 24 top chains, 0 mismatches (`make scan-shift`) |
 | Four-state check | no control output unknown after reset | pass on the final netlists (`make xcheck`) |
-| DRC and LVS | clean | partition clean with the extra rules (862 rules); top clean on the kit's main rules (590 rules); LVS clean at both levels; M4.d on the merged top 0 markers (`make m4d-top`) |
+| DRC and LVS | clean | partition clean with the extra rules (862 rules); top clean on the kit's main rules (590 rules); LVS clean at both levels; M4.d on the merged top 0 markers (`make m4d-top`); the kit's extra rules on the merged top 210 of 272 clean, 62 without a result, none with a marker |
 | Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | partition 2,494,858 um2, top 16,227,957 um2 (sign-off goals pass) |
 | Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes; top 21,706 without diodes, of which the post-route and trim stages add 175 (and 93 diodes) (`make cell-count`) |
 | Partition utilisation | 54% at floorplan | 53.90% (`make partition-check-floorplan`) |
@@ -120,10 +130,13 @@ runs `make ci`. The main targets are:
 | `make handoff-bad` | the collection must stop on a missing view (`tests/cases/handoff_missing`) |
 | `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window, acquisition and ring tree insertion |
 | `make xcheck`, `make scan-shift`, `make mbist-flat` | the project's own checks |
+| `make bench-background`, `make eco-background`, `make eco-background-checks` | the patched bench of the background level (in CI); its ECO on the released routed top; the own checks on the ECO layout |
+| `make release-signoff` | the release bars (`--release`) of the partition, then of the top, on a finished build |
 | `make ir-pretap`, `make ir-maps IR_RUN=R26` | the sign-off command's power and IR checks on the top's filled route before the tap repair (`signoff/dsc_top_pretap.toml`); maps of both levels with colour bar in mV and per cent, die coordinates, partitions and taps, each top rail before and after the repair on one scale (`make ir-maps-bad` feeds a cut voltage file) |
 | `make ir-total` | static drop of both levels added up from their sign-off runs and held to 2% at 1.25 times the virus power |
 | `make ir-untied` | the top's static drop solved again with each partition cut into pieces along its TopMetal1 straps (38 strap pairs by 8 bands) that draw the power of the partition cells beside them and that the solver does not tie together, next to the same solve with the partition tied, held to the top's 1.1% share; `make ir-untied-bad` cuts the partition's power report inside its last number |
 | `make cell-count`, `make tap-currents` | placed cells of both levels by class and stage; current per supply tap from the top's sign-off IR run |
+| `make extra-rules`, `make extra-rules-bad` | the kit's extra DRC rules, one KLayout run a rule with its own time-out, on the merged top (`EXTRA_GDS`, `EXTRA_MODE`); the bad case must fail on a marker and on a time-out |
 | `make m4d-top` | minimum Metal4 area on the merged top GDS, the partitions' full layout included |
 | `make eco-cap-report` | the post-route stage's capacitance report reader on a good and a wrapped report (in `make ci`) |
 | `make eco-net-compare`, `make eco-estimate-compare` | capacitance of the nets that the post-route stage did not edit, before and after it and split by whether their route kept its length; the global-route estimate against the sign-off extraction by routed length (reports, no verdict; `make eco-net-compare-bad` stops on a SPEF cut inside a net) |
