@@ -30,7 +30,10 @@ from an empty build folder with the flow's threads pinned at 8, gave in
 `make -j3 signoff JOBS=8` `SIGNOFF PASS dsc_partition: 30 passed` and
 `SIGNOFF PASS dsc_top: 31 passed` with every own check passing, then in
 `make release-signoff` (`--release`, partition then top) `SIGNOFF PASS` at
-both levels, 30 and 31 passed. `make handoff` on the same build then ran no flow stage again (the 67 result files of both levels have the same SHA-256 before and after) and collected 42 views and reports, every flat check passing (runs/handoff_reports_r26.txt). Every closure margin of the
+both levels, 30 and 31 passed. `make handoff` on the same build then ran
+no flow stage again (the 67 result files of both levels have the same
+SHA-256 before and after) and collected 42 views and reports, every flat
+check passing (runs/handoff_reports_r26.txt). Every closure margin of the
 specification (section 5.6) holds. The routed databases of both levels are
 identical to R25's by SHA-1.
 
@@ -60,6 +63,11 @@ Still open:
   checks pass, but flat fast hold is +0.010 ns, below the +20 ps closure
   margin (runs/r27_background_eco.rst). DRC, LVS, the complete and release
   runs, the hand-off and `make signoff` with the ECO have not run.
+- A bench test written for a surviving mutant showed that short beams of
+  one partition sent back to back reload a bank's write register while its
+  write flag is still set, against the specification's claim (section 4.3)
+  that the register is stable for at least 8 cycles. RTL simulation cannot
+  show a mixed capture; the case is open for review.
 - Mutants of the release draw that survive: the partition's own bench
   leaves 3 of 30 and 2 of 20 (control), the top's bench 4 of 20 (control).
   The patched bench of release 1.2 catches three of the top's four.
