@@ -50,6 +50,7 @@ R25    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0  
 R25    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0         0      16.23        r25_clean_signoff.rst
 R26    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r26_release_1_1.rst
 R26    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0         0      16.23        r26_release_1_1.rst
+R27    top ECO      partial, FAIL       +0.741    0         +0.264 / +0.077  0         n/a    16.23        r27_background_eco.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -102,3 +103,7 @@ runs of both levels and ``make handoff`` on the same build, whose layouts
 equal R25's. Its figures at both levels are the sign-off command's, and its
 hand-off excerpt is handoff_reports_r26.txt. The extra design rules of
 the kit on its top are recorded in the same file.
+
+R27 is the background-level ECO on R26's routed top. Its figures are the
+sign-off command's from a run without DRC, LVS and the bench, which failed
+on equivalence; its DRC count is not measured.
