@@ -86,7 +86,10 @@ ci-flow: partition-place early-partition check-floorplan top-netlist early-top
 # ----------------------------------------------------------------------------
 # Run as 'make -k signoff' to see every failure in one pass. With -j3 the
 # partition's sign-off runs beside the top's flow, and the own checks after
-# both sign-off runs, so that they read the sign-off extractions. The flow's
+# both sign-off runs, so that they read the sign-off extractions. The
+# background-level ECO (eco/background/eco.mk) starts from the base top's
+# routed database, beside the base top's sign-off run; its own sign-off run
+# and checks follow those of the base. The flow's
 # thread counts (PARTITION_CORES, TOP_CORES) stay pinned at 8, since only
 # then does a build repeat exactly. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
@@ -94,7 +97,7 @@ PARTITION_FINAL = build/dsc_partition/results/ihp-sg13g2/dsc_partition/base
 TOP_FINAL       = build/dsc_top/results/ihp-sg13g2/dsc_top/base
 SIGNOFF_FLAGS  ?=
 
-signoff: signoff-partition signoff-top signoff-own-checks
+signoff: signoff-partition signoff-top signoff-own-checks signoff-background signoff-background-checks
 
 signoff-partition: partition-signoff
 
@@ -104,11 +107,13 @@ signoff-top: partition-abstract top-all signoff-partition
 	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dsc_top
 
 # The release bars on a build that make signoff has finished: the partition,
-# then the top, one at a time (two top runs side by side ran out of memory
-# in run R22), each in a folder of its own. No flow stage runs here.
+# the top, then the ECO top, one at a time (two top runs side by side ran
+# out of memory in run R22), each in a folder of its own. No flow stage
+# runs here.
 release-signoff:
 	$(SIGNOFF) run signoff/dsc_partition.toml -j $(JOBS) --release --out build/signoff/dsc_partition.release
 	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) --release --out build/signoff/dsc_top.release
+	$(MAKE) --no-print-directory release-signoff-background
 
 signoff-own-checks: signoff-partition signoff-top
 	$(MAKE) --no-print-directory own-checks
@@ -209,7 +214,8 @@ ir-untied-bad:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # 'make handoff' builds both levels and collects their views and reports in
-# $(HANDOFF). 'make handoff-collect' only reads finished results.
+# $(HANDOFF), and the background-level ECO's in $(HANDOFF)/background.
+# 'make handoff-collect' only reads finished results.
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------

@@ -12,6 +12,9 @@ HANDOFF_CORES ?= 2
 
 HANDOFF_PARTITION_RESULTS ?= $(PARTITION_RESULTS)
 HANDOFF_TOP_RESULTS       ?= $(TOP_RESULTS)
+HANDOFF_SIGNOFF           ?= build/signoff
+HANDOFF_PARTITION_ORFS    ?= $(PARTITION_ORFS)
+HANDOFF_TOP_ORFS          ?= $(TOP_ORFS)
 
 HANDOFF_LEVELS  = dsc_partition dsc_top
 HANDOFF_MODES   = func shift bist
@@ -21,9 +24,12 @@ HANDOFF_CORNERS = slow typ fast
 # Entry
 # ----------------------------------------------------------------------------
 # The build targets rerun the flow's extraction and views, so the
-# collection is a target of its own that only reads finished results.
+# collection is a target of its own that only reads finished results. The
+# background-level ECO's top follows in $(HANDOFF)/background
+# (eco/background/eco.mk).
 handoff: partition-abstract top-all
 	$(MAKE) --no-print-directory handoff-collect HANDOFF=$(HANDOFF)
+	$(MAKE) --no-print-directory handoff-background HANDOFF=$(HANDOFF)
 
 # A flat check that fails still leaves its report, so the manifest is
 # written first and the verdicts fail the target after it.
@@ -41,7 +47,7 @@ handoff-views:
 # The flow's 6_final.v leaves out the antenna diodes that the SPEF routes
 # through, so the netlists are the ones flat timing writes from 6_final.odb.
 HANDOFF_FLAT     = FLAT_BUILD=$(HANDOFF)/reports/flat FLAT_NETLISTS=$(HANDOFF)/netlists \
-                   FLAT_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) \
+                   FLAT_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) FLAT_SIGNOFF=$(HANDOFF_SIGNOFF) \
                    FLAT_PARTITION_RESULTS=$(HANDOFF_PARTITION_RESULTS)
 HANDOFF_NETLISTS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/netlists/$(level).v)
 
@@ -57,7 +63,7 @@ handoff-netlists:
 # The flow's make of one level, with logs and scratch files in the hand-off
 # folder, so that the level's own folders are only read.
 # Arguments: PARTITION or TOP, log folder.
-handoff_orfs = $($(1)_ORFS) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(2) \
+handoff_orfs = $(HANDOFF_$(1)_ORFS) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(2) \
                OBJECTS_DIR=$(HANDOFF)/scratch REPORTS_DIR=$(HANDOFF)/scratch
 
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES), \
@@ -65,13 +71,13 @@ HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES), \
 
 handoff-sdc: $(HANDOFF_SDC)
 
-$(HANDOFF)/dsc_partition/dsc_partition_%.sdc: $(PARTITION_RESULTS)/6_final_slow.spef \
+$(HANDOFF)/dsc_partition/dsc_partition_%.sdc: $(HANDOFF_PARTITION_RESULTS)/6_final_slow.spef \
                                               flow/partition/%.sdc flow/partition/partition.sdc
 	$(call handoff_orfs,PARTITION,$(HANDOFF)/logs/dsc_partition) run \
 	  RUN_SCRIPT=flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$* \
 	  SDC_SOURCE=flow/partition/$*.sdc SDC_OUTPUT=$@
 
-$(HANDOFF)/dsc_top/dsc_top_%.sdc: $(TOP_RESULTS)/6_final_slow.spef \
+$(HANDOFF)/dsc_top/dsc_top_%.sdc: $(HANDOFF_TOP_RESULTS)/6_final_slow.spef \
                                   flow/top/%.sdc flow/top/common.sdc
 	$(call handoff_orfs,TOP,$(HANDOFF)/logs/dsc_top) run \
 	  RUN_SCRIPT=flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$* \

@@ -155,9 +155,8 @@ extra_rules = false
 # Start of the change
 # ----------------------------------------------------------------------------
 # The released routed top, as the clean build of release 1.1 left it. The
-# change adds cells in free sites and reroutes only the nets that it touches
-# and those whose pins the router extends, as the top's post-route stage
-# does, so no start cell may move or go.
+# change adds cells in free sites and reroutes only the nets that it
+# touches, so no start cell may move or go.
 [frozen]
 start = "build/dsc_top/results/ihp-sg13g2/dsc_top/base/6_final.odb"
 keep  = ["pins", "pin_order", "outline", "placement"]
@@ -165,8 +164,8 @@ keep  = ["pins", "pin_order", "outline", "placement"]
 # Expected size: four 16-bit registers with their load muxes, an address
 # decode, one 16-bit select, the frame copy's two clock buffers and the
 # buffers that keep the touched nets within the fanout limit, about 300
-# cells (273 placed and 35 diodes in the first run). Rerouted nets are the
-# 406 touched ones and about 1,830 with extended points.
+# cells (273 placed and 35 diodes in run R27). Rerouted nets are the
+# touched ones, about 410, and those that antenna repair gives a diode.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -181,4 +180,4 @@ max = 400
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 600

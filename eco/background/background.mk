@@ -20,13 +20,14 @@ ECO_BACKGROUND_PATCHES = $(ECO_BACKGROUND)/rtl.patch \
 #------------------------------------------------------------------------------
 
 # The digest file is rewritten only when its content changes, so the copy is
-# made again after any change to the sources or the patches and never
-# otherwise.
+# made again after any change to the sources, the patches or this file, and
+# never otherwise (a change to the ECO stage alone leaves the copy and its
+# synthesis as they are).
 ECO_BACKGROUND_DIGEST = $(ECO_BACKGROUND_BUILD)/inputs.sha256
 
 eco-background-inputs:
 	mkdir -p $(ECO_BACKGROUND_BUILD)
-	find rtl model tb design.json $(ECO_BACKGROUND) -type f ! -path '*/__pycache__/*' -print0 \
+	find rtl model tb design.json $(ECO_BACKGROUND_PATCHES) $(ECO_BACKGROUND)/background.mk -type f ! -path '*/__pycache__/*' -print0 \
 	  | sort -z | xargs -0 sha256sum >$(ECO_BACKGROUND_DIGEST).tmp
 	if cmp -s $(ECO_BACKGROUND_DIGEST).tmp $(ECO_BACKGROUND_DIGEST); then \
 	  rm $(ECO_BACKGROUND_DIGEST).tmp; \

@@ -47,7 +47,8 @@ $(ECO_BACKGROUND_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route.odb
 
 $(ECO_BACKGROUND_RESULTS)/6_1_fill.odb: $(ECO_BACKGROUND_RESULTS)/5_route.odb $(ECO_BACKGROUND_SCRIPTS) \
                                         $(ECO_BACKGROUND_SYNTH)/1_2_yosys.v $(TOP_CONFIG)
-	$(ECO_BACKGROUND_ORFS) run RUN_SCRIPT=eco/background/eco.tcl RUN_LOG_NAME_STEM=6_0_background
+	ECO_SYNTH_NETLIST=$(abspath $(ECO_BACKGROUND_SYNTH)/1_2_yosys.v) \
+	  $(ECO_BACKGROUND_ORFS) run RUN_SCRIPT=eco/background/eco.tcl RUN_LOG_NAME_STEM=6_0_background
 	cp $(ECO_BACKGROUND_RESULTS)/5_route.sdc $(ECO_BACKGROUND_RESULTS)/6_1_fill.sdc
 
 $(ECO_BACKGROUND_RESULTS)/6_final.gds: $(ECO_BACKGROUND_RESULTS)/6_1_fill.odb
@@ -80,17 +81,19 @@ eco-background-report: $(ECO_BACKGROUND_RESULTS)/6_final_slow.spef
 # area, its sign-off run (the flat checks find a level's sign-off views by
 # the design's name, so a folder of links names the ECO's run dsc_top), and
 # its power for the IR sums. The partition is the release's.
-.PHONY: eco-background-checks
+.PHONY: eco-background-checks eco-background-views
 
 ECO_BACKGROUND_SIGNOFF = build/signoff/dsc_top_background
 ECO_BACKGROUND_VIEWS   = $(ECO_BACKGROUND_BUILD)/signoff_views
 ECO_BACKGROUND_TESTS   = $(ECO_BACKGROUND_BUILD)/tests
 
-eco-background-checks:
+eco-background-views:
 	test -f $(ECO_BACKGROUND_SIGNOFF)/report.json || { echo "missing $(ECO_BACKGROUND_SIGNOFF)/report.json"; exit 1; }
 	mkdir -p $(ECO_BACKGROUND_VIEWS)
 	ln -sfn $(abspath $(ECO_BACKGROUND_SIGNOFF)) $(ECO_BACKGROUND_VIEWS)/dsc_top
 	ln -sfn $(abspath build/signoff/dsc_partition) $(ECO_BACKGROUND_VIEWS)/dsc_partition
+
+eco-background-checks: eco-background-views
 	$(MAKE) --no-print-directory flat-timing clock-insertion FLAT_SIGNOFF=$(ECO_BACKGROUND_VIEWS) \
 	  FLAT_TOP_RESULTS=$(ECO_BACKGROUND_RESULTS) FLAT_BUILD=$(ECO_BACKGROUND_BUILD)/flat
 	$(MAKE) --no-print-directory scan-shift mbist-flat TESTS_BUILD=$(ECO_BACKGROUND_TESTS) \
@@ -101,3 +104,68 @@ eco-background-checks:
 	$(MAKE) --no-print-directory ir-untied IR_UNTIED_BUILD=$(ECO_BACKGROUND_TESTS)/ir_untied \
 	  IR_UNTIED_TOP_ODB=$(ECO_BACKGROUND_RESULTS)/6_final.odb \
 	  IR_UNTIED_TOP_POWER=$(ECO_BACKGROUND_SIGNOFF)/power/instances.tsv
+
+# ----------------------------------------------------------------------------
+# Views of the ECO top
+# ----------------------------------------------------------------------------
+# LEF and Liberty for chip integration, one session a corner, from the
+# ECO's own extraction, as the base top has them.
+.PHONY: eco-background-all signoff-background signoff-background-checks release-signoff-background \
+        handoff-background
+
+$(ECO_BACKGROUND_RESULTS)/dsc_top_slow.lib: $(ECO_BACKGROUND_RESULTS)/6_final_slow.spef \
+                                            flow/top/abstract.tcl flow/top/abstract.sdc
+	for corner in fast typ slow; do \
+	  $(ECO_BACKGROUND_ORFS) run RUN_SCRIPT=flow/top/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner || exit 1; \
+	done
+
+eco-background-all: $(ECO_BACKGROUND_RESULTS)/dsc_top_slow.lib
+	$(MAKE) --no-print-directory eco-background-report
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO top
+# ----------------------------------------------------------------------------
+# After the base top's run, never beside it (two top runs side by side ran
+# out of memory in run R22). The partition is the release's, charged at its
+# own run's power as for the base top.
+signoff-background: eco-background-all signoff-top
+	$(SIGNOFF) run signoff/dsc_top_background.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(ECO_BACKGROUND_SIGNOFF)
+
+# The own checks of the ECO layout follow those of the base.
+signoff-background-checks: signoff-background signoff-own-checks
+	$(MAKE) --no-print-directory eco-background-checks
+
+release-signoff-background:
+	$(SIGNOFF) run signoff/dsc_top_background.toml -j $(JOBS) --release --out $(ECO_BACKGROUND_SIGNOFF).release
+
+# ----------------------------------------------------------------------------
+# Hand-off of the ECO top
+# ----------------------------------------------------------------------------
+# The base's collection with the top's work area, sign-off views and
+# reports taken from the ECO, in a folder of its own beside the base's. The
+# partition's views are the release's and are collected again, so that the
+# folder holds a whole set.
+handoff-background: eco-background-all eco-background-views
+	$(MAKE) --no-print-directory handoff-collect HANDOFF=$(HANDOFF)/background \
+	  HANDOFF_TOP_RESULTS=$(ECO_BACKGROUND_RESULTS) HANDOFF_TOP_ORFS="$(ECO_BACKGROUND_ORFS)" \
+	  HANDOFF_SIGNOFF=$(ECO_BACKGROUND_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO's area
+# ----------------------------------------------------------------------------
+# The routed layout over the new cells' box, each new cell marked by class
+# (eco_image.tcl, eco_image.py). ECO_BACKGROUND_IMAGE_TITLE names the run.
+.PHONY: eco-background-image
+
+ECO_BACKGROUND_IMAGE       ?= $(ECO_BACKGROUND_WORK)/eco_background.png
+ECO_BACKGROUND_IMAGE_TITLE ?= Background ECO: new cells on the routed top
+
+eco-background-image: $(ECO_BACKGROUND_RESULTS)/6_final.gds eco/background/eco_image.tcl eco/background/eco_image.py
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(ECO_BACKGROUND_RESULTS)/6_final.odb \
+	  ECO_REPORT=$(ECO_BACKGROUND_WORK)/reports/ihp-sg13g2/dsc_top/base/background_eco.rpt \
+	  IMAGE_FILE=$(ECO_BACKGROUND_WORK)/eco_layout.png IMAGE_CELLS=$(ECO_BACKGROUND_WORK)/eco_cells.csv \
+	  openroad -no_splash -no_init -threads 1 -exit eco/background/eco_image.tcl
+	$(PYTHON) eco/background/eco_image.py --layout $(ECO_BACKGROUND_WORK)/eco_layout.png \
+	  --cells $(ECO_BACKGROUND_WORK)/eco_cells.csv --title "$(ECO_BACKGROUND_IMAGE_TITLE)" \
+	  --out $(ECO_BACKGROUND_IMAGE)

@@ -480,6 +480,63 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # ----------------------------------------------------------------------------
+# Sum stage: request valid copy of the first marker stage
+# ----------------------------------------------------------------------------
+# The request stage keeps one valid register for each partition, all loaded
+# alike. The first marker stage of the sum reads one of these copies, and
+# the patched RTL's synthesis picks another copy than the released netlist
+# does. Equivalence pairs registers by name and does not prove two of them
+# equal, so the stage's loads of the released copy move to the copy that the
+# resynthesised netlist names at the valid marker's D pin.
+proc synthesised_d_net {netlist register} {
+  set file [open $netlist]
+  set text [read $file]
+  close $file
+  set start [string first "\\$register\$_" $text]
+  set end [string first ";" $text $start]
+  if {$start < 0 || ![regexp {\.D\(([^)]*)\)} [string range $text $start $end] -> net]} {
+    utl::error FLW 223 "no register $register with a D pin in $netlist"
+  }
+  string trim [string map {\\ {}} $net]
+}
+
+set valid_marker  u_sum.marker_valid\[8\]
+set sector_marker u_sum.marker_in_sector\[8\]
+set valid_source [synthesised_d_net $::env(ECO_SYNTH_NETLIST) $valid_marker]
+if {![regexp {^req_valid\[[0-9]+\]$} $valid_source]} {
+  utl::error FLW 224 "$valid_marker reads $valid_source in the resynthesised netlist, not a request valid copy"
+}
+set released_valid [pin_net [register $valid_marker] D]
+set released_source [scan::source_inst $released_valid]
+set wanted_source [register u_request.$valid_source]
+if {$released_source eq $wanted_source} {
+  utl::info FLW 225 "$valid_marker already reads u_request.$valid_source"
+} else {
+  # The loads of the released copy's net within two gate levels of the two
+  # marker registers, each on a path that only those registers read
+  set moved_loads [list [[register $valid_marker] findITerm D]]
+  set gate_term [scan::driver [pin_net [register $sector_marker] D]]
+  for {set level 0} {$level < 2 && [scan::is_iterm $gate_term]} {incr level} {
+    set gate_inst [$gate_term getInst]
+    if {[scan::is_register $gate_inst] || [fanout [$gate_term getNet]] != 1} break
+    foreach iterm [$gate_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq $released_valid} { lappend moved_loads $iterm }
+    }
+    set gate_term [scan::driver [[scan::single_input $gate_inst] getNet]]
+    if {[llength $moved_loads] > 1} break
+  }
+  if {[llength $moved_loads] != 2} {
+    utl::error FLW 226 "$sector_marker has no gate on [$released_valid getName] within two levels"
+  }
+  set valid_copy [tap [pin_net $wanted_source Q] [centre [register $valid_marker]]]
+  foreach iterm $moved_loads {
+    $iterm disconnect
+    $iterm connect $valid_copy
+    utl::info FLW 227 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$released_source getName] to [$wanted_source getName]"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Sum stage: clock buffers of the frame copy
 # ----------------------------------------------------------------------------
 # The sum stage's leaves are full, so the copy gets its own buffers, one for
@@ -666,7 +723,8 @@ proc hold_slack {pin} {
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_buffers 0
-foreach flop [concat $copy_flops $pending_flops $active_flops $frame_flops] {
+set marker_flops [list [register $valid_marker] [register $sector_marker]]
+foreach flop [concat $copy_flops $pending_flops $active_flops $frame_flops $marker_flops] {
   set name [$flop getName]
   set slack [hold_slack [get_pins $name/D]]
   if {$slack eq "" || $slack >= $hold_margin} continue
@@ -714,6 +772,17 @@ utl::info FLW 220 [format "new pix_clk sinks %.3f to %.3f ns at slow, branch %s 
 remove_fillers
 set eco_stage 6_1_fill
 set eco_supply_bars 0
+
+# Only the touched nets lose their wires. The top's post-route stage also
+# routes again every net whose wires hold a point with an extension, since
+# its detailed router had once read such a point back as a diagonal segment
+# (DRT-1010). The ECO keeps those wires as released: routing them again had
+# moved untouched nets (run R27: the acquisition clock's feed to the
+# partitions came 38 ps later at u_part0, and flat fast hold fell to
+# +0.010 ns), and the router ran clean without it (run R28).
+proc extended_nets {} {
+  return {}
+}
 source flow/top/eco_route.tcl
 
 # ----------------------------------------------------------------------------
