@@ -120,7 +120,10 @@ $(ECO_BACKGROUND_RESULTS)/dsc_top_slow.lib: $(ECO_BACKGROUND_RESULTS)/6_final_sl
 	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner || exit 1; \
 	done
 
-eco-background-all: $(ECO_BACKGROUND_RESULTS)/dsc_top_slow.lib
+# The base top is finished first: its routed database is the ECO's start,
+# and a clean build has no such file when make reads the rules.
+eco-background-all: top-all
+	$(MAKE) --no-print-directory $(ECO_BACKGROUND_RESULTS)/dsc_top_slow.lib
 	$(MAKE) --no-print-directory eco-background-report
 
 # ----------------------------------------------------------------------------
