@@ -87,13 +87,16 @@ $(TOP_RESULTS)/6_final_slow.spef: $(TOP_RESULTS)/6_final.odb flow/common/extract
 top-extract: top-finish
 	$(MAKE) --no-print-directory -f Makefile $(TOP_RESULTS)/6_final_slow.spef
 
-# LEF and Liberty of the top for chip integration, one session a corner
+# LEF and Liberty of the top for chip integration, one session a corner.
+# Argument: the flow's make of the work area (also the background ECO's).
+top_abstract = for corner in fast typ slow; do \
+                 $(1) run RUN_SCRIPT=flow/top/abstract.tcl \
+                   RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner || exit 1; \
+               done
+
 $(TOP_RESULTS)/dsc_top_slow.lib: $(TOP_RESULTS)/6_final_slow.spef \
                                  flow/top/abstract.tcl flow/top/abstract.sdc
-	for corner in fast typ slow; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=flow/top/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner || exit 1; \
-	done
+	$(call top_abstract,$(TOP_ORFS))
 
 top-abstract: top-extract
 	$(MAKE) --no-print-directory -f Makefile $(TOP_RESULTS)/dsc_top_slow.lib

@@ -115,10 +115,7 @@ eco-background-checks: eco-background-views
 
 $(ECO_BACKGROUND_RESULTS)/dsc_top_slow.lib: $(ECO_BACKGROUND_RESULTS)/6_final_slow.spef \
                                             flow/top/abstract.tcl flow/top/abstract.sdc
-	for corner in fast typ slow; do \
-	  $(ECO_BACKGROUND_ORFS) run RUN_SCRIPT=flow/top/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner || exit 1; \
-	done
+	$(call top_abstract,$(ECO_BACKGROUND_ORFS))
 
 # The base top is finished first: its routed database is the ECO's start,
 # and a clean build has no such file when make reads the rules.

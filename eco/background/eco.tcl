@@ -194,8 +194,23 @@ proc tap {net location} {
   }
   lassign $best found gap count
   if {$gap <= $::reach && $count <= $::fanout_limit - 2} { return $found }
-  set name "background_tap_[llength $::added]"
-  gate sg13g2_buf_2 $name [list A $found] $location repair
+  relay $found $location
+}
+
+# A buffer at the location, fed from the net through repeaters placed
+# evenly on the line from the net's driver, so that no new wire is longer
+# than one step. A single buffer fed across the sum stage had loaded its
+# register's output with 301 fF against 300 (run R28, 2.4 mm).
+set relay_step [ord::microns_to_dbu 500.0]
+
+proc relay {net location} {
+  set from [centre [[scan::driver $net] getInst]]
+  set steps [expr {max(1, ([distance $from $location] + $::relay_step - 1) / $::relay_step)}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set point [lmap start $from end $location {expr {$start + ($end - $start) * $step / $steps}}]
+    set net [gate sg13g2_buf_2 "background_tap_[llength $::added]" [list A $net] $point repair]
+  }
+  return $net
 }
 
 # Nets behind a clock gate that clock registers directly
