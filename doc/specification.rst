@@ -1219,3 +1219,56 @@ Run                         Purpose
                             must leave the tables unchanged; short beams of
                             one partition back to back in a flat frame
 ==========================  ========================================================
+
+11.4  ECO layout
+----------------
+
+``make eco-background`` makes the change's layout from a copy of the
+released top's routed database (``5_route.odb`` of release 1.1, from which
+the flow's finish makes the released ``6_final.odb``). It synthesises the
+patched RTL with the top's settings, runs ``eco/background/eco.tcl`` on the
+copy, and then the flow's finish. ``make signoff`` runs it after the base
+top is finished, and signs off its layout after the base top's run. The
+stage works as follows.
+
+* It finds every object by query: registers by their RTL names, the clock
+  gates by instance, the address decode's loads by tracing the frame
+  address bit.
+* It adds the 64 scan flops of the four registers (section 11.1), each
+  beside the register of the same bit that it follows (``beam_scale`` and
+  ``out_pixel``), with their load muxes, the 0x15 decodes of the transfer
+  and the ring frame, and the output select.
+* A new load takes its signal from the net of the source's buffer tree
+  that has a free load slot and lies nearest, if it is within 100 um. Else
+  a buffer is placed at the load, fed through repeaters at most 500 um
+  apart on the line from the source's driver.
+* The ring-side copy hangs on leaves of the ring node's copy gate, and the
+  pending and active registers on leaves of their own gates. The sum
+  stage's leaves are full, so the frame copy's 16 flops get two new
+  ``sg13g2_buf_16`` leaf buffers of eight flops each, driven from nets of
+  the sum stage's ``pix_clk`` branch with a free slot (BG-3).
+* The flops are spliced into the chain of their clock after the nearest
+  chain flop: the ring-side copy into chain 23 (``ring_clk``), the other
+  three registers into three ``pix_clk`` chains (BG-2). The top keeps its
+  24 chains.
+* The request stage keeps a valid register for each partition, all loaded
+  alike. The sum stage's first marker stage reads the copy that the
+  resynthesised netlist names, so that equivalence pairs the same
+  registers.
+* The new cells are placed in free sites with every start cell locked, and
+  a failed legalisation stops the stage. Hold of the new paths is checked
+  on the placement estimate, with a delay cell where it is short.
+* Only the touched nets lose their wires and are routed again, followed by
+  antenna repair. The wires of every other net stay as released, also
+  those with extended points, which the top's post-route stage routes
+  again. The supply tap bars of the release stay as they are.
+
+The stage's report (``background_eco.rpt``) gives the cells added by
+class and the nets routed again. ``signoff/dsc_top_background.toml`` keeps
+pins, pin order, outline and placement of the start database ([frozen]),
+and holds the change to its expected size by goals: no start cell moved
+or removed, at most 400 cells added and at most 600 nets rerouted.
+``make eco-background-checks`` runs the project's own checks on the ECO
+layout: flat timing, clock insertion, skew and leaf window, scan shift,
+four-state, flat BIST, ``ir-total`` and ``ir-untied``. The closure margins
+of section 5.6 apply to it as to the base.

@@ -31,3 +31,19 @@ dsc_top,setup_slack_ns,0.745517
 dsc_top,synth_cells,17253
 dsc_top,timed_endpoints,31103
 dsc_top,wire_length_um,2.51065e+06
+dsc_top_background,bench_frame_cycles,480000
+dsc_top_background,bench_virus_end_ns,5.46414e+06
+dsc_top_background,bench_virus_start_ns,664145
+dsc_top_background,cell_area_um2,420754
+dsc_top_background,core_area_um2,1.61073e+07
+dsc_top_background,die_area_um2,1.6228e+07
+dsc_top_background,excepted_endpoints,7854
+dsc_top_background,exceptions,23
+dsc_top_background,hold_slack_ns,0.07964
+dsc_top_background,max_delays_ns,30
+dsc_top_background,period_ns,10
+dsc_top_background,power_mw,156.525
+dsc_top_background,setup_slack_ns,0.737902
+dsc_top_background,synth_cells,17356
+dsc_top_background,timed_endpoints,31679
+dsc_top_background,wire_length_um,2.55916e+06
