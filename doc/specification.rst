@@ -1267,7 +1267,7 @@ The stage's report (``background_eco.rpt``) gives the cells added by
 class and the nets routed again. ``signoff/dsc_top_background.toml`` keeps
 pins, pin order, outline and placement of the start database ([frozen]),
 and holds the change to its expected size by goals: no start cell moved
-or removed, at most 400 cells added and at most 600 nets rerouted.
+or removed, at most 400 cells added and at most 800 nets rerouted.
 ``make eco-background-checks`` runs the project's own checks on the ECO
 layout: flat timing, clock insertion, skew and leaf window, scan shift,
 four-state, flat BIST, ``ir-total`` and ``ir-untied``. The closure margins

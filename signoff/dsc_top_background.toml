@@ -164,8 +164,10 @@ keep  = ["pins", "pin_order", "outline", "placement"]
 # Expected size: four 16-bit registers with their load muxes, an address
 # decode, one 16-bit select, the frame copy's two clock buffers and the
 # buffers that keep the touched nets within the fanout limit, about 300
-# cells (273 placed and 35 diodes in run R27). Rerouted nets are the
-# touched ones, about 410, and those that antenna repair gives a diode.
+# cells (273 placed and 35 diodes in run R27, 312 placed with the repeaters
+# of run R28). Rerouted nets are the touched ones, about 450, and up to
+# half as many again that the detailed router rips up beside them or that
+# antenna repair gives a diode (run R28: 591 rerouted for 409 touched).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -180,4 +182,4 @@ max = 400
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 800
