@@ -50,7 +50,7 @@ foreach item $cells {
 close $table
 puts [format "eco_image: %d new cells in %.1f %.1f %.1f %.1f um" [llength $cells] {*}$area_um]
 
-save_image -width 640 -area $area_um \
+save_image -width 1600 -area $area_um \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
