@@ -22,6 +22,19 @@ These notes describe release 1.1, which is commit 0445ef5 as built by run
 R26, a clean build whose sign-off and release runs passed at both levels.
 Every figure below names the run that made it.
 
+Release 1.2 (commit d8e5f6d, run R29) is release 1.1 plus the
+background-level ECO of the top: the register ``BACKGROUND`` at ring
+address 0x15 (interface specification, sections 8 to 10; specification,
+section 11). The ECO keeps the top's pins, pin order and outline, and no
+cell of release 1.1 moves, so the LEF's pins and blockages and sections 2
+and 3 below hold unchanged; the sign-off command compares them with the
+start ([frozen]). Its views are in ``build/handoff/background``: GDS, LEF,
+Liberty and SPEF per corner, netlist and one SDC per mode of the ECO top,
+beside the unchanged partition's. Where a figure of the ECO top differs
+from release 1.1's, the record of R29 (section 4) gives both; the power at
+the virus load is 156.52 mW against 156.40 mW, which raises each tap's
+current by less than 0.1%.
+
 
 2  Pins
 =======
@@ -261,6 +274,11 @@ Port bit        Level      Instance    Clock       Flops
 
 A complete load therefore takes 439 shift cycles. All chains shift at
 once at 25 MHz.
+
+On the ECO top of release 1.2 the 64 new flops lengthen three chains:
+chain 17 to 471, chain 19 to 455 and chain 23 (``ring_clk``) to 399 flops
+(run R29, ``make eco-background-checks``). The chain count and the other
+lengths stay, and a complete load takes 471 shift cycles.
 
 8  Memory BIST
 ==============

@@ -107,10 +107,12 @@ on the line from a far source's driver to the load, at most 500 um apart.
 It made the fourth layout from the same start (01:14 to 01:35 UTC, with
 the finish): 312 cells (64 flops, 116 logic, 2 clock buffers, 130 tap and
 repeater buffers), 447 touched nets, detailed route with 0 violations,
-one antenna round with no violation left. On the final database, no net
+then one antenna repair (16 diodes for 11 nets) and a second detailed
+route, clean. On the final database, no net
 of a new cell spans more than 541 um between its pins, except
 ``req_valid[2]`` (879 um, the released net across the partitions). The
-new cells' bounding box is 1.30 mm by 0.72 mm.
+repeaters stretch the new cells' bounding box to 2.6 mm by 0.66 mm, from
+the output register to the sum stage's marker line.
 
 R29's clean build made a layout identical to the fourth (``6_1_fill.odb``
 25322c89..., by SHA-1), and signs it off.
