@@ -22,7 +22,7 @@ These notes describe release 1.1, which is commit 0445ef5 as built by run
 R26, a clean build whose sign-off and release runs passed at both levels.
 Every figure below names the run that made it.
 
-Release 1.2 (commit d8e5f6d, run R29) is release 1.1 plus the
+Release 1.2 (commit a6ad761, run R29) is release 1.1 plus the
 background-level ECO of the top: the register ``BACKGROUND`` at ring
 address 0x15 (interface specification, sections 8 to 10; specification,
 section 11). The ECO keeps the top's pins, pin order and outline, and no

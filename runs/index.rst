@@ -51,6 +51,10 @@ R25    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0  
 R26    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r26_release_1_1.rst
 R26    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0         0      16.23        r26_release_1_1.rst
 R27    top ECO      partial, FAIL       +0.741    0         +0.264 / +0.077  0         n/a    16.23        r27_background_eco.rst
+R28    top ECO      FAIL (capacitance)  +0.738    0         +0.273 / +0.080  0         0      16.23        r28_background_eco_layouts.rst
+R29    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r29_release_1_2.rst
+R29    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0         0      16.23        r29_release_1_2.rst
+R29    top ECO      SIGNOFF PASS        +0.739    0         +0.271 / +0.079  0         0      16.23        r29_release_1_2.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -107,3 +111,12 @@ the kit on its top are recorded in the same file.
 R27 is the background-level ECO on R26's routed top. Its figures are the
 sign-off command's from a run without DRC, LVS and the bench, which failed
 on equivalence; its DRC count is not measured.
+
+R28 is the third and fourth layout of that ECO on R26's build. Its
+figures are the sign-off command's complete run on the third layout,
+which failed on one register output's capacitance (and on a pending row
+that was then removed). R29 is the clean build of release 1.2 (commit
+a6ad761): ``make signoff`` of both levels and the ECO, the ECO's complete
+and release runs and ``make handoff`` on the same build. Its base layouts
+equal R26's and its ECO layout equals R28's fourth; its figures are the
+sign-off command's.

@@ -24,45 +24,56 @@ run. The following table lists them.
 |---|---|---|---|
 | 1.0 | fde82c8 (its records end at 753f1b7) | R23 | first release: both levels signed off from a clean clone, release runs and hand-off of the same layouts (R22) |
 | 1.1 | 0445ef5 | R26 | the post-route cell classes and the leaf-window trim stage of R24 and R25; each partition charged its own sign-off run's power at the top by the command's default; `make release-signoff` |
+| 1.2 | a6ad761 | R29 | release 1.1 plus the background-level ECO of the top (`BACKGROUND`, ring address 0x15; specification, section 11): RTL, model and bench as patches in `eco/background/`, the ECO stage on release 1.1's routed top, its own sign-off configuration `signoff/dsc_top_background.toml` |
 
-Release 1.1 is signed off. One clean build of commit 0445ef5 (run R26),
-from an empty build folder with the flow's threads pinned at 8, gave in
-`make -j3 signoff JOBS=8` `SIGNOFF PASS dsc_partition: 30 passed` and
-`SIGNOFF PASS dsc_top: 31 passed` with every own check passing, then in
-`make release-signoff` (`--release`, partition then top) `SIGNOFF PASS` at
-both levels, 30 and 31 passed. `make handoff` on the same build then ran
-no flow stage again (the 67 result files of both levels have the same
-SHA-256 before and after) and collected 42 views and reports, every flat
-check passing (runs/handoff_reports_r26.txt). Every closure margin of the
-specification (section 5.6) holds. The routed databases of both levels are
-identical to R25's by SHA-1.
+Release 1.2 is release 1.1 plus the background-level ECO. Its clean build
+(run R29) started from an empty build folder at commit 507b96c and was
+fast-forwarded to a6ad761 in three steps while it ran. The one step that
+had read files changed after it started, the ECO's first sign-off run,
+was stopped and run again, so that every result is what a6ad761 builds
+(runs/r29_release_1_2.rst, section 1). It gave:
 
-The commits after 0445ef5 change no file that a target of release 1.1
-reads, apart from docs and records. They add the IR maps and their
-before-repair run (`flow/ir_maps.mk`, `signoff/dsc_top_pretap.toml`), the
-extra-rules run (`tests/drc/`), and the background-level change of release
-1.2 in progress (`eco/background/`, `signoff/dsc_top_background.toml`,
-`make bench-background` in CI), and the Makefile includes their targets.
+- `SIGNOFF PASS dsc_partition: 30 passed` and `SIGNOFF PASS dsc_top: 31
+  passed`, with layouts identical by SHA-1 to release 1.1's and every own
+  check passing with its figures;
+- `SIGNOFF PASS dsc_top_background: 32 passed` for the ECO top in a
+  complete run. The run that `make signoff` started had read the pending
+  file of an earlier commit and was stopped; the same command then ran
+  again at d8e5f6d;
+- `SIGNOFF PASS dsc_top_background: 32 passed` with `--release` (`make
+  release-signoff-background`), with the record check against
+  `runs/signoff.csv` and the same mutant survivor as the complete run;
+- `make handoff` ran no flow stage again (125 result files unchanged by
+  SHA-256) and collected 41 views and reports of the base in
+  `build/handoff` and 41 of the ECO top with the partition in
+  `build/handoff/background`, every flat check passing
+  (runs/handoff_reports_r29_background.txt). Every own check passes on
+  the ECO layout, and every closure margin of the specification (section
+  5.6) holds on it.
+
+The ECO adds 312 cells (64 scan flops, 116 logic cells, 2 leaf clock
+buffers, 130 tap and repeater buffers) and 16 antenna diodes to the
+released top, moves, removes and resizes none, and routes only the 447
+nets it touches (625 rerouted in all by the sign-off command's count). The
+24 scan chains stay. The ten bench runs of release 1.1, which never write
+`BACKGROUND`, pass unchanged on the patched RTL and on the ECO netlist
+(the sign-off command's bench and gatesim checks).
+
+![Background ECO area](doc/images/eco_background_r29.png)
+
+The picture marks the ECO's new cells by class on the routed top of run
+R29 (`make eco-background-image`).
 
 Still open:
 
 - The kit's extra DRC rules at the top (`top-extra-rules`, 'tool:'): a
   third attempt ran each rule alone in tiles on R26's merged top; 210 of
   272 ended clean, none gave a marker, and 62 have no result
-  (runs/extra_rules_r26.txt).
+  (runs/extra_rules_r26.txt). Not tried again on the ECO top.
 - The sign-off IR solver joins each partition's supply pins into one node
   (`ir-partition-tie`, a fault of the command, tried again with signoff
-  1.6d on R26). `make ir-untied` stands in and passes at 0.554%.
-- Release 1.2, the programmable background level, is not made. Its
-  specification, RTL, model and bench patches (`eco/background/`) and the
-  patched bench in CI are in place. `make eco-background` makes the ECO
-  layout on R26's routed top (273 cells added, none moved, 1,775 nets
-  rerouted), and its sign-off run without DRC, LVS and the bench passes all
-  but `equiv`, which pairs a marker register's input with another copy of
-  the request register than the resynthesis does. On that layout the own
-  checks pass, but flat fast hold is +0.010 ns, below the +20 ps closure
-  margin (runs/r27_background_eco.rst). DRC, LVS, the complete and release
-  runs, the hand-off and `make signoff` with the ECO have not run.
+  1.6d in R29 at both tops). `make ir-untied` stands in and passes at
+  0.554% on the base and 0.555% on the ECO top.
 - A bench test written for a surviving mutant showed that short beams of
   one partition sent back to back reload a bank's write register while its
   write flag is still set, against the specification's claim (section 4.3)
@@ -70,14 +81,20 @@ Still open:
   show a mixed capture; the case is open for review.
 - Mutants of the release draw that survive: the partition's own bench
   leaves 3 of 30 and 2 of 20 (control), the top's bench 4 of 20 (control).
-  The patched bench of release 1.2 catches three of the top's four.
+  The patched bench of release 1.2 catches 19 of 20 control mutants on
+  the ECO top in R29's complete run; its survivor (mutant 97,
+  `u_out_fifo.read_pending` never reset) differs only in test mode.
+- The ECO's frame copy has its two leaf buffers driven from 172 and 206 um
+  away, and one new cell was legalised 125 um from its target.
 
 The RTL is frozen; the lock holds it as released.
 
 ## Targets and results
 
 Every figure in the following table comes from run R26, the clean build of
-commit 0445ef5 (release 1.1), unless its row says otherwise. Sign-off
+commit 0445ef5 (release 1.1), unless its row says otherwise; R29 rebuilt
+the same layouts. The ECO top of release 1.2 has its figures beside these
+in runs/r29_release_1_2.rst, section 4. Sign-off
 figures are the command's; flat figures are the own checks' on the sign-off
 extractions of both levels.
 
@@ -120,7 +137,8 @@ The project needs these installed tools:
 - Tcl 8.6 (`tclsh`), for the post-route stage's report-reader test
   (installed by `.ci/run` if missing).
 - Python 3 with numpy and pytest (installed by `.ci/run`), and matplotlib 3.7
-  or newer for the IR maps (`pip install matplotlib`, not used in CI).
+  or newer for the IR maps and the ECO picture (`pip install matplotlib`,
+  not used in CI).
 
 ## Use
 
@@ -133,13 +151,14 @@ runs `make ci`. The main targets are:
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make partition-place`, `make top-place` | flow stages per level (see `flow/*.mk`) |
 | `make top-eco` | post-route ECO of the top (driver sizing for capacitance, partition balance, region alignment and pixel-clock window, clock fanout, slew and far clock pins, port, partition-output and SRAM-input buffers, sizing, hold, design rules), routing of the touched nets only, antenna repair and the supply tap repair |
-| `make -j3 signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks; with `-j3` the partition's sign-off runs beside the top's flow, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | both levels built (on a finished build no flow stage runs again), then `make handoff-collect`: GDS, LEF, Liberty (slow, typ, fast), netlist, SPEF (slow, typ, fast) and one SDC per mode of both levels, timing and clock reports of every mode and corner at both levels and flat, and a manifest, in `build/handoff` (`HANDOFF=`) |
+| `make -j3 signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks, then the background ECO on the base top, its sign-off run and its own checks; with `-j3` the partition's sign-off runs beside the top's flow and the ECO beside the top's sign-off run, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | both levels built (on a finished build no flow stage runs again), then `make handoff-collect`: GDS, LEF, Liberty (slow, typ, fast), netlist, SPEF (slow, typ, fast) and one SDC per mode of both levels, timing and clock reports of every mode and corner at both levels and flat, and a manifest, in `build/handoff` (`HANDOFF=`); the same set with the ECO top in `build/handoff/background` (`make handoff-background`) |
 | `make handoff-bad` | the collection must stop on a missing view (`tests/cases/handoff_missing`) |
 | `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window, acquisition and ring tree insertion |
 | `make xcheck`, `make scan-shift`, `make mbist-flat` | the project's own checks |
 | `make bench-background`, `make eco-background`, `make eco-background-checks` | the patched bench of the background level (in CI); its ECO on the released routed top; the own checks on the ECO layout |
-| `make release-signoff` | the release bars (`--release`) of the partition, then of the top, on a finished build |
+| `make eco-background-all`, `make signoff-background`, `make eco-background-image` | the ECO's layout with its extraction, LEF, Liberty and reports; its sign-off run after the base top's; the picture of its area with the new cells marked |
+| `make release-signoff` | the release bars (`--release`) of the partition, the top and the ECO top, one after the other, on a finished build (`make release-signoff-background` for the ECO top alone) |
 | `make ir-pretap`, `make ir-maps IR_RUN=R26` | the sign-off command's power and IR checks on the top's filled route before the tap repair (`signoff/dsc_top_pretap.toml`); maps of both levels with colour bar in mV and per cent, die coordinates, partitions and taps, each top rail before and after the repair on one scale (`make ir-maps-bad` feeds a cut voltage file) |
 | `make ir-total` | static drop of both levels added up from their sign-off runs and held to 2% at 1.25 times the virus power |
 | `make ir-untied` | the top's static drop solved again with each partition cut into pieces along its TopMetal1 straps (38 strap pairs by 8 bands) that draw the power of the partition cells beside them and that the solver does not tie together, next to the same solve with the partition tied, held to the top's 1.1% share; `make ir-untied-bad` cuts the partition's power report inside its last number |
