@@ -17,7 +17,7 @@ threads were pinned at 8 for the base and 4 for the ECO stage.
 ========
 
 The clone was made at commit 507b96c at 00:41 UTC, beside the lock's
-reference, and fast-forwarded twice while it ran. The following list
+reference, and fast-forwarded three times while it ran. The following list
 gives the commits and what changed.
 
 * 01:22 to 1e65dd3, during the top's post-route stages: the ECO stage
@@ -51,7 +51,9 @@ The following commands ran in the clone.
 The ECO's sign-off run inside ``make signoff`` (02:31 to 03:02) was
 stopped by hand: with the pending file it had read, its equivalence check
 had already failed on the pending row under which nothing failed any
-more, so the run could not pass. Its other checks up to DRC had passed.
+more, so the run could not pass. Every other check that had ended by
+then passed; DRC and the goals had not ended, and with the bound it had
+read, 600, the goal on rerouted nets would have failed at 625.
 The run was made again by hand with the same command at d8e5f6d, and then
 the ECO's own checks, which ``make signoff`` runs after it
 (``signoff-background-checks``).
