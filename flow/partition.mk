@@ -119,7 +119,8 @@ PARTITION_ABSTRACT = for corner in fast typ slow; do \
 
 # Views from the extracted layout. The slow view is written last.
 $(PARTITION_RESULTS)/dsc_partition_slow.lib: $(PARTITION_RESULTS)/6_final_slow.spef \
-                                             flow/partition/abstract.tcl flow/partition/abstract.sdc
+                                             flow/partition/abstract.tcl flow/partition/abstract.sdc \
+                                             flow/partition/period.sdc
 	$(call PARTITION_ABSTRACT,6_final)
 
 partition-abstract: partition-extract

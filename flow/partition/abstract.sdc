@@ -4,8 +4,7 @@
 
 # The views carry no port driver. write_timing_model would fold the driver's
 # delay into every input arc, and the top sees its own drivers anyway.
-set pix_period   10.0
-set acq_period   20.0
+source flow/partition/period.sdc
 set mode_values  {}
 set port_drivers 0
 

@@ -2,8 +2,7 @@
 # bist.sdc : dsc_partition memory BIST mode
 #==============================================================================
 
-set pix_period  10.0
-set acq_period  20.0
+source flow/partition/period.sdc
 set mode_values {scan_enable 0 test_mode 0 mbist_mode 1}
 
 source flow/partition/partition.sdc

@@ -26,7 +26,8 @@ export SDC_FILE           = flow/partition/flow.sdc
 
 # The SDC sets its periods through variables, which the platform's period
 # scan cannot read, so ABC is given the pixel period here.
-export ABC_CLOCK_PERIOD_IN_PS = 10000
+export PIX_PERIOD            ?= 10.0
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(PIX_PERIOD) * 1000 + 0.5 }')
 
 #------------------------------------------------------------------------------
 # Bank macro views

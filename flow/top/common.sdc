@@ -5,12 +5,19 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-# mode     pix_clk  acq_clk  ring_clk  (ns)
-set clock_periods {
-  func     {10.0     20.0     40.0}
-  bist     {10.0     20.0     40.0}
-  shift    {40.0     40.0     40.0}
+# PIX_PERIOD in the environment sets another pixel period for a trial. The
+# functional modes run on it, and every bound of one pixel period follows it
+# in every mode.
+set pix_func_period 10.0
+if {[info exists ::env(PIX_PERIOD)]} {
+  set pix_func_period $::env(PIX_PERIOD)
 }
+
+# mode     pix_clk           acq_clk  ring_clk  (ns)
+set clock_periods [dict create \
+  func     [list $pix_func_period  20.0     40.0] \
+  bist     [list $pix_func_period  20.0     40.0] \
+  shift    [list 40.0              40.0     40.0]]
 lassign [dict get $clock_periods $timing_mode] pix_period acq_period ring_period
 
 create_clock -name pix_clk  -period $pix_period  [get_ports pix_clk]
@@ -111,7 +118,7 @@ for {set bit 0} {$bit < 24} {incr bit} {
 # The resets are asserted asynchronously. A bound of one pixel period covers
 # the reset synchronisers and, in test mode, the bypass to every register.
 set reset_ports [get_ports {pix_rst_n acq_rst_n ring_rst_n}]
-set_max_delay 10.0 -ignore_clock_latency -from $reset_ports
+set_max_delay $pix_func_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ----------------------------------------------------------------------------
@@ -120,24 +127,24 @@ set_false_path -hold -from $reset_ports
 # The request toggle enters a two-flop synchroniser. A bound of one pixel
 # period keeps it to one stage of delay.
 set req_first_stage [get_cells u_config_cdc.u_req_sync.stage*]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to $req_first_stage
+set_max_delay $pix_func_period -ignore_clock_latency -from [get_clocks ring_clk] -to $req_first_stage
 set_false_path -hold -from [get_clocks ring_clk] -to $req_first_stage
 
 # The payload is held from launch until the acknowledge returns and is read
 # two pixel cycles after the request toggle, so one pixel period is safe.
 set payload [get_cells {u_config_cdc.transfer_tag* u_config_cdc.transfer_kind* u_config_cdc.transfer_addr* u_config_cdc.transfer_data*}]
-set_max_delay 10.0 -ignore_clock_latency -from $payload -to [get_clocks pix_clk]
+set_max_delay $pix_func_period -ignore_clock_latency -from $payload -to [get_clocks pix_clk]
 set_false_path -hold -from $payload -to [get_clocks pix_clk]
 
 # The acknowledge toggle returns through a two-flop synchroniser.
 set ack_first_stage [get_cells u_config_cdc.u_ack_sync.stage*]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pix_clk] -to $ack_first_stage
+set_max_delay $pix_func_period -ignore_clock_latency -from [get_clocks pix_clk] -to $ack_first_stage
 set_false_path -hold -from [get_clocks pix_clk] -to $ack_first_stage
 
 # The verdict is stable once the acknowledge has passed its synchroniser,
 # and the ring side samples it only then.
 set verdict [get_cells u_config_cdc.result_done*]
-set_max_delay 10.0 -ignore_clock_latency -from $verdict -to [get_clocks ring_clk]
+set_max_delay $pix_func_period -ignore_clock_latency -from $verdict -to [get_clocks ring_clk]
 set_false_path -hold -from $verdict -to [get_clocks ring_clk]
 
 # ----------------------------------------------------------------------------
@@ -146,7 +153,7 @@ set_false_path -hold -from $verdict -to [get_clocks ring_clk]
 # Pixel reset, idle, commit and BIST status levels enter a two-flop
 # synchroniser, bounded by one pixel period.
 set pix_status_first_stage [get_cells u_config_cdc.u_pix_status_sync.stage*]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pix_clk] -to $pix_status_first_stage
+set_max_delay $pix_func_period -ignore_clock_latency -from [get_clocks pix_clk] -to $pix_status_first_stage
 set_false_path -hold -from [get_clocks pix_clk] -to $pix_status_first_stage
 
 # The acquisition error level enters its own two-flop synchroniser, bounded

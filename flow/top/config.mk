@@ -56,7 +56,8 @@ export SKIP_REPORT_METRICS = 1
 # Synthesis
 # ----------------------------------------------------------------------------
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 10000
+export PIX_PERIOD            ?= 10.0
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(PIX_PERIOD) * 1000 + 0.5 }')
 export REMOVE_ABC_BUFFERS     = 1
 
 # ----------------------------------------------------------------------------
