@@ -77,7 +77,7 @@ early-top: top-netlist
 ci: ci-function ci-flow
 
 ci-function: check-vectors model-test xcheck xcheck-bad eco-cap-report eco-cap-report-bad \
-             bench bench-background coverage-mutants
+             short-beam short-beam-bad bench bench-background coverage-mutants
 
 ci-flow: partition-place early-partition check-floorplan top-netlist early-top
 

@@ -160,6 +160,20 @@ are graded on the same scale as above.
      - Writes fill a pending set, and COMMIT makes the whole set active at
        the next frame start.
      - ``test=virus`` (update committed in mid-frame)
+   * - 6
+     - A beam of one partition ends early on range 8n + 4 and the next beam
+       of that partition follows at once. Bank 0's write register is
+       reloaded 5 acquisition cycles after its last load with the write
+       flag still set, so the pixel copy can take a changing word. After a
+       beam that ends on range 8n + 5, banks 0 and 1 are reloaded after 6
+       cycles, before the last copy under the cleared flag.
+     - moderate
+     - None in the frozen RTL. Beams of 256 samples reload every bank after
+       exactly 8 cycles. The specification gives the spacing after a short
+       beam, and the interface specification what one or two pixels can
+       read then, reported only through ``ACQ_ERROR``.
+     - ``make short-beam`` (reload spacing of every bank for full, short
+       and long beams), ``make short-beam-bad``
 
 
 3  Review of the background level

@@ -197,7 +197,8 @@ Two samples are packed per bank word, and a word is written when its second
 sample (four ranges after the first) arrives. A sample whose partner never
 arrives, as in a short beam, is not written. Acquisition and display are not
 frame-synchronised, so a displayed frame can hold beams of two acquisition
-frames.
+frames. A short beam followed at once by a beam of the same partition can
+also disturb the reads of one or two pixels (section 10).
 
 
 6  Pixel stream
@@ -397,7 +398,11 @@ pixel read of a bank word in the cycle     the tap returns a whole old or a whol
 that acquisition writes it                 sample, never a mix. A read whose partition
                                            input edge sees the write flag (from at most
                                            30 ns to at least 100 ns after the write
-                                           register loads) returns the new word
+                                           register loads) returns the new word. A
+                                           short beam can break this (next row)
+bank word reloaded 5 or 6 acquisition      one tap of one or two pixels can return a value
+cycles after the previous word of its      mixed from the two words, see below
+bank, after a short beam
 pixel reads and acquisition writes of      order free, no interaction
 different words
 two samples for the same beam and range    the later one is stored
@@ -438,6 +443,39 @@ the write itself can stop the write. A read that took the copied word then
 returns the new sample and later reads return the old one, so each read still
 returns a whole sample.
 
+A beam that ends early sets ``ACQ_ERROR`` and returns the range counter to
+0, so the next beam of the same partition can complete a word of bank 0 or 1
+(range mod 4) sooner than the seven acquisition cycles that the word copy
+needs (specification, section 4.3). This happens in three cases, each with
+n from 0 to 31:
+
+- bank 0, the short beam ends on range 8n + 4 and the next beam of the
+  partition starts in the next cycle or one cycle later,
+- bank 0, the short beam ends on range 8n + 5 and the next beam of the
+  partition starts in the next cycle,
+- bank 1, the short beam ends on range 8n + 5 and the next beam of the
+  partition starts in the next cycle.
+
+The old word is the bank's last word of the short beam b (ranges 8n + k and
+8n + 4 + k for bank k, address (b div 4) * 32 + n). The new word holds
+ranges k and 4 + k of the next beam b' (address (b' div 4) * 32). The
+pixels concerned are those whose request reaches pipeline edge 2 in the
+partition (the bank samples the address, specification, section 3) within
+one pixel period after the reload. That is one pixel, or two consecutive
+pixels when edges fall at both ends of the period. For such a pixel the
+bank's tap returns either the sample stored in the bank or a 16-bit value in
+which each bit is that of the old or the new word, in the half that the tap
+selects. This holds for a tap whose word address agrees with the old and the
+new address in every bit in which these two agree, the two addresses
+included. The pixel's value is then that of the specification, section 2,
+with the tap's sample replaced by the returned value, so an out-of-sector
+pixel and a tap with a zero coefficient are not affected. Every other tap
+and every other pixel, before and after, return whole samples. The banks
+hold the right words, so nothing persists beyond those pixels of the frame
+being displayed. ``ACQ_ERROR`` is the only report. It is set by every short
+beam and does not show whether a reload met a copy, so while it stays clear
+no pixel has been disturbed in this way.
+
 10.1  Reset of one domain alone
 -------------------------------
 
@@ -457,11 +495,13 @@ pixel        Pipeline, FIFO, raster, geometry (pending   Acquisition keeps writi
              out-of-sector pixels are 0 until a new
              value is written and committed.
 acquisition  ``s_acq_tready`` is low. The range          The pixel side goes on reading the banks,
-             counter, holding and write registers and    which keep their contents. The ring
-             write flags are cleared. After release,     domain keeps ``ACQ_ERROR``.
-             samples are discarded up to and including
-             the first ``s_acq_tlast``, so one beam (or
-             the rest of the interrupted beam) is lost.
+             counter, holding registers and write flags  which keep their contents. The ring
+             are cleared. The write registers have no    domain keeps ``ACQ_ERROR``.
+             reset and keep their last words. After
+             release, samples are discarded up to and
+             including the first ``s_acq_tlast``, so one
+             beam (or the rest of the interrupted beam)
+             is lost.
 ring         The node and delay line are flushed and     The pixel-side geometry, tables and
              ``ring_out_strobe`` is low. Ring-side       ``ENABLE`` are unchanged. A transfer
              copies and sticky bits are cleared. Frames  already launched is carried out once if

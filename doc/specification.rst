@@ -317,9 +317,39 @@ Samples of a beam arrive in range order. ``dsc_pack`` keeps a holding register
 per bank. A half-0 sample waits there, and the half-1 sample four ranges
 later completes the word ``{half 1, half 0}``, which moves to the bank's write
 register (10-bit address, 32-bit data). A sample is therefore readable only
-after its partner has arrived. The write register then stays unchanged for
-at least 8 acquisition cycles, because the next word of the same bank cannot
-complete sooner.
+after its partner has arrived.
+
+Bank k completes a word on every range 8n + 4 + k. Within a beam the next
+word of the same bank completes eight ranges later. A full beam has 256
+samples, a multiple of 8, so two full beams of one partition back to back
+keep that spacing across their boundary, and the write register stays
+unchanged for at least 8 acquisition cycles (160 ns). A beam that runs past
+range 255 only lengthens the spacing, to at least 9 cycles.
+
+A beam that ends early (``ACQ_ERROR``) returns the range counter to 0, and
+the next beam of the same partition completes its first word of bank k on
+range 4 + k. Bank k is then reloaded 5 + k + c acquisition cycles after its
+last load in the short beam, where c counts the cycles between the sample
+that completed that word and the first sample of the next beam of the
+partition: the rest of the short beam, samples of other partitions and
+cycles without a transfer. The following table gives the shortest spacing of
+each bank, with c = 0 and n from 0 to 31.
+
+====  ========================  =================  ========================  =================================
+Bank  Short beam ends on range  Reload after       Write flag at the reload  Last copy under the previous flag
+====  ========================  =================  ========================  =================================
+0     8n + 4                    5 cycles (100 ns)  still set                 continues through the reload
+1     8n + 5                    6 cycles (120 ns)  cleared 20 ns before      up to 20 ns after the reload
+2     8n + 6                    7 cycles (140 ns)  cleared 40 ns before      at the reload at the latest
+3     8n + 7                    8 cycles (160 ns)  cleared 60 ns before      at least 20 ns before the reload
+====  ========================  =================  ========================  =================================
+
+Bank 0 with c = 1 is reloaded after 6 cycles, as bank 1 in the table. A
+reload within 6 cycles (bank 0 with c of 0 or 1, bank 1 with c = 0) can
+change the word on a pixel edge that copies it, and the RTL has no interlock
+against it. Beams of 256 samples never give such a reload. What a pixel can
+read after such a short beam is given in the interface specification,
+section 10.
 
 4.4  Read and write collision
 -----------------------------
@@ -343,11 +373,15 @@ there at most 30 ns after e1. At pixel edge 1 each bank forms ``match_k``
 (flag set and request word address equal to the write address). At edge 2
 the match and a copy of the write word are registered, the copy enabled
 through the synchronised flag. At edge 4 a matched tap takes the copied word
-instead of the captured read data. The copy is taken no later than e1 + 140
-ns, and the write register is stable until e1 + 160 ns.
-
-A tap therefore returns a whole old or a whole new sample. The outcome seen
-at the ports is given in the interface specification, section 10.
+instead of the captured read data. The cleared flag is seen in the same way
+by e1 + 130 ns, or one pixel period later when the synchroniser's first
+stage resolves late, so the last copy is taken no later than e1 + 140 ns.
+A reload on that edge launches its word after the copy is taken. With full beams
+the write register is stable until e1 + 160 ns, so every copy takes a
+settled word and a tap returns a whole old or a whole new sample. After a
+short beam, banks 0 and 1 can be reloaded at e1 + 100 ns or e1 + 120 ns
+(section 4.3), before that last copy. The outcome seen at the ports is given
+in the interface specification, section 10.
 
 4.5  Read-data capture and SRAM hold
 ------------------------------------
@@ -456,6 +490,16 @@ func       0                0              0               10, 20, 40 ns
 shift      1                1              0               all 40 ns
 bist       0                0              1               10, 20, 40 ns
 =========  ===============  =============  ==============  ================
+
+The pixel period is one setting of each level's constraints, read from
+``PIX_PERIOD`` in the environment and 10 ns when it is unset. The pix_clk
+period of the func and bist modes, its setup uncertainty of 3%, the
+partition's port budgets of 30% and 60% of the period, the one-period bounds
+on the resets and the crossings, the budgets of the scan ports that the pixel
+clock times in func mode, and the synthesis period follow it. The shift
+mode's clocks, the acquisition and ring periods and the top's port budgets
+of section 3 of the interface specification do not. Every signed-off build
+uses the default.
 
 ``mbist_mode`` changes only while ``pix_rst_n`` and ``acq_rst_n`` have both
 been asserted for at least 100 ns, and they stay asserted for at least 100 ns

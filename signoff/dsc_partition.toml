@@ -68,7 +68,7 @@ reason = "each bank's write flag enters pix_clk through a two-flop synchroniser"
 scheme = "qualified"
 from   = ["u_pack.g_bank[*].write_addr", "u_pack.g_bank[*].write_data"]
 to     = ["u_pack.g_bank[*].match_e2", "u_pack.g_bank[*].copy_e2"]
-reason = "the write address and word are held for eight acquisition cycles and read only while the synchronised write flag is high"
+reason = "the write address and word are read only while the synchronised write flag is high, and beams of 256 samples hold them for eight acquisition cycles, 20 ns past the last copy; after a beam that ends early, bank 0 or 1 can be reloaded after five or six cycles while the copy is still enabled, a hazard without an RTL interlock that the specification (section 4.3) and the interface specification (section 10) state"
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -388,3 +388,9 @@ m4d-top-bad: $(M4D_TOP)
 	$(PYTHON_EXE) tests/cases/m4d_bad/add_small_metal4.py $< $(M4D_BUILD)/bad.gds dsc_top
 	$(call m4d_check,$(M4D_BUILD)/bad.gds,bad,1)
 	@echo "m4d-top-bad: the added square was found, as it must be"
+
+#------------------------------------------------------------------------------
+# Bank write register reload spacing
+#------------------------------------------------------------------------------
+
+include tests/pack/pack.mk

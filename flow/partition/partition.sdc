@@ -91,12 +91,16 @@ set write_words [get_cells {u_pack.g_bank*.write_addr* u_pack.g_bank*.write_data
 set pix_copies  [get_cells {u_pack.g_bank*.match_e2* u_pack.g_bank*.copy_e2*}]
 
 # Each bank's write flag enters pix_clk through a two-flop synchroniser. One
-# pixel period bounds its skew to the write word, which is held for 160 ns.
+# pixel period bounds its skew to the write word, which is held for 160 ns
+# with beams of 256 samples and for as little as 100 ns after a beam that
+# ends early (specification, section 4.3).
 set_max_delay $pix_period -ignore_clock_latency -from $write_flags -to $flag_first
 set_false_path -hold -from $write_flags -to $flag_first
 
 # The address compare and the data copy are enabled by the synchronised flag,
 # at least two pixel edges after the write word is loaded. One pixel period
 # makes sure the word has settled at the compare and copy registers by then.
+# A reload of bank 0 or 1 right after a short beam can still fall while they
+# are enabled, which no constraint covers (specification, section 4.3).
 set_max_delay $pix_period -ignore_clock_latency -from $write_words -to $pix_copies
 set_false_path -hold -from $write_words -to $pix_copies
