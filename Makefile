@@ -8,7 +8,8 @@ JOBS    ?= 8
 
 .PHONY: all ci ci-function ci-flow vectors check-vectors model-test bench bench-partition \
         bench-top bench-background coverage-mutants early-partition early-top signoff signoff-partition \
-        signoff-top signoff-own-checks release-signoff own-checks ir-total ir-total-bad ir-untied \
+        signoff-top signoff-own-checks release-signoff release-signoff-partition \
+        release-signoff-top own-checks ir-total ir-total-bad ir-untied \
         ir-untied-bad handoff clean
 
 all: ci
@@ -106,14 +107,18 @@ signoff-partition: partition-signoff
 signoff-top: partition-abstract top-all signoff-partition
 	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dsc_top
 
-# The release bars on a build that make signoff has finished: the partition,
-# the top, then the ECO top, one at a time (two top runs side by side ran
-# out of memory in run R22), each in a folder of its own. No flow stage
-# runs here.
-release-signoff:
-	$(SIGNOFF) run signoff/dsc_partition.toml -j $(JOBS) --release --out build/signoff/dsc_partition.release
-	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) --release --out build/signoff/dsc_top.release
+# The release bars on a build that make signoff has finished, each run in a
+# folder of its own. With -j2 the partition's run goes beside the top's, and
+# the ECO top follows the top alone, since two top runs side by side ran out
+# of memory in run R22. No flow stage runs here.
+release-signoff: release-signoff-partition release-signoff-top
 	$(MAKE) --no-print-directory release-signoff-background
+
+release-signoff-partition:
+	$(SIGNOFF) run signoff/dsc_partition.toml -j $(JOBS) --release --out build/signoff/dsc_partition.release
+
+release-signoff-top:
+	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) --release --out build/signoff/dsc_top.release
 
 signoff-own-checks: signoff-partition signoff-top
 	$(MAKE) --no-print-directory own-checks
