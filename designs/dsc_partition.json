@@ -80,7 +80,7 @@
       "+test=mbist",
       "+test=mbist_pattern",
       "+test=mbist_fault +bank_fault=u_bank3.u_macro:1022:6:1",
-      "+test=acq_errors",
+      "+test=acq_errors +bank_fault=u_bank1.u_macro:0:4:1,u_bank2.u_macro:0:0:1 +window",
       "+test=backpressure",
       "+test=reset_pix",
       "+test=reset_acq",

@@ -143,6 +143,7 @@ module dsc_tb;
   real    watchdog_ns = 1.0e6;
   int     error_count = 0;
   bit     monitor_on = 1'b0;
+  bit     pix_held = 1'b0;
 
   // pixel monitor
   longint pix_cycle = 0;
@@ -172,6 +173,20 @@ module dsc_tb;
   bit     pattern_only = 1'b0;
   longint pattern_pixels = 0;
 
+  // pixel sets of the flat and cut frames
+  bit          flat_check = 1'b0;
+  logic [15:0] flat_value = '0;
+  bit          cut_check = 1'b0;
+  logic [15:0] cut_old = '0;
+  logic [15:0] cut_new = '0;
+  bit          cut_in_run = 1'b0;
+  int          cut_runs = 0;
+  longint      cut_new_pixels = 0;
+  bit          cut_last_old = 1'b0;
+  int          cut_run_length = 0;
+  int          cut_shortest = 1 << 30;
+  bit          cut_learn = 1'b0;
+
   // output ready pattern
   int     ready_percent = 100;
   int     ready_hold_cycles = 0;
@@ -181,8 +196,11 @@ module dsc_tb;
   int     acq_beam = 0;
   int     acq_range = 0;
   int     acq_junk_beam = -1;
+  int     acq_junk_from = 0;
   int     acq_stop_beam = -1;
   int     acq_last_range = RANGES - 1;
+  int     acq_next_last = RANGES - 1;
+  int     acq_beam_step = 1;
   int     acq_beam_ends [$];
   int     acq_beams_left = 0;
   longint acq_cycle = 0;
@@ -213,7 +231,11 @@ module dsc_tb;
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns))
       pix_half_ns = period_ns / 2.0;
-    forever #(pix_half_ns) pix_clk = ~pix_clk;
+    forever begin
+      #(pix_half_ns);
+      if (!pix_held || pix_clk)
+        pix_clk = ~pix_clk;
+    end
   end
 
   initial begin
@@ -325,7 +347,41 @@ module dsc_tb;
     expected = (mon_frame >= b_from_frame) ? expect_b[index] : expect_a[index];
     source   = (mon_frame >= b_from_frame) ? "update" : "first";
     pixels_checked++;
-    if (pattern_only) begin
+    if (flat_check) begin
+      if (m_pix_tdata !== 16'h0000 && m_pix_tdata !== flat_value) begin
+        pixel_errors++;
+        fail($sformatf("frame %0d pixel (%0d,%0d): got 0x%04h, expected 0x%04h in sector or 0x0000 outside",
+                       mon_frame, x, y, m_pix_tdata, flat_value));
+      end
+    end
+    else if (cut_check) begin
+      if (cut_learn) begin
+        cut_old   = m_pix_tdata;
+        cut_learn = 1'b0;
+      end
+      if (m_pix_tdata === cut_new) begin
+        cut_new_pixels++;
+        if (!cut_in_run) begin
+          cut_runs++;
+          cut_run_length = 0;
+        end
+        cut_run_length++;
+        cut_in_run   = 1'b1;
+        cut_last_old = 1'b0;
+      end
+      else if (m_pix_tdata === cut_old) begin
+        if (cut_in_run && cut_run_length < cut_shortest)
+          cut_shortest = cut_run_length;
+        cut_in_run   = 1'b0;
+        cut_last_old = 1'b1;
+      end
+      else begin
+        pixel_errors++;
+        fail($sformatf("frame %0d pixel (%0d,%0d): got 0x%04h, expected the old sample 0x%04h or the new 0x%04h",
+                       mon_frame, x, y, m_pix_tdata, cut_old, cut_new));
+      end
+    end
+    else if (pattern_only) begin
       if (m_pix_tdata !== 16'h0000 && m_pix_tdata !== 16'h5555 && m_pix_tdata !== 16'hAAAA) begin
         pixel_errors++;
         fail($sformatf("frame %0d pixel (%0d,%0d): got 0x%04h, expected 0x0000, 0x5555 or 0xAAAA after BIST",
@@ -410,7 +466,7 @@ module dsc_tb;
     s_acq_tvalid = acq_streaming;
     s_acq_tuser  = acq_beam[6:0];
     s_acq_tlast  = (acq_range == acq_last_range);
-    s_acq_tdata  = (acq_beam == acq_junk_beam) ? ~sample : sample;
+    s_acq_tdata  = (acq_beam == acq_junk_beam && acq_range >= acq_junk_from) ? ~sample : sample;
   end
 
   always @(posedge acq_clk) begin
@@ -460,9 +516,9 @@ module dsc_tb;
           if (acq_beams_left == 0)
             acq_streaming = 1'b0;
         end
-        acq_last_range = (acq_beam_ends.size() != 0) ? acq_beam_ends.pop_front() : RANGES - 1;
+        acq_last_range = (acq_beam_ends.size() != 0) ? acq_beam_ends.pop_front() : acq_next_last;
         acq_range = 0;
-        acq_beam  = (acq_beam + 1) % BEAMS;
+        acq_beam  = (acq_beam + acq_beam_step) % BEAMS;
         acq_beams_done++;
       end
       else
@@ -905,6 +961,25 @@ module dsc_tb;
     repeat (40) @(posedge acq_clk);
   endtask
 
+  // Stops the stream at the end of the beam in progress.
+  task automatic stop_stream();
+    acq_stop_beam = acq_beam;
+    while (acq_streaming)
+      @(posedge acq_clk);
+  endtask
+
+  // A pixel reset clears ENABLE and the geometry, so the converter is idle
+  // and takes table writes once PIX_RESET reads 0.
+  task automatic pixel_reset_to_idle(input string what);
+    #(3.3);
+    pix_rst_n = 1'b0;
+    wait_ring_cycles(8);
+    @(negedge ring_clk);
+    pix_rst_n = 1'b1;
+    repeat (300) @(posedge pix_clk);
+    status_check(1 << ST_PIX_RESET, 16'h0000, {what, ": STATUS after pixel reset"});
+  endtask
+
   task automatic program_geometry(input logic [16:0] values [0:4], input string what);
     reg_write(REG_APEX_X,      values[0][15:0], DONE, {what, ": APEX_X write"});
     reg_write(REG_APEX_Y,      values[1][15:0], DONE, {what, ": APEX_Y write"});
@@ -1216,6 +1291,9 @@ module dsc_tb;
     wait_line(next_frame, 15, "frame after beam errors");
     if (pixels_checked < 16 * WIDTH)
       fail($sformatf("only %0d pixels checked after beam errors", pixels_checked));
+
+    if ($test$plusargs("window"))
+      run_write_windows();
   endtask
 
   // ==========================================================================
@@ -1287,6 +1365,63 @@ module dsc_tb;
     commit("after pixel reset");
     enable("after pixel reset");
     wait_line(next_frame, 23, "frame after pixel reset");
+
+    capture_mode_reset();
+  endtask
+
+  // test_mode changes with all three domains in reset
+  task automatic change_test_mode(input logic mode);
+    pix_rst_n  = 1'b0;
+    acq_rst_n  = 1'b0;
+    ring_rst_n = 1'b0;
+    #(MODE_SETTLE_NS);
+    test_mode = mode;
+    #(MODE_SETTLE_NS);
+    @(negedge pix_clk);
+    pix_rst_n = 1'b1;
+    @(negedge acq_clk);
+    acq_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (8) @(posedge ring_clk);
+  endtask
+
+  // Capture mode takes the raw reset inputs, so a pixel reset can be
+  // shorter than a clock period. The stream is stopped first, because the
+  // open clock gates load the holding registers on every acq_clk edge.
+  task automatic capture_mode_reset();
+    longint cycles;
+    stop_stream();
+    change_test_mode(1'b1);
+
+    program_geometry(geometry, "capture mode");
+    commit("capture mode");
+    enable("capture mode");
+    wait_line(next_frame, 2, "frame in capture mode");
+
+    // pixel reset between two rising edges, in mid-line
+    @(posedge pix_clk);
+    #(2.0);
+    pix_rst_n      = 1'b0;
+    pixels_allowed = 1'b0;
+    mon_synced     = 1'b0;
+    held_transfer  = 1'b0;
+    in_frame       = 1'b0;
+    #(4.0);
+    pix_rst_n = 1'b1;
+
+    // ENABLE is cleared, so nothing may leave
+    cycles = 0;
+    repeat (300) begin
+      @(posedge pix_clk);
+      if (m_pix_tvalid !== 1'b0)
+        cycles++;
+    end
+    if (cycles != 0)
+      fail($sformatf("m_pix_tvalid high in %0d of 300 cycles after a short pixel reset in capture mode", cycles));
+
+    change_test_mode(1'b0);
+    status_check(1 << ST_PIX_RESET, 16'h0000, "STATUS after capture mode");
   endtask
 
   // ==========================================================================
@@ -1319,6 +1454,132 @@ module dsc_tb;
     wait_line(frame, cut_line + 50, "frame after acquisition reset");
     if (mon_frame != frame)
       fail("the checked frame did not cover the acquisition reset");
+
+    acq_reset_after_load();
+  endtask
+
+  // The uniform geometry has its apex one row above the display and both
+  // scales at 0, so every pixel lies in sector at range 0 and beam 0, phase
+  // 0 of both tables. The two table words pass only range tap +2 and beam
+  // tap +1, so every pixel shows sample (1, 2), which partition 1 keeps in
+  // bank 2.
+  localparam logic [63:0] RANGE_TAP_2   = 64'h4000_0000_0000_0000;
+  localparam logic [63:0] BEAM_TAP_1    = 64'h0000_4000_0000_0000;
+  localparam int          UNIFORM_BEAM  = 1;
+  localparam int          UNIFORM_RANGE = 6;
+  localparam int          UNIFORM_LINES = 24;
+
+  localparam logic [16:0] UNIFORM_GEOMETRY [0:4] = '{17'h00000, 17'h0FFFF, 17'h00000, 17'h00000, 17'h00000};
+
+  // An acquisition reset shorter than a clock period falls about half a
+  // cycle after the write register of partition 1, bank 2 loads the word of
+  // ranges 2 and 6 with inverted samples. The reset clears the write flag
+  // and stops the write, so reads may take the new sample only before the
+  // reset. Once a read returns the old sample, no later read may return the
+  // new one, and the bank keeps the old word.
+  task automatic acq_reset_after_load();
+    int frame;
+    cut_old = frame_data[UNIFORM_BEAM * RANGES + 2][15:0];
+    cut_new = ~cut_old;
+
+    stop_stream();
+    pixel_reset_to_idle("uniform");
+    table_write(0, RANGE_TAP_2, DONE, "uniform: range table word 0");
+    table_write(TABLE_WORDS / 2, BEAM_TAP_1, DONE, "uniform: lateral table word 0");
+    program_geometry(UNIFORM_GEOMETRY, "uniform");
+    commit("uniform");
+    frame     = mon_frame + 1;
+    cut_check = 1'b1;
+    enable("uniform");
+    wait_line(frame, 3, "uniform frame before the cut");
+
+    // beam 1 inverted, cut after the load of its bank 2 word
+    @(negedge acq_clk);
+    acq_beam      = UNIFORM_BEAM;
+    acq_range     = 0;
+    acq_junk_beam = UNIFORM_BEAM;
+    acq_junk_from = 0;
+    acq_stop_beam = UNIFORM_BEAM;
+    acq_streaming = 1'b1;
+    do
+      @(negedge acq_clk);
+    while (acq_range <= UNIFORM_RANGE);
+    repeat (3) @(negedge acq_clk);
+    #(2.0);
+    acq_rst_n        = 1'b0;
+    acq_ready_settle = 0;
+    #(4.0);
+    acq_rst_n = 1'b1;
+
+    wait_line(frame, UNIFORM_LINES, "uniform frame after the cut");
+    if (acq_streaming || acq_junk_beam != -1)
+      fail("the cut beam never ended");
+    note($sformatf("uniform frame: %0d pixels with the new sample in %0d runs", cut_new_pixels, cut_runs));
+    if (cut_runs > 1)
+      fail($sformatf("uniform frame: the new sample came back after the old one (%0d runs)", cut_runs));
+    if (!cut_last_old)
+      fail("uniform frame: the bank took the word that the acquisition reset cut");
+  endtask
+
+  // ==========================================================================
+  // Write flag windows
+  // ==========================================================================
+  // With a stuck bit in the bank word that every pixel of the uniform
+  // geometry reads, a read returns the written sample only while it takes
+  // the copy under the write flag, and the faulty stored word otherwise.
+  // Each rewrite of the word must therefore show the written sample in a
+  // run of at least 7 pixels, the reads from 30 to 100 ns after the load.
+  // The pixels show range 1 and then range 2 of beam 1 of the filled frame,
+  // and +bank_fault must hold word 0 of banks 1 and 2 at a value that the
+  // sample's bit does not have.
+  localparam int WINDOW_READS   = 7;
+  localparam int WINDOW_REWRITE = 3;
+
+  task automatic run_write_windows();
+    int          frame;
+    logic [15:0] written;
+
+    for (int range = 1; range <= 2; range++) begin
+      written = frame_data[UNIFORM_BEAM * RANGES + range][15:0];
+      pixel_reset_to_idle("windows");
+      table_write(0, 64'h4000 << (16 * (range + 1)), DONE, "windows: range table word 0");
+      table_write(TABLE_WORDS / 2, BEAM_TAP_1, DONE, "windows: lateral table word 0");
+      program_geometry(UNIFORM_GEOMETRY, "windows");
+      commit("windows");
+
+      // the first pixel gives the faulty stored word
+      cut_new        = written;
+      cut_learn      = 1'b1;
+      cut_runs       = 0;
+      cut_in_run     = 1'b0;
+      cut_shortest   = 1 << 30;
+      cut_new_pixels = 0;
+      cut_check      = 1'b1;
+      frame          = mon_frame + 1;
+      enable("windows");
+      wait_line(frame, 1, "uniform frame before the rewrites");
+      if (cut_runs != 0)
+        fail($sformatf("write windows, range %0d: the stored word shows the written sample 0x%04h", range, written));
+
+      // rewrites of beam 1, one load of word 0 each
+      for (int rewrite = 0; rewrite < WINDOW_REWRITE; rewrite++) begin
+        @(negedge acq_clk);
+        acq_beam      = UNIFORM_BEAM;
+        acq_range     = 0;
+        acq_stop_beam = UNIFORM_BEAM;
+        acq_streaming = 1'b1;
+        wait_beams(acq_beams_done, 1, "rewrite of beam 1");
+      end
+      wait_line(frame, mon_y + 2, "uniform frame after the rewrites");
+      note($sformatf("write windows, range %0d: %0d runs of the written sample 0x%04h among 0x%04h, the shortest %0d pixels",
+                     range, cut_runs, written, cut_old, cut_shortest));
+      if (cut_runs != WINDOW_REWRITE)
+        fail($sformatf("write windows, range %0d: %0d runs of the written sample for %0d rewrites",
+                       range, cut_runs, WINDOW_REWRITE));
+      if (cut_shortest < WINDOW_READS)
+        fail($sformatf("write windows, range %0d: a run of only %0d pixels took the written sample, at least %0d expected",
+                       range, cut_shortest, WINDOW_READS));
+    end
   endtask
 
   // ==========================================================================
@@ -1578,6 +1839,19 @@ module dsc_tb;
     ring_expect_dropped(request, 13, "13-byte table write after the table load");
     frame_error_clear("FRAME_ERROR after a 13-byte table write");
 
+    // The APEX_X write waits in the crossing while pix_clk is held, and the
+    // table write behind it is refused. Whether the APEX_X write is carried
+    // out afterwards or not, the pending set keeps its value and no table
+    // word may change.
+    @(negedge pix_clk);
+    pix_held = 1'b1;
+    reg_write(REG_APEX_X, geometry[0][15:0], REFUSED, "APEX_X write with pix_clk held");
+    table_write(16, ~table_data[16][63:0], REFUSED, "table write behind the held APEX_X write");
+    pix_held = 1'b0;
+    wait_ring_cycles(20);
+    status_check((1 << ST_BUSY) | (1 << ST_REFUSED), 1 << ST_REFUSED, "STATUS after the held APEX_X write");
+    reg_write(REG_STATUS, 16'h0100, DONE, "REFUSED clear after the held write");
+
     commit("virus");
     wait_beams(fill_base, BEAMS + 1, "bank fill");
     enable("virus");
@@ -1622,6 +1896,65 @@ module dsc_tb;
   endtask
 
   // ==========================================================================
+  // Flat frame with short beams back to back
+  // ==========================================================================
+  // Both tables pass the sample at (b0, r0) through, and RANGE_SCALE = 0
+  // puts every pixel at range 0 and phase 0, so the range table needs only
+  // word 0. With range 0 of every beam at FLAT_LEVEL, every pixel in sector
+  // shows FLAT_LEVEL and every other pixel 0.
+  localparam logic [15:0] FLAT_LEVEL = 16'h2D4B;
+  localparam int          FLAT_LINES = 40;
+
+  task automatic run_flat_frame();
+    logic [16:0] flat_geometry [0:4];
+    int          frame;
+
+    stop_stream();
+    pixel_reset_to_idle("flat");
+    table_write(0, PASS_WORD, DONE, "flat: range table word 0");
+    for (int word = TABLE_WORDS / 2; word < TABLE_WORDS; word++)
+      table_write(word, PASS_WORD, DONE, $sformatf("flat: table word %0d", word));
+    flat_geometry    = geometry;
+    flat_geometry[2] = 17'h00000;
+    program_geometry(flat_geometry, "flat");
+    commit("flat");
+
+    // range 0 of every beam, written by beams that end at range 4
+    for (int beam = 0; beam < BEAMS; beam++) begin
+      frame_data[beam * RANGES]     = {1'b0, FLAT_LEVEL};
+      frame_data[beam * RANGES + 8] = {1'b0, ~FLAT_LEVEL};
+    end
+    @(negedge acq_clk);
+    acq_beam       = 0;
+    acq_range      = 0;
+    acq_last_range = 4;
+    acq_next_last  = 4;
+    acq_junk_from  = 0;
+    acq_stop_beam  = -1;
+    acq_beams_left = BEAMS;
+    acq_streaming  = 1'b1;
+    wait_beams(acq_beams_done, BEAMS, "range 0 fill");
+
+    // Partition 3 then takes beams of 13 samples back to back, so its bank 0
+    // loads the word of range 4 five cycles after the word of range 12 of
+    // the beam before, with the write flag still set. A pixel that reads
+    // range 0 in that window must take the new word. Range 8 holds the
+    // inverted level, so the word before can never pass for it.
+    @(negedge acq_clk);
+    acq_beam       = 3;
+    acq_range      = 0;
+    acq_last_range = 12;
+    acq_next_last  = 12;
+    acq_beam_step  = 4;
+    acq_streaming  = 1'b1;
+    frame      = mon_frame + 1;
+    flat_check = 1'b1;
+    flat_value = FLAT_LEVEL;
+    enable("flat");
+    wait_line(frame, FLAT_LINES, "flat frame");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -1640,7 +1973,10 @@ module dsc_tb;
       "reset_acq":     run_reset_acq();
       "reset_ring":    run_reset_ring();
       "ring":          run_ring();
-      "sector":        run_case_lines("sector", HEIGHT - 1);
+      "sector": begin
+        run_case_lines("sector", HEIGHT - 1);
+        run_flat_frame();
+      end
       "limits":        run_case_lines("limits", 99);
       default:         fail($sformatf("unknown test '%s'", test_name));
     endcase

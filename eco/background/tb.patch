@@ -8,7 +8,7 @@
    localparam logic [7:0] REG_COMMIT      = 8'h1F;
  
    localparam logic [15:0] ID_VALUE = 16'hD5C0;
-@@ -57,6 +58,32 @@
+@@ -57,6 +58,30 @@
  
    localparam int MAX_PRINTED = 40;
  
@@ -20,8 +20,6 @@
 +  localparam logic [15:0] DROPPED_LEVEL   = 16'hF00F;
 +  localparam string       LEVEL_CASE_A    = "background_first";
 +  localparam string       LEVEL_CASE_B    = "background_second";
-+  localparam logic [15:0] FLAT_LEVEL      = 16'h2D4B;
-+  localparam int          FLAT_LINES      = 40;
 +  localparam int          CUT_BEAM        = 65;
 +  localparam int          CUT_RANGE       = 44;
 +
@@ -41,7 +39,7 @@
    typedef logic [15:0][7:0] frame_t;
  
    // ==========================================================================
-@@ -134,6 +161,8 @@
+@@ -134,6 +159,8 @@
    logic [16:0] geometry_b [0:4];
    logic [16:0] expect_a   [0:PIXELS-1];
    logic [16:0] expect_b   [0:PIXELS-1];
@@ -50,7 +48,7 @@
  
    // ==========================================================================
    // Bench state
-@@ -175,14 +204,30 @@
+@@ -190,6 +217,18 @@
    // output ready pattern
    int     ready_percent = 100;
    int     ready_hold_cycles = 0;
@@ -60,7 +58,6 @@
 +
 +  // background level
 +  bit          level_check = 1'b0;
-+  bit          pix_held = 1'b0;
 +  bit          outside [0:PIXELS-1];
 +  logic [15:0] frame_level [0:MAX_FRAMES-1];
 +  bit          cleared_frame [0:MAX_FRAMES-1];
@@ -70,31 +67,7 @@
  
    // acquisition source
    bit     acq_streaming = 1'b0;
-   int     acq_beam = 0;
-   int     acq_range = 0;
-   int     acq_junk_beam = -1;
-+  int     acq_junk_from = 0;
-   int     acq_stop_beam = -1;
-   int     acq_last_range = RANGES - 1;
-+  int     acq_next_last = RANGES - 1;
-+  int     acq_beam_step = 1;
-   int     acq_beam_ends [$];
-   int     acq_beams_left = 0;
-   longint acq_cycle = 0;
-@@ -213,7 +258,11 @@
-     real period_ns;
-     if ($value$plusargs("period_ns=%f", period_ns))
-       pix_half_ns = period_ns / 2.0;
--    forever #(pix_half_ns) pix_clk = ~pix_clk;
-+    forever begin
-+      #(pix_half_ns);
-+      if (!pix_held || pix_clk)
-+        pix_clk = ~pix_clk;
-+    end
-   end
- 
-   initial begin
-@@ -265,8 +314,16 @@
+@@ -287,8 +326,16 @@
    // ==========================================================================
    // Pixel output
    // ==========================================================================
@@ -112,7 +85,7 @@
        m_pix_tready = 1'b0;
        ready_hold_cycles--;
      end
-@@ -324,6 +381,24 @@
+@@ -346,6 +393,24 @@
      index    = y * WIDTH + x;
      expected = (mon_frame >= b_from_frame) ? expect_b[index] : expect_a[index];
      source   = (mon_frame >= b_from_frame) ? "update" : "first";
@@ -135,30 +108,9 @@
 +      end
 +    end
      pixels_checked++;
-     if (pattern_only) begin
-       if (m_pix_tdata !== 16'h0000 && m_pix_tdata !== 16'h5555 && m_pix_tdata !== 16'hAAAA) begin
-@@ -410,7 +485,7 @@
-     s_acq_tvalid = acq_streaming;
-     s_acq_tuser  = acq_beam[6:0];
-     s_acq_tlast  = (acq_range == acq_last_range);
--    s_acq_tdata  = (acq_beam == acq_junk_beam) ? ~sample : sample;
-+    s_acq_tdata  = (acq_beam == acq_junk_beam && acq_range >= acq_junk_from) ? ~sample : sample;
-   end
- 
-   always @(posedge acq_clk) begin
-@@ -460,9 +535,9 @@
-           if (acq_beams_left == 0)
-             acq_streaming = 1'b0;
-         end
--        acq_last_range = (acq_beam_ends.size() != 0) ? acq_beam_ends.pop_front() : RANGES - 1;
-+        acq_last_range = (acq_beam_ends.size() != 0) ? acq_beam_ends.pop_front() : acq_next_last;
-         acq_range = 0;
--        acq_beam  = (acq_beam + 1) % BEAMS;
-+        acq_beam  = (acq_beam + acq_beam_step) % BEAMS;
-         acq_beams_done++;
-       end
-       else
-@@ -813,10 +888,13 @@
+     if (flat_check) begin
+       if (m_pix_tdata !== 16'h0000 && m_pix_tdata !== flat_value) begin
+@@ -869,10 +934,13 @@
    // ==========================================================================
    // Sequence helpers
    // ==========================================================================
@@ -174,7 +126,7 @@
      if (!second) begin
        for (int i = 0; i < SAMPLES; i++)
          frame_data[i] = 17'h10000;
-@@ -826,8 +904,8 @@
+@@ -882,8 +950,8 @@
          geometry[i] = 17'h10000;
        for (int i = 0; i < PIXELS; i++)
          expect_a[i] = 17'h10000;
@@ -185,7 +137,7 @@
        $readmemh({prefix, "_geometry.hex"}, geometry);
        $readmemh({prefix, "_expect.hex"}, expect_a);
        missing = 0;
-@@ -1622,6 +1700,381 @@
+@@ -1955,6 +2023,381 @@
    endtask
  
    // ==========================================================================
@@ -567,7 +519,7 @@
    // Main
    // ==========================================================================
    initial begin
-@@ -1630,19 +2083,21 @@
+@@ -1963,22 +2406,24 @@
        test_name = "";
      note($sformatf("test %s", test_name));
      case (test_name)
@@ -581,9 +533,6 @@
 -      "reset_acq":     run_reset_acq();
 -      "reset_ring":    run_reset_ring();
 -      "ring":          run_ring();
--      "sector":        run_case_lines("sector", HEIGHT - 1);
--      "limits":        run_case_lines("limits", 99);
--      default:         fail($sformatf("unknown test '%s'", test_name));
 +      "virus":            run_virus();
 +      "mbist":            run_mbist();
 +      "mbist_pattern":    run_mbist_pattern();
@@ -594,7 +543,12 @@
 +      "reset_acq":        run_reset_acq();
 +      "reset_ring":       run_reset_ring();
 +      "ring":             run_ring();
-+      "sector":           run_case_lines("sector", HEIGHT - 1);
+       "sector": begin
+         run_case_lines("sector", HEIGHT - 1);
+         run_flat_frame();
+       end
+-      "limits":        run_case_lines("limits", 99);
+-      default:         fail($sformatf("unknown test '%s'", test_name));
 +      "limits":           run_case_lines("limits", 99);
 +      "background":       run_background();
 +      "background_reset": run_background_reset();
