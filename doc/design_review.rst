@@ -160,20 +160,6 @@ are graded on the same scale as above.
      - Writes fill a pending set, and COMMIT makes the whole set active at
        the next frame start.
      - ``test=virus`` (update committed in mid-frame)
-   * - 6
-     - A beam of one partition ends early on range 8n + 4 and the next beam
-       of that partition follows at once. Bank 0's write register is
-       reloaded 5 acquisition cycles after its last load with the write
-       flag still set, so the pixel copy can take a changing word. After a
-       beam that ends on range 8n + 5, banks 0 and 1 are reloaded after 6
-       cycles, before the last copy under the cleared flag.
-     - moderate
-     - None in the frozen RTL. Beams of 256 samples reload every bank after
-       exactly 8 cycles. The specification gives the spacing after a short
-       beam, and the interface specification what one or two pixels can
-       read then, reported only through ``ACQ_ERROR``.
-     - ``make short-beam`` (reload spacing of every bank for full, short
-       and long beams), ``make short-beam-bad``
 
 
 3  Review of the background level
@@ -231,3 +217,53 @@ The following table gives the faults that were shown and their fixes.
        is measured again.
      - electrical checks in the change's sign-off run, ``make
        clock-insertion`` on the change's layout
+
+
+4  Findings of verification after release 1.2
+=============================================
+
+A bench test written for a surviving mutant found one hazard, and two
+survivors of the partition's release draw are equivalent. The following
+table gives these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - A beam of one partition ends early on range 8n + 4 and the next beam
+       of that partition follows at once. Bank 0's write register is
+       reloaded 5 acquisition cycles after its last load with the write
+       flag still set, so the pixel copy can take a changing word. After a
+       beam that ends on range 8n + 5, banks 0 and 1 are reloaded after 6
+       cycles, before the last copy under the cleared flag.
+     - moderate
+     - None in the frozen RTL. Beams of 256 samples reload every bank after
+       exactly 8 cycles. The specification gives the spacing after a short
+       beam, and the interface specification what one or two pixels can
+       read then, reported only through ``ACQ_ERROR``.
+     - ``make short-beam`` (reload spacing of every bank for full, short
+       and long beams), ``make short-beam-bad``
+   * - V-2
+     - The partition's release draw leaves ``bist_write_e1`` without its
+       reset as a survivor.
+     - none
+     - None needed. In place it loads 0 on the three BIST clock edges
+       before the partition leaves reset, and the macro reads it only in
+       the bist mode (specification, section 9). At the partition's own
+       ports it is not equivalent.
+     - equivalence argument (specification, section 9);
+       ``dsc_partition_tb +test=bist`` at the partition's ports
+   * - V-3
+     - The partition's release draw leaves
+       ``u_range_interp.lateral_coef_e3`` without its reset as a survivor.
+     - none
+     - None needed. After a reset with no clock edge inside it, the stale
+       coefficient multiplies the cleared slot's zero range sum, so no port
+       differs (specification, section 9).
+     - equivalence argument (specification, section 9)

@@ -499,9 +499,9 @@ acquisition  ``s_acq_tready`` is low. The range          The pixel side goes on 
              are cleared. The write registers have no    domain keeps ``ACQ_ERROR``.
              reset and keep their last words. After
              release, samples are discarded up to and
-             including the first ``s_acq_tlast``, so one
-             beam (or the rest of the interrupted beam)
-             is lost.
+             including the first ``s_acq_tlast``, so
+             one beam (or the rest of the interrupted
+             beam) is lost.
 ring         The node and delay line are flushed and     The pixel-side geometry, tables and
              ``ring_out_strobe`` is low. Ring-side       ``ENABLE`` are unchanged. A transfer
              copies and sticky bits are cleared. Frames  already launched is carried out once if

@@ -1160,14 +1160,29 @@ Run                       Purpose
                           and the ``MBIST_FAIL`` status bit high
 ``+test=acq_errors``      one pass of beams that end at ranges 76 to 79 and one
                           beam 88 samples too long, each setting ``ACQ_ERROR``,
-                          then the first lines of a frame from the unchanged banks
+                          then the first lines of a frame from the unchanged banks;
+                          at the partition also, with stuck bits in word 0 of
+                          banks 1 and 2 (``+bank_fault``, ``+window``), a uniform
+                          frame on which each rewrite of that word must show the
+                          written sample for at least 7 consecutive pixels
 ``+test=backpressure``    output stalls and FIFO credit, no pixel lost or repeated
 ``+test=reset_pix``       pixel reset alone in mid-traffic, access in the first
-                          cycle after it
-``+test=reset_acq``       acquisition reset alone in mid-beam, realignment
+                          cycle after it, then capture mode (``test_mode`` = 1,
+                          entered and left under all three resets) with a 4 ns
+                          pixel reset between two clock edges, after which
+                          ``m_pix_tvalid`` must stay low
+``+test=reset_acq``       acquisition reset alone in mid-beam, realignment, then
+                          on a uniform frame a 4 ns acquisition reset just after
+                          bank 2's word load, after which the bank must keep the
+                          old word and no new sample may follow an old one
 ``+test=reset_ring``      ring reset alone during a table load and during a frame
-``+test=ring``            ring protocol, refusals, errors and forwarding
-``+test=sector``          apex inside the display, sector edges, near and far range
+``+test=ring``            ring protocol, refusals, errors and forwarding, an
+                          ``APEX_X`` write with ``pix_clk`` held and a table write
+                          refused after it, which must leave the tables unchanged
+``+test=sector``          apex inside the display, sector edges, near and far
+                          range, and a flat frame with short beams of partition 3
+                          back to back, on which every pixel must be 0 or the flat
+                          level
 ``+test=limits``          geometry at the limits of the register formats
 ========================  ========================================================
 
@@ -1177,6 +1192,31 @@ the partition in place. The virus run uses a stricter simulation model of the
 bank macro that corrupts a port B read whose clock edge falls within 1 ns of a
 port A write to the same address. The frame of 480,000 pixels must take no more than 480,000
 cycles.
+
+Two mutants of the partition's release draw survive the bench and are
+equivalent at the top's ports for every input that the interface
+specification allows. The first is ``bist_write_e1`` without its reset. The
+register is clocked through the BIST clock gate, which ``mbist_mode`` opens,
+and drives only A_BIST_WEN and, with the pixel reset, A_BIST_MEN of the four
+banks, which the macro reads only while A_BIST_EN (``mbist_mode``) is 1. In
+the bist mode the partition leaves reset on the third ``pix_clk`` edge after
+``pix_rst_n`` rises, with ``mbist_mode`` static since at least 100 ns before
+(section 5.4) and the BIST controller held in the same reset, so the register
+loads 0 on those edges as with its reset. In every other mode A_BIST_EN is 0.
+At the partition's own ports, where ``bist_write`` is free at the release,
+the mutant is not equivalent, and the partition-level bench
+(``dsc_partition_tb``, ``+test=bist``) catches it there; that bench does not
+count at a release.
+
+The second is ``u_range_interp.lateral_coef_e3`` without its reset, which
+holds at the partition's own ports in every mode. The register loads
+``lateral_coef_e2`` on every ``pix_clk`` edge, so it differs only after a
+reset with no clock edge inside it, which test mode allows, and then only in
+the one pipeline slot whose range coefficients, half select, read word and
+collision fields were all cleared. That slot's range sum is 0, the lateral
+product of a zero multiplicand is 0 in the carry-save form as well (the sign
+and correction rows cancel modulo the product width), and its partial valid
+is 0 in both. Only the internal carry-save registers differ, for one cycle.
 
 
 10  Change control
