@@ -293,3 +293,11 @@ The top's configuration runs the same bench file with its own ten runs, so
 -j 3`` was run on commit 3aa9ee2. Every check passed, with 30 of 30 and 16 of
 20, the figures of section 4, and the same four control survivors. Gate
 simulation of the two new runs was not run at either level.
+
+Correction
+==========
+
+The readings above of top mutants 94, 95, 97 and 103 and of partition
+mutant 29 as equivalent do not hold: each changes a port for an input that
+the interface specification allows, and the bench of release 1.3 catches
+every one of them (runs/r30_release_1_3.rst, section 3).
