@@ -55,6 +55,10 @@ R28    top ECO      FAIL (capacitance)  +0.738    0         +0.273 / +0.080  0  
 R29    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r29_release_1_2.rst
 R29    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0         0      16.23        r29_release_1_2.rst
 R29    top ECO      SIGNOFF PASS        +0.739    0         +0.271 / +0.079  0         0      16.23        r29_release_1_2.rst
+R30    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r30_release_1_3.rst
+R30    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0         0      16.23        r30_release_1_3.rst
+R30    top ECO      SIGNOFF PASS        +0.739    0         +0.271 / +0.079  0         0      16.23        r30_release_1_3.rst
+R31    top ECO      extra DRC rules     n/a       n/a       n/a              n/a       open   16.23        r31_extra_rules.rst
 R32    both         trial at 9.09 ns    -0.332    -5.366    n/a              n/a       n/a    16.23        r32_trial_110mhz.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 

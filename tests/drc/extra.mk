@@ -13,8 +13,9 @@ EXTRA_RULES  = $(EXTRA_PYTHON) tests/drc/extra_rules.py
 #------------------------------------------------------------------------------
 
 # The rules with the fewest shapes to read run first. The set ends within
-# EXTRA_BUDGET seconds, and a rule that its time-out or the budget cuts off
-# counts as not ended, as does a job stopped at EXTRA_MEMORY GB.
+# EXTRA_BUDGET seconds (0 for none), and a rule that its time-out or the
+# budget cuts off counts as not ended, as does a job stopped at
+# EXTRA_MEMORY GB.
 # EXTRA_RULE_MODES and EXTRA_RULE_TIMEOUTS take items RULE=MODE and
 # RULE=SECONDS. The table is $(EXTRA_BUILD)/extra_rules.txt.
 EXTRA_GDS           ?= build/dsc_top/results/ihp-sg13g2/dsc_top/base/6_final.gds

@@ -350,20 +350,22 @@ class Runner:
                         for position, rule in enumerate(selected)]
         self.running = []
         self.started = time.monotonic()
-        self.deadline = self.started + args.budget
+        self.deadline = self.started + args.budget if args.budget else None
         write_table(self.table, self.rows, header)
 
     # Every rule still waiting keeps a floor of the budget, shared by the
     # jobs, and 40 s covers the kill of a rule that overruns.
     def launch(self, position, rule, mode):
         args = self.args
-        reserve = args.floor * len(self.waiting) / args.jobs
-        left = self.deadline - time.monotonic() - reserve - 40
-        if left < 5:
-            self.attempts.setdefault(position, [])
-            self.record(position, "timeout", "not run, budget spent", 0.0, 0.0, 0.0)
-            return
-        timeout = round(min(self.timeouts.get(rule.name, args.timeout), left), 1)
+        timeout = self.timeouts.get(rule.name, args.timeout)
+        if self.deadline is not None:
+            reserve = args.floor * len(self.waiting) / args.jobs
+            left = self.deadline - time.monotonic() - reserve - 40
+            if left < 5:
+                self.attempts.setdefault(position, [])
+                self.record(position, "timeout", "not run, budget spent", 0.0, 0.0, 0.0)
+                return
+            timeout = round(min(timeout, left), 1)
         log_path = self.outdir / "logs" / f"{rule.name}.{mode}.log"
         report_path = self.outdir / "reports" / f"{rule.name}.{mode}.lyrdb"
         report_path.unlink(missing_ok=True)
@@ -463,7 +465,7 @@ def main():
     parser.add_argument("--tile-size", type=float, default=500.0, help="um")
     parser.add_argument("--tile-border", type=float, default=20.0, help="um")
     parser.add_argument("--budget", type=float, default=4 * 3600.0,
-                        help="seconds for the whole set")
+                        help="seconds for the whole set, 0 for none")
     parser.add_argument("--timeout", type=float, default=1800.0,
                         help="seconds for each rule without its own")
     parser.add_argument("--rule-timeout", action="append", default=[], metavar="RULE=SECONDS")
@@ -495,11 +497,9 @@ def main():
     for rule in rules:
         write_deck(outdir / "decks" / f"{rule.name}.drc", rule, preamble, definitions, kit_deck)
 
-    # Cheap rules first: few shapes read, few layers derived
-    counts = flat_counts(gds, args.topcell)
-    for rule in rules:
-        shapes = sum(counts.get(source, 0) for source in rule.sources)
-        rule.weight = shapes * (1 + len(rule.layers) - len(rule.sources))
+    # Cheap rules first: few shapes read, few layers derived. The runner
+    # keeps the memory of this read of the layout (about 1 GB on the top)
+    # while the set runs, so a subset in its own order skips it.
     if args.rules:
         chosen = [name.strip() for name in args.rules.split(",") if name.strip()]
         unknown = [name for name in chosen if name not in by_name]
@@ -507,6 +507,10 @@ def main():
             fail(f"not rules of the kit deck: {', '.join(unknown)}")
         selected = [by_name[name] for name in chosen]
     else:
+        counts = flat_counts(gds, args.topcell)
+        for rule in rules:
+            shapes = sum(counts.get(source, 0) for source in rule.sources)
+            rule.weight = shapes * (1 + len(rule.layers) - len(rule.sources))
         selected = sorted(rules, key=lambda rule: (rule.weight, rule.name))
 
     # Own time-outs and modes
@@ -529,7 +533,8 @@ def main():
     header = [
         f"Extra rules of {kit_deck}",
         f"Layout {gds}, cell {args.topcell}",
-        f"Mode: {mode}; {args.jobs} jobs of {args.threads} threads; budget {args.budget:.0f} s; "
+        f"Mode: {mode}; {args.jobs} jobs of {args.threads} threads; "
+        f"{f'budget {args.budget:.0f} s' if args.budget else 'no budget'}; "
         f"memory limit {args.memory_limit:g} GB a job",
     ]
 

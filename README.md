@@ -25,39 +25,56 @@ run. The following table lists them.
 | 1.0 | fde82c8 (its records end at 753f1b7) | R23 | first release: both levels signed off from a clean clone, release runs and hand-off of the same layouts (R22) |
 | 1.1 | 0445ef5 | R26 | the post-route cell classes and the leaf-window trim stage of R24 and R25; each partition charged its own sign-off run's power at the top by the command's default; `make release-signoff` |
 | 1.2 | a6ad761 | R29 | release 1.1 plus the background-level ECO of the top (`BACKGROUND`, ring address 0x15; specification, section 11): RTL, model and bench as patches in `eco/background/`, the ECO stage on release 1.1's routed top, its own sign-off configuration `signoff/dsc_top_background.toml` |
+| 1.3 | e248d7c | R30 | release 1.2's layouts (identical by SHA-1) with the bench that kills the survivors of release 1.2's draws, the specification corrected for short beams (sections 4.3 and 4.4, interface section 10), the pixel period as one setting of the constraints, the kit's extra DRC rules run on both tops (R31) and a placement trial at 110 MHz (R32) |
 
-Release 1.2 is release 1.1 plus the background-level ECO. Its clean build
-(run R29) started from an empty build folder at commit 507b96c and was
-fast-forwarded to a6ad761 in three steps while it ran. The one step that
-had read files changed after it started, the ECO's first sign-off run,
-was stopped and run again, so that every result is what a6ad761 builds
-(runs/r29_release_1_2.rst, section 1). It gave:
+Release 1.3 is release 1.2's layouts with the stronger bench, the
+corrected specification and the complete result of the kit's extra DRC
+rules on the ECO top. Its clean build (run R30) started from an empty build
+folder at commit 16aa825 and was fast-forwarded twice: to 53d96ed, the new
+bench, before any sign-off run had started, and to e248d7c before the
+release runs (runs/r30_release_1_3.rst, section 1). It gave:
 
-- `SIGNOFF PASS dsc_partition: 30 passed` and `SIGNOFF PASS dsc_top: 31
-  passed`, with layouts identical by SHA-1 to release 1.1's and every own
-  check passing with its figures;
-- `SIGNOFF PASS dsc_top_background: 32 passed` for the ECO top in a
-  complete run. The run that `make signoff` started had read the pending
-  file of an earlier commit and was stopped; the same command then ran
-  again at d8e5f6d;
-- `SIGNOFF PASS dsc_top_background: 32 passed` with `--release` (`make
-  release-signoff-background`), with the record check against
-  `runs/signoff.csv` and the same mutant survivor as the complete run;
-- `make handoff` ran no flow stage again (125 result files unchanged by
-  SHA-256) and collected 41 views and reports of the base in
-  `build/handoff` and 41 of the ECO top with the partition in
-  `build/handoff/background`, every flat check passing
-  (runs/handoff_reports_r29_background.txt). Every own check passes on
-  the ECO layout, and every closure margin of the specification (section
-  5.6) holds on it.
+- `SIGNOFF PASS` for `dsc_partition` (30 passed), `dsc_top` (31 passed)
+  and `dsc_top_background` (32 passed) in one `make signoff`, with every
+  own check passing with R29's figures;
+- the same three verdicts in `make -j2 release-signoff`, with the record
+  check against `runs/signoff.csv`;
+- layouts identical by SHA-1 to R29's (partition cdac3c81..., base top
+  e2bf170d..., ECO top 25322c89...).
 
-The ECO adds 312 cells (64 scan flops, 116 logic cells, 2 leaf clock
-buffers, 130 tap and repeater buffers) and 16 antenna diodes to the
-released top, moves, removes and resizes none, and routes only the 447
-nets it touches (625 rerouted in all by the sign-off command's count). The
-24 scan chains stay. The ten bench runs of release 1.1, which never write
-`BACKGROUND`, pass unchanged on the patched RTL and on the ECO netlist
-(the sign-off command's bench and gatesim checks).
+The bench kills every survivor of release 1.2's release draws except two
+mutants of the partition that are equivalent (specification, section 9):
+the partition's bench catches 28 of 30 and 20 of 20 (control), the top's
+30 of 30 and 20 of 20, and the ECO top's patched bench 30 of 30 and 20 of
+20. The new checks go into existing runs (specification, section 9), and
+the bench stays under the command's time limit.
+
+Short beams of one partition sent back to back can reload a bank's write
+register while its write flag is set. The case needs a beam that ends
+early, which sets `ACQ_ERROR`: beams of 256 samples reload every bank
+exactly 8 acquisition cycles apart. The specification (sections 4.3 and
+4.4) and the interface specification (section 10) state what a pixel can
+read then, the review table lists it (V-1), and `make short-beam` measures
+the spacing. The RTL is unchanged.
+
+The kit's extra DRC rules ran one by one on the ECO top's merged GDS with
+a time-out of an hour and no budget (run R31): 207 of 272 ended clean by
+the table's time and 220 by 11:45 UTC, none gave a marker and none reached
+its time-out, but 65 have no result in the table, most stopped by the
+memory share that the sign-off runs beside them left. The base top ran
+only 113 light rules.
+
+Run R32 placed both levels at a 110 MHz pixel clock (`PIX_PERIOD=9.09`)
+and timed release 1.2's routed layouts at it (runs/r32_trial_110mhz.rst).
+Only `m_pix_tready` into the output FIFO fails, at -0.332 ns flat on the
+ECO top, and the bank read keeps +0.227 ns.
+
+Release 1.2 is release 1.1 plus the background-level ECO
+(runs/r29_release_1_2.rst). The ECO adds 312 cells (64 scan flops, 116
+logic cells, 2 leaf clock buffers, 130 tap and repeater buffers) and 16
+antenna diodes to the released top, moves, removes and resizes none, and
+routes only the 447 nets it touches (625 rerouted in all by the sign-off
+command's count). The 24 scan chains stay.
 
 ![Background ECO area](doc/images/eco_background_r29.png)
 
@@ -66,34 +83,28 @@ R29 (`make eco-background-image`).
 
 Still open:
 
-- The kit's extra DRC rules at the top (`top-extra-rules`, 'tool:'): a
-  third attempt ran each rule alone in tiles on R26's merged top; 210 of
-  272 ended clean, none gave a marker, and 62 have no result
-  (runs/extra_rules_r26.txt). Not tried again on the ECO top.
+- The kit's extra DRC rules at the top (`top-extra-rules`, 'tool:'): 65
+  rules without a result on the ECO top and no full result on the base top
+  (runs/r31_extra_rules.rst).
 - The sign-off IR solver joins each partition's supply pins into one node
-  (`ir-partition-tie`, a fault of the command, tried again with signoff
-  1.6d in R29 at both tops). `make ir-untied` stands in and passes at
-  0.554% on the base and 0.555% on the ECO top.
-- A bench test written for a surviving mutant showed that short beams of
-  one partition sent back to back reload a bank's write register while its
-  write flag is still set, against the specification's claim (section 4.3)
-  that the register is stable for at least 8 cycles. RTL simulation cannot
-  show a mixed capture; the case is open for review.
-- Mutants of the release draw that survive: the partition's own bench
-  leaves 3 of 30 and 2 of 20 (control), the top's bench 4 of 20 (control).
-  The patched bench of release 1.2 catches 19 of 20 control mutants on
-  the ECO top in R29's complete run; its survivor (mutant 97,
-  `u_out_fifo.read_pending` never reset) differs only in test mode.
+  (`ir-partition-tie`, a fault of the command, tried again in R30 at both
+  tops). `make ir-untied` stands in and passes at 0.555%.
+- Short beams after an `ACQ_ERROR` beam (review V-1) have no RTL
+  interlock; the frozen RTL is unchanged.
+- Partition mutants 13 and 20 survive the release draw and are argued
+  equivalent (specification, section 9), mutant 13 only in place.
 - The ECO's frame copy has its two leaf buffers driven from 172 and 206 um
   away, and one new cell was legalised 125 um from its target.
+- The partition's flow SDC leaves the test inputs free, which breaks its
+  repair at a pixel period that does not divide 20 ns (run R32).
 
 The RTL is frozen; the lock holds it as released.
 
 ## Targets and results
 
 Every figure in the following table comes from run R26, the clean build of
-commit 0445ef5 (release 1.1), unless its row says otherwise; R29 rebuilt
-the same layouts. The ECO top of release 1.2 has its figures beside these
+commit 0445ef5 (release 1.1), unless its row says otherwise; R29 and R30
+rebuilt the same layouts and R30 gave the same sign-off figures. The ECO top of release 1.2 has its figures beside these
 in runs/r29_release_1_2.rst, section 4. Sign-off
 figures are the command's; flat figures are the own checks' on the sign-off
 extractions of both levels.
@@ -101,9 +112,9 @@ extractions of both levels.
 | Target | Requirement | Measured |
 |---|---|---|
 | Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (`bench_frame_cycles`) |
-| Testbench on RTL | every run passes | every run passes: the top's ten and the partition's own twelve |
-| Coverage | 90% lines and branches | partition 100% lines, 98.4% branches; top 98.6% lines, 96.7% branches |
-| Mutants (release draw) | 85% of all, 70% of control | partition 27 of 30 and 18 of 20 by its own bench; top 30 of 30 and 16 of 20 |
+| Testbench on RTL | every run passes | every run passes: the top's ten and the partition's own twelve (R30, 15.9 s and 17.6 s in all) |
+| Coverage | 90% lines and branches | partition 100% lines, 100% branches; top 99.8% lines, 99.7% branches (R30) |
+| Mutants (release draw) | 85% of all, 70% of control | partition 28 of 30 and 20 of 20 by its own bench, the two survivors equivalent; top 30 of 30 and 20 of 20; ECO top 30 of 30 and 20 of 20 (R30, release runs) |
 | Setup, every mode | met | partition +1.122 ns; top +0.746 ns (func, slow) |
 | Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.092 ns; top +0.081 ns at fast |
 | Capacitance | under the limit, at most 90% (closure margin) | partition 72.0% (46.05 fF, `B_DOUT[25]`); top 81.0% (51.87 fF, range table `A_DOUT[3]`) |
@@ -118,7 +129,7 @@ extractions of both levels.
 | Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist in 20,525 cycles (`make mbist-flat`) |
 | Scan | every chain shifts | 4 partition and 24 top chains, 0 mismatches (`make scan-shift`) |
 | Four-state check | no control output unknown after reset | pass on the final netlists (`make xcheck`) |
-| DRC and LVS | clean | partition clean with the extra rules (862 rules); top clean on the kit's main rules (590 rules); LVS clean at both levels; M4.d on the merged top 0 markers (`make m4d-top`); the kit's extra rules on the merged top 210 of 272 clean, 62 without a result, none with a marker |
+| DRC and LVS | clean | partition clean with the extra rules (862 rules); top clean on the kit's main rules (590 rules); LVS clean at both levels; M4.d on the merged top 0 markers (`make m4d-top`); the kit's extra rules on the merged ECO top 207 of 272 clean, 65 without a result, none with a marker (R31) |
 | Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | partition 2,494,858 um2, top 16,227,957 um2 (sign-off goals pass) |
 | Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes; top 21,706 without diodes, of which the post-route and trim stages add 175 (and 93 diodes) (`make cell-count`) |
 | Partition utilisation | 54% at floorplan | 53.90% (`make partition-check-floorplan`) |
@@ -154,11 +165,12 @@ runs `make ci`. The main targets are:
 | `make -j3 signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks, then the background ECO on the base top, its sign-off run and its own checks; with `-j3` the partition's sign-off runs beside the top's flow and the ECO beside the top's sign-off run, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | both levels built (on a finished build no flow stage runs again), then `make handoff-collect`: GDS, LEF, Liberty (slow, typ, fast), netlist, SPEF (slow, typ, fast) and one SDC per mode of both levels, timing and clock reports of every mode and corner at both levels and flat, and a manifest, in `build/handoff` (`HANDOFF=`); the same set with the ECO top in `build/handoff/background` (`make handoff-background`) |
 | `make handoff-bad` | the collection must stop on a missing view (`tests/cases/handoff_missing`) |
-| `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window, acquisition and ring tree insertion |
+| `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window, acquisition and ring tree insertion; the verdict is the aggregate target's, and a single `flat-timing-MODE-CORNER` only writes its report |
 | `make xcheck`, `make scan-shift`, `make mbist-flat` | the project's own checks |
+| `make short-beam` | reload spacing of every bank's write register for full, short and long beams, against the specification (section 4.3), in `make ci` |
 | `make bench-background`, `make eco-background`, `make eco-background-checks` | the patched bench of the background level (in CI); its ECO on the released routed top; the own checks on the ECO layout |
 | `make eco-background-all`, `make signoff-background`, `make eco-background-image` | the ECO's layout with its extraction, LEF, Liberty and reports; its sign-off run after the base top's; the picture of its area with the new cells marked |
-| `make release-signoff` | the release bars (`--release`) of the partition, the top and the ECO top, one after the other, on a finished build (`make release-signoff-background` for the ECO top alone) |
+| `make -j2 release-signoff` | the release bars (`--release`) of the partition, the top and the ECO top on a finished build, the partition's run beside the top's and the ECO top's after them (`make release-signoff-background` for the ECO top alone) |
 | `make ir-pretap`, `make ir-maps IR_RUN=R26` | the sign-off command's power and IR checks on the top's filled route before the tap repair (`signoff/dsc_top_pretap.toml`); maps of both levels with colour bar in mV and per cent, die coordinates, partitions and taps, each top rail before and after the repair on one scale (`make ir-maps-bad` feeds a cut voltage file) |
 | `make ir-total` | static drop of both levels added up from their sign-off runs and held to 2% at 1.25 times the virus power |
 | `make ir-untied` | the top's static drop solved again with each partition cut into pieces along its TopMetal1 straps (38 strap pairs by 8 bands) that draw the power of the partition cells beside them and that the solver does not tie together, next to the same solve with the partition tied, held to the top's 1.1% share; `make ir-untied-bad` cuts the partition's power report inside its last number |
@@ -170,6 +182,12 @@ runs `make ci`. The main targets are:
 
 Every own check has a `-bad` twin that feeds it a bad input from
 `tests/cases/` and passes only if the check fails.
+
+The pixel period is one setting of each level's constraints
+(`PIX_PERIOD`, 10.0 ns by default; specification, section 5.4). `make
+partition-cts PIX_PERIOD=9.09 PARTITION_WORK=...` builds the partition at
+another period in a work area of its own, as run R32 did for a trial at
+110 MHz. Every signed-off build uses the default.
 
 Build output goes to `build/`, which is not part of the repository.
 
