@@ -170,14 +170,21 @@ The test written for survivor 103 had shown that short beams of one
 partition sent back to back reload a bank's write register while its write
 flag is set. ``make short-beam`` (``tests/pack/short_beam_tb.sv``, Icarus,
 6.5 s) measures the spacing of every load of every bank's write register
-and whether the flag was set. Its three cases gave the following lines.
+and whether the flag was set. The short case gave the following lines
+(``short.log``), beside one load of each kind that it lists.
 
 .. code-block:: text
 
-   well_formed: bank 0 to 3: minimum spacing 8 cycles (160 ns), 0 loads with the flag set
-   short: bank 0: minimum spacing 5 cycles (100 ns), 6 loads with the flag set
-          bank 1: 6 cycles (120 ns), bank 2: 7 cycles (140 ns), bank 3: 8 cycles (160 ns)
-   long:  bank 0 to 3: minimum spacing 8 cycles, 0 loads with the flag set
+   SHORT_BEAM load u_part0 bank 0 at 454.7 ns: 5 cycles after the previous one, write flag set, address 0x000 to 0x000
+   SHORT_BEAM load u_part0 bank 1 at 695.0 ns: 6 cycles after the previous one, write flag clear, address 0x000 to 0x000
+   SHORT_BEAM bank 0: 114 loads, minimum spacing 5 cycles (100 ns), 6 loads with the flag set, 6 with a copy edge within one pixel period
+   SHORT_BEAM bank 1: 107 loads, minimum spacing 6 cycles (120 ns), 0 loads with the flag set, 0 with a copy edge within one pixel period
+   SHORT_BEAM bank 2: 101 loads, minimum spacing 7 cycles (140 ns), 0 loads with the flag set, 0 with a copy edge within one pixel period
+   SHORT_BEAM bank 3: 94 loads, minimum spacing 8 cycles (160 ns), 0 loads with the flag set, 0 with a copy edge within one pixel period
+   SHORT_BEAM PASS
+
+The full-beam case (10 beams) and the long case (9 beams) gave a minimum
+spacing of 8 cycles and no load with the flag set on every bank.
 
 Beams of 256 samples reload every bank exactly 8 cycles apart, so the case
 needs a beam that ends early, which sets ``ACQ_ERROR``. It is therefore no

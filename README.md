@@ -25,11 +25,11 @@ run. The following table lists them.
 | 1.0 | fde82c8 (its records end at 753f1b7) | R23 | first release: both levels signed off from a clean clone, release runs and hand-off of the same layouts (R22) |
 | 1.1 | 0445ef5 | R26 | the post-route cell classes and the leaf-window trim stage of R24 and R25; each partition charged its own sign-off run's power at the top by the command's default; `make release-signoff` |
 | 1.2 | a6ad761 | R29 | release 1.1 plus the background-level ECO of the top (`BACKGROUND`, ring address 0x15; specification, section 11): RTL, model and bench as patches in `eco/background/`, the ECO stage on release 1.1's routed top, its own sign-off configuration `signoff/dsc_top_background.toml` |
-| 1.3 | e248d7c | R30 | release 1.2's layouts (identical by SHA-1) with the bench that kills the survivors of release 1.2's draws, the specification corrected for short beams (sections 4.3 and 4.4, interface section 10), the pixel period as one setting of the constraints, the kit's extra DRC rules run on both tops (R31) and a placement trial at 110 MHz (R32) |
+| 1.3 | e248d7c | R30 | release 1.2's layouts (identical by SHA-1) with the bench that kills the survivors of release 1.2's draws, the specification corrected for short beams (sections 4.3 and 4.4, interface section 10), the pixel period as one setting of the constraints, the kit's extra DRC rules run on the ECO top with 65 of 272 left without a result (R31), and a placement trial at 110 MHz (R32) |
 
-Release 1.3 is release 1.2's layouts with the stronger bench, the
-corrected specification and the complete result of the kit's extra DRC
-rules on the ECO top. Its clean build (run R30) started from an empty build
+Release 1.3 is release 1.2's layouts with the stronger bench and the
+corrected specification. The kit's extra DRC rules ran again on the ECO
+top, but their result is not complete. Its clean build (run R30) started from an empty build
 folder at commit 16aa825 and was fast-forwarded twice: to 53d96ed, the new
 bench, before any sign-off run had started, and to e248d7c before the
 release runs (runs/r30_release_1_3.rst, section 1). It gave:
@@ -58,9 +58,10 @@ read then, the review table lists it (V-1), and `make short-beam` measures
 the spacing. The RTL is unchanged.
 
 The kit's extra DRC rules ran one by one on the ECO top's merged GDS with
-a time-out of an hour and no budget (run R31): 207 of 272 ended clean by
-the table's time and 220 by 11:45 UTC, none gave a marker and none reached
-its time-out, but 65 have no result in the table, most stopped by the
+a time-out of an hour and no budget (run R31): by the table's time 207 of
+272 had ended clean, none had given a marker and none had reached its
+time-out, and a later snapshot read 220 clean, but 65 have no result in
+the table, most stopped by the
 memory share that the sign-off runs beside them left. The base top ran
 only 113 light rules.
 
