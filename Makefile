@@ -9,7 +9,7 @@ JOBS    ?= 8
 .PHONY: all ci ci-function ci-flow vectors check-vectors model-test bench bench-partition \
         bench-top bench-background coverage-mutants early-partition early-top signoff signoff-partition \
         signoff-top signoff-own-checks release-signoff release-signoff-partition \
-        release-signoff-top own-checks ir-total ir-total-bad ir-untied \
+        release-signoff-top signoff-drc-extra own-checks ir-total ir-total-bad ir-untied \
         ir-untied-bad handoff clean
 
 all: ci
@@ -78,7 +78,8 @@ early-top: top-netlist
 ci: ci-function ci-flow
 
 ci-function: check-vectors model-test xcheck xcheck-bad eco-cap-report eco-cap-report-bad \
-             short-beam short-beam-bad bench bench-background coverage-mutants
+             short-beam short-beam-bad view-corners-bad extra-rules-join-bad \
+             bench bench-background coverage-mutants
 
 ci-flow: partition-place early-partition check-floorplan top-netlist early-top
 
@@ -119,6 +120,17 @@ release-signoff-partition:
 
 release-signoff-top:
 	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) --release --out build/signoff/dsc_top.release
+
+# The command's drc with the kit's extra rules on the ECO top, from a copy of
+# its configuration with decks.extra_rules set (pending row top-extra-rules).
+# It reads the partition as a black box, as every top run does.
+SIGNOFF_EXTRA_CONFIG = build/signoff/dsc_top_background_extra.toml
+
+signoff-drc-extra:
+	mkdir -p $(dir $(SIGNOFF_EXTRA_CONFIG))
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/dsc_top_background.toml >$(SIGNOFF_EXTRA_CONFIG)
+	grep -q '^extra_rules = true$$' $(SIGNOFF_EXTRA_CONFIG)
+	$(SIGNOFF) run $(SIGNOFF_EXTRA_CONFIG) --only drc -j $(JOBS) --out build/signoff/dsc_top_background.extra_drc
 
 signoff-own-checks: signoff-partition signoff-top
 	$(MAKE) --no-print-directory own-checks

@@ -70,3 +70,56 @@ extra-rules-bad:
 	grep -q '^EXTRA RULES FAIL: 0 clean, 0 with markers, 1 timed out, 0 errors' \
 	  $(EXTRA_BAD_BUILD)/timeout/$(EXTRA_BAD_TABLE)
 	@echo "extra-rules-bad: the marker and the time-out both failed the set, as they must"
+
+#------------------------------------------------------------------------------
+# Joined tables of several passes
+#------------------------------------------------------------------------------
+
+# A run whose rules need different jobs, threads, modes or memory runs in
+# passes, each with its own table. join_tables.py joins them in order: a
+# later result stands over an earlier one, a row that a pass only lists
+# leaves the earlier result standing, and the verdict is PASS only when
+# every rule is clean. The run records keep their passes' tables in
+# runs/extra_rules/ and the joined tables beside the records.
+EXTRA_JOIN = $(EXTRA_PYTHON) tests/drc/join_tables.py
+EXTRA_JOIN_CASES = tests/cases/extra_rules_join
+EXTRA_JOIN_BAD_BUILD = $(TESTS_BUILD)/extra_rules_join_bad
+
+.PHONY: extra-rules-join-bad extra-rules-tables
+
+# Clean rows joined must pass; a confirmed marker and a rule left without
+# a result must fail the verdict (exit 1), a row that cannot be read and a
+# rule outside the set must stop the join (exit 2).
+extra-rules-join-bad:
+	rm -rf $(EXTRA_JOIN_BAD_BUILD)
+	mkdir -p $(EXTRA_JOIN_BAD_BUILD)
+	$(EXTRA_JOIN) $(EXTRA_JOIN_BAD_BUILD)/clean.txt $(EXTRA_JOIN_CASES)/header.txt \
+	  $(EXTRA_JOIN_CASES)/first.txt $(EXTRA_JOIN_CASES)/second_clean.txt
+	grep -q '^B\.b .* clean; earlier stopped at 2\.7 GB of memory after 20 s$$' $(EXTRA_JOIN_BAD_BUILD)/clean.txt
+	for case in marker:1 missing:1 garbled:2 stranger:2; do \
+	  name=$${case%%:*}; expected=$${case##*:}; \
+	  $(EXTRA_JOIN) $(EXTRA_JOIN_BAD_BUILD)/$$name.txt $(EXTRA_JOIN_CASES)/header.txt \
+	    $(EXTRA_JOIN_CASES)/first.txt $(EXTRA_JOIN_CASES)/second_$$name.txt \
+	    >$(EXTRA_JOIN_BAD_BUILD)/$$name.log; status=$$?; \
+	  test $$status -eq $$expected || { echo "extra-rules-join-bad: $$name exit $$status, expected $$expected"; exit 1; }; \
+	  grep -q '^EXTRA RULES FAIL' $(EXTRA_JOIN_BAD_BUILD)/$$name.log || { echo "extra-rules-join-bad: $$name without a verdict"; exit 1; }; \
+	done
+	@echo "extra-rules-join-bad: each bad set failed, as it must"
+
+# The joined tables of run R33 (generated, committed): the ECO top from
+# R31's table and the passes after it, the base top from its passes, each
+# list in the order in which a rule's attempts ended. The verdict of each
+# is printed; a FAIL verdict (exit 1) is the run's result and is written to
+# the table, so only a table that cannot be read (exit 2) stops the target.
+EXTRA_PASSES = runs/extra_rules
+EXTRA_ECO_PASSES  = $(addprefix $(EXTRA_PASSES)/,r31_eco_heavyA.txt r31_eco_heavyB.txt r33_eco1.txt \
+                      r33_eco_deeptest.txt r33_eco_flat.txt r33_eco2.txt r33_eco_luc1.txt \
+                      r33_eco_lua.txt r33_eco_psdd.txt)
+EXTRA_BASE_PASSES = $(addprefix $(EXTRA_PASSES)/,r31_base_light1.txt r31_base_tiletest.txt \
+                      r33_base1.txt r33_base2.txt r33_base3.txt r33_base_luc1.txt r33_base_psdd.txt)
+
+extra-rules-tables:
+	$(EXTRA_JOIN) runs/extra_rules_r33_eco.txt $(EXTRA_PASSES)/r33_eco_header.txt \
+	  runs/extra_rules_r31.txt $(EXTRA_ECO_PASSES) || test $$? -eq 1
+	$(EXTRA_JOIN) --order runs/extra_rules_r31.txt runs/extra_rules_r33_base.txt \
+	  $(EXTRA_PASSES)/r33_base_header.txt $(EXTRA_BASE_PASSES) || test $$? -eq 1
