@@ -60,6 +60,7 @@ R30    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0  
 R30    top ECO      SIGNOFF PASS        +0.739    0         +0.271 / +0.079  0         0      16.23        r30_release_1_3.rst
 R31    top ECO      extra DRC rules     n/a       n/a       n/a              n/a       open   16.23        r31_extra_rules.rst
 R32    both         trial at 9.09 ns    -0.332    -5.366    n/a              n/a       n/a    16.23        r32_trial_110mhz.rst
+R33    both tops    extra DRC rules     n/a       n/a       n/a              n/a       0      16.23        r33_extra_rules_complete.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -125,3 +126,8 @@ a6ad761): ``make signoff`` of both levels and the ECO, the ECO's complete
 and release runs and ``make handoff`` on the same build. Its base layouts
 equal R26's and its ECO layout equals R28's fourth; its figures are the
 sign-off command's.
+
+R33 completes R31's run of the kit's extra rules on both tops of release
+1.3 (R30's build). Its DRC count is the markers of those rules; three
+rules on the base top and two on the ECO top reached their time-outs and
+have no count.

@@ -148,3 +148,7 @@ rules clean and still no marker; the table is not renewed to it. The pass
 chain was stopped at 11:52 UTC, when the session's work was landed, so the
 rules listed without a result have none, and the base top ran only its
 first 113 light rules (all clean).
+
+Run R33 (``r33_extra_rules_complete.rst``) continued from this table and
+from the passes' final tables, and gives a result or a time-out for every
+rule on both tops.
