@@ -25,11 +25,11 @@ run. The following table lists them.
 | 1.0 | fde82c8 (its records end at 753f1b7) | R23 | first release: both levels signed off from a clean clone, release runs and hand-off of the same layouts (R22) |
 | 1.1 | 0445ef5 | R26 | the post-route cell classes and the leaf-window trim stage of R24 and R25; each partition charged its own sign-off run's power at the top by the command's default; `make release-signoff` |
 | 1.2 | a6ad761 | R29 | release 1.1 plus the background-level ECO of the top (`BACKGROUND`, ring address 0x15; specification, section 11): RTL, model and bench as patches in `eco/background/`, the ECO stage on release 1.1's routed top, its own sign-off configuration `signoff/dsc_top_background.toml` |
-| 1.3 | e248d7c | R30 | release 1.2's layouts (identical by SHA-1) with the bench that kills the survivors of release 1.2's draws, the specification corrected for short beams (sections 4.3 and 4.4, interface section 10), the pixel period as one setting of the constraints, the kit's extra DRC rules run on the ECO top with 65 of 272 left without a result (R31), and a placement trial at 110 MHz (R32) |
+| 1.3 | e248d7c | R30 | release 1.2's layouts (identical by SHA-1) with the bench that kills the survivors of release 1.2's draws, the specification corrected for short beams (sections 4.3 and 4.4, interface section 10), the pixel period as one setting of the constraints, the kit's extra DRC rules on both tops, every rule with a result or its time-out (R31, R33), and a placement trial at 110 MHz (R32) |
 
-Release 1.3 is release 1.2's layouts with the stronger bench and the
-corrected specification. The kit's extra DRC rules ran again on the ECO
-top, but their result is not complete. Its clean build (run R30) started from an empty build
+Release 1.3 is release 1.2's layouts with the stronger bench, the
+corrected specification and the kit's extra DRC rules run on both tops
+(R31 and R33, on the layouts of R30). Its clean build (run R30) started from an empty build
 folder at commit 16aa825 and was fast-forwarded twice: to 53d96ed, the new
 bench, before any sign-off run had started, and to e248d7c before the
 release runs (runs/r30_release_1_3.rst, section 1). It gave:
@@ -57,13 +57,16 @@ exactly 8 acquisition cycles apart. The specification (sections 4.3 and
 read then, the review table lists it (V-1), and `make short-beam` measures
 the spacing. The RTL is unchanged.
 
-The kit's extra DRC rules ran one by one on the ECO top's merged GDS with
-a time-out of an hour and no budget (run R31): by the table's time 207 of
-272 had ended clean, none had given a marker and none had reached its
-time-out, and a later snapshot read 220 clean, but 65 have no result in
-the table, most stopped by the
-memory share that the sign-off runs beside them left. The base top ran
-only 113 light rules.
+The kit's extra DRC rules ran one by one on the merged GDS of both tops,
+the partitions' full layouts included, each with a time-out of at least an
+hour and no budget (runs R31 and R33). On the ECO top 270 of 272 ended
+clean and none gave a marker; `pSD.d` (one hour) and `LU.c1` (three hours)
+reached their time-outs. On the base top 269 ended clean and none gave a
+marker; `pSD.d`, `LU.c1` and `LU.a` reached their one-hour time-outs. The
+tables are `runs/extra_rules_r33_eco.txt` and
+`runs/extra_rules_r33_base.txt`. Tiles hold the derived layers of the whole
+die in memory, so the rules that R31 left without a result ran in deep
+mode, which keeps the SRAM arrays' hierarchy.
 
 Run R32 placed both levels at a 110 MHz pixel clock (`PIX_PERIOD=9.09`)
 and timed release 1.2's routed layouts at it (runs/r32_trial_110mhz.rst).
@@ -84,12 +87,20 @@ R29 (`make eco-background-image`).
 
 Still open:
 
-- The kit's extra DRC rules at the top (`top-extra-rules`, 'tool:'): 65
-  rules without a result on the ECO top and no full result on the base top
-  (runs/r31_extra_rules.rst).
+- The sign-off command's drc runs only the kit's main rules at the top
+  (`top-extra-rules`, 'tool:'). `make extra-rules` stands in, with
+  `pSD.d` and `LU.c1` (both tops) and `LU.a` (base top) listed with their
+  time-outs (runs/r33_extra_rules_complete.rst). The command was not tried
+  again with the extra rules (`make signoff-drc-extra`).
 - The sign-off IR solver joins each partition's supply pins into one node
-  (`ir-partition-tie`, a fault of the command, tried again in R30 at both
-  tops). `make ir-untied` stands in and passes at 0.555%.
+  (`ir-partition-tie`, a fault of the command, tried again in R33 at both
+  tops with the same figures). `make ir-untied` stands in and passes at
+  0.555%.
+- `make view-corners` fails on both tops' timing views: the `acq_clk`
+  falling-edge minimum clock tree path leaves out the partition's tree in
+  the typical and slow views (run R33, section 6). No setup or hold check
+  reads it, and the views are unchanged. It is not one of the own checks
+  of `make signoff`.
 - Short beams after an `ACQ_ERROR` beam (review V-1) have no RTL
   interlock; the frozen RTL is unchanged.
 - Partition mutants 13 and 20 survive the release draw and are argued
@@ -130,7 +141,7 @@ extractions of both levels.
 | Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist in 20,525 cycles (`make mbist-flat`) |
 | Scan | every chain shifts | 4 partition and 24 top chains, 0 mismatches (`make scan-shift`) |
 | Four-state check | no control output unknown after reset | pass on the final netlists (`make xcheck`) |
-| DRC and LVS | clean | partition clean with the extra rules (862 rules); top clean on the kit's main rules (590 rules); LVS clean at both levels; M4.d on the merged top 0 markers (`make m4d-top`); the kit's extra rules on the merged ECO top 207 of 272 clean, 65 without a result, none with a marker (R31) |
+| DRC and LVS | clean | partition clean with the extra rules (862 rules); top clean on the kit's main rules (590 rules); LVS clean at both levels; M4.d on the merged top 0 markers (`make m4d-top`); the kit's extra rules on the merged tops with the partitions' full layouts, none with a marker: ECO top 270 of 272 clean, base top 269 of 272, the rest at their time-outs (R31, R33) |
 | Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | partition 2,494,858 um2, top 16,227,957 um2 (sign-off goals pass) |
 | Cells placed | planned size as built (specification, section 8) | partition 20,296 without diodes; top 21,706 without diodes, of which the post-route and trim stages add 175 (and 93 diodes) (`make cell-count`) |
 | Partition utilisation | 54% at floorplan | 53.90% (`make partition-check-floorplan`) |
@@ -177,6 +188,8 @@ runs `make ci`. The main targets are:
 | `make ir-untied` | the top's static drop solved again with each partition cut into pieces along its TopMetal1 straps (38 strap pairs by 8 bands) that draw the power of the partition cells beside them and that the solver does not tie together, next to the same solve with the partition tied, held to the top's 1.1% share; `make ir-untied-bad` cuts the partition's power report inside its last number |
 | `make cell-count`, `make tap-currents` | placed cells of both levels by class and stage; current per supply tap from the top's sign-off IR run |
 | `make extra-rules`, `make extra-rules-bad` | the kit's extra DRC rules, one KLayout run a rule with its own time-out, on the merged top (`EXTRA_GDS`, `EXTRA_MODE`); the bad case must fail on a marker and on a time-out |
+| `make extra-rules-tables`, `make signoff-drc-extra` | the joined tables of run R33 from its passes' tables in `runs/extra_rules/` (`make extra-rules-join-bad`, in `make ci`, must fail on a marker, a rule without a result, an unread row and a rule outside the set); the sign-off command's drc with the kit's extra rules on the ECO top, from a copy of its configuration |
+| `make view-corners`, `make view-latency` | every clock arc of each level's timing views must rise from the fast to the typical to the slow view (`VIEW_SETS`; `make view-corners-bad`, in `make ci`); the routed top's clock latency, one corner a session, beside the views (reports, no verdict) |
 | `make m4d-top` | minimum Metal4 area on the merged top GDS, the partitions' full layout included |
 | `make eco-cap-report` | the post-route stage's capacitance report reader on a good and a wrapped report (in `make ci`) |
 | `make eco-net-compare`, `make eco-estimate-compare` | capacitance of the nets that the post-route stage did not edit, before and after it and split by whether their route kept its length; the global-route estimate against the sign-off extraction by routed length (reports, no verdict; `make eco-net-compare-bad` stops on a SPEF cut inside a net) |
