@@ -61,6 +61,7 @@ R30    top ECO      SIGNOFF PASS        +0.739    0         +0.271 / +0.079  0  
 R31    top ECO      extra DRC rules     n/a       n/a       n/a              n/a       open   16.23        r31_extra_rules.rst
 R32    both         trial at 9.09 ns    -0.332    -5.366    n/a              n/a       n/a    16.23        r32_trial_110mhz.rst
 R33    both tops    extra DRC rules     n/a       n/a       n/a              n/a       0      16.23        r33_extra_rules_complete.rst
+R34    both         rebuild, tool rows  n/a       n/a       n/a              n/a       open   16.23        r34_rebuild_tool_rows.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -131,3 +132,9 @@ R33 completes R31's run of the kit's extra rules on both tops of release
 1.3 (R30's build). Its DRC count is the markers of those rules; three
 rules on the base top and two on the ECO top reached their time-outs and
 have no count.
+
+R34 builds release 1.3's layouts again on a new machine (identical by
+SHA-1 to R30's) and tries the 'tool:' rows again; only the partition ran
+its complete sign-off run. Its DRC entry is the sign-off command's drc
+with the kit's extra rules on the ECO top, which had not ended with all
+its runs.

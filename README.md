@@ -42,6 +42,12 @@ release runs (runs/r30_release_1_3.rst, section 1). It gave:
 - layouts identical by SHA-1 to R29's (partition cdac3c81..., base top
   e2bf170d..., ECO top 25322c89...).
 
+Run R34 built the same three layouts again, identical by SHA-1, from a
+clean clone on a machine that held none of the earlier builds, and the
+partition's sign-off run gave `SIGNOFF PASS` with R30's figures
+(runs/r34_rebuild_tool_rows.rst). R34 is not a release run: the tops'
+complete and release runs did not run in it.
+
 The bench kills every survivor of release 1.2's release draws except two
 mutants of the partition that are equivalent (specification, section 9):
 the partition's bench catches 28 of 30 and 20 of 20 (control), the top's
@@ -90,15 +96,20 @@ Still open:
 - The sign-off command's drc runs only the kit's main rules at the top
   (`top-extra-rules`, 'tool:'). `make extra-rules` stands in, with
   `pSD.d` and `LU.c1` (both tops) and `LU.a` (base top) listed with their
-  time-outs (runs/r33_extra_rules_complete.rst). The command was not tried
-  again with the extra rules (`make signoff-drc-extra`).
+  time-outs (runs/r33_extra_rules_complete.rst); `LU.a` on the base top
+  then ended clean in R34 on a new stream of the same layout. The command
+  was tried again with the extra rules in R34 (`make signoff-drc-extra`);
+  by 22:20 UTC its main rules and four of its six extra-rule runs had
+  ended with no marker, and the runs with `pSD.d` and with `LU.c1` had not
+  (runs/r34_rebuild_tool_rows.rst).
 - The sign-off IR solver joins each partition's supply pins into one node
-  (`ir-partition-tie`, a fault of the command, tried again in R33 at both
-  tops with the same figures). `make ir-untied` stands in and passes at
+  (`ir-partition-tie`, a fault of the command, tried again in R33 and R34
+  at both tops with the same figures). `make ir-untied` stands in and passes at
   0.555%.
 - `make view-corners` fails on both tops' timing views: the `acq_clk`
   falling-edge minimum clock tree path leaves out the partition's tree in
-  the typical and slow views (run R33, section 6). No setup or hold check
+  the typical and slow views (run R33, section 6; R34's rebuild gives the
+  same values). No setup or hold check
   reads it, and the views are unchanged. It is not one of the own checks
   of `make signoff`.
 - Short beams after an `ACQ_ERROR` beam (review V-1) have no RTL
