@@ -18,8 +18,9 @@ runs of the tops, the release runs and the own checks did not run.
 ========
 
 The clone was made at commit 777a140. That commit changes, against
-release 1.3 (e248d7c), only records, documents, pending reasons and own
-checks that read the build, none of them an input of a flow step. The
+release 1.3 (e248d7c), only records, documents, pending reasons, make
+targets and own checks that read the build (``git diff --stat``), none of
+them an input of a flow step. The
 flow's threads were pinned as in R30: 8 for each level, 4 for the ECO
 stage.
 
@@ -61,7 +62,7 @@ of the lock stood beside the clone; R30 had it and counted 30.
 The sign-off command is version 1.6d, as in R30 and R33.
 
 * ``ir-partition-tie``: ``signoff run signoff/dsc_top.toml --only ir``
-  (20:00 to 20:05 UTC, ``-j 4``) and the same for
+  (19:56 to 20:05 UTC, ``-j 4``) and the same for
   ``dsc_top_background.toml`` (20:13 to 20:22 UTC), each with its own
   ``--out``, gave 0.27148% (VDD) and 0.28556% (VSS) on the base top and
   0.27167% and 0.28574% on the ECO top, R30's and R33's figures. The
