@@ -66,7 +66,12 @@ The sign-off command is version 1.6d, as in R30 and R33.
   ``dsc_top_background.toml`` (20:13 to 20:22 UTC), each with its own
   ``--out``, gave 0.27148% (VDD) and 0.28556% (VSS) on the base top and
   0.27167% and 0.28574% on the ECO top, R30's and R33's figures. The
-  command still ties each partition's supply pins to one node.
+  command still ties each partition's supply pins to one node. The
+  stand-in, ``make ir-untied IR_UNTIED_TOP_POWER=build/signoff/dsc_top.ir/power/instances.tsv``
+  (22:33 to 22:42 UTC), read the power of that run and of the partition's
+  sign-off run and gave ``IR UNTIED PASS``: 0.5544% (VDD) and 0.4917%
+  (VSS) untied, 0.2715% and 0.2856% tied, at 156.402 mW, the figures of
+  R25 and R26.
 * ``top-extra-rules``: ``make signoff-drc-extra JOBS=8`` ran the
   command's drc on the ECO top with ``extra_rules = true`` in a copy of
   its configuration, from 20:08 UTC. Section 2.1 gives its course.
