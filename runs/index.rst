@@ -136,5 +136,5 @@ have no count.
 R34 builds release 1.3's layouts again on a new machine (identical by
 SHA-1 to R30's) and tries the 'tool:' rows again; only the partition ran
 its complete sign-off run. Its DRC entry is the sign-off command's drc
-with the kit's extra rules on the ECO top, which had not ended with all
-its runs.
+with the kit's extra rules on the ECO top, which was stopped after
+3 h 35 min without a verdict, two of its runs not ended.

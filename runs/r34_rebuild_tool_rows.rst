@@ -102,7 +102,13 @@ extra0      179 rule outputs, ``pSD.d`` among them      running     -
 extra4      ``LU.c``, ``LU.c1``                         running     -
 ==========  ==========================================  ==========  =======
 
-The run was still going at 22:20 UTC.
+Nothing changed after 22:20 UTC: at 23:43 UTC, 3 h 35 min after the run
+began, ``extra0`` and ``extra4`` had run 3 h 18 min each without ending,
+and the run was stopped there by hand (``make`` exit 143), so that the
+day's work could be closed. The command printed no verdict and wrote no
+report. The row ``top-extra-rules`` therefore stays 'tool:': the
+command's drc did not end with the extra rules on the ECO top, as in
+R12, although every one of its runs that did end gave no marker.
 
 
 3  Timing views
@@ -147,7 +153,11 @@ the base top, ``pSD.d`` and ``LU.c1`` stay listed with their time-outs.
 ===================
 
 * The complete sign-off runs of both tops, the release runs, the own
-  checks and ``make handoff``.
+  checks other than view-corners, view-latency and ir-untied, and ``make
+  handoff``.
 * ``pSD.d`` and ``LU.c1`` on either top: R33's attempts of up to four
   hours in deep mode had not ended, and no longer run fits beside the
   sign-off drc in one working day.
+* The command's drc with the extra rules did not end (section 2.1): the
+  runs with ``pSD.d`` among 179 rule outputs and with ``LU.c`` and
+  ``LU.c1`` were stopped after 3 h 18 min.

@@ -99,8 +99,9 @@ Still open:
   time-outs (runs/r33_extra_rules_complete.rst); `LU.a` on the base top
   then ended clean in R34 on a new stream of the same layout. The command
   was tried again with the extra rules in R34 (`make signoff-drc-extra`);
-  by 22:20 UTC its main rules and four of its six extra-rule runs had
-  ended with no marker, and the runs with `pSD.d` and with `LU.c1` had not
+  its main rules and four of its six extra-rule runs ended with no
+  marker, but the runs with `pSD.d` and with `LU.c1` had not ended after
+  3 h 18 min, and the run was stopped without a verdict
   (runs/r34_rebuild_tool_rows.rst).
 - The sign-off IR solver joins each partition's supply pins into one node
   (`ir-partition-tie`, a fault of the command, tried again in R33 and R34
