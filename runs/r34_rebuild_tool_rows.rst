@@ -102,11 +102,12 @@ extra0      179 rule outputs, ``pSD.d`` among them      running     -
 extra4      ``LU.c``, ``LU.c1``                         running     -
 ==========  ==========================================  ==========  =======
 
-Nothing changed after 22:20 UTC: at 23:43 UTC, 3 h 35 min after the run
-began, ``extra0`` and ``extra4`` had run 3 h 18 min each without ending,
+At 23:43 UTC, 3 h 35 min after the run began, the run folder held the
+same seven marker files, none with an item, and ``extra0`` and
+``extra4`` had run 3 h 18 min each without ending,
 and the run was stopped there by hand (``make`` exit 143), so that the
-day's work could be closed. The command printed no verdict and wrote no
-report. The row ``top-extra-rules`` therefore stays 'tool:': the
+day's work could be closed. The command printed no verdict and its run
+folder holds no ``report.json``. The row ``top-extra-rules`` therefore stays 'tool:': the
 command's drc did not end with the extra rules on the ECO top, as in
 R12, although every one of its runs that did end gave no marker.
 

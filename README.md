@@ -106,7 +106,7 @@ Still open:
 - The sign-off IR solver joins each partition's supply pins into one node
   (`ir-partition-tie`, a fault of the command, tried again in R33 and R34
   at both tops with the same figures). `make ir-untied` stands in and passes at
-  0.555%.
+  0.555% (R30's own checks; 0.5544% on R34's rebuild).
 - `make view-corners` fails on both tops' timing views: the `acq_clk`
   falling-edge minimum clock tree path leaves out the partition's tree in
   the typical and slow views (run R33, section 6; R34's rebuild gives the
