@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 8
 
 .PHONY: all ci ci-function ci-flow vectors check-vectors model-test bench bench-partition \
-        bench-top bench-background coverage-mutants early-partition early-top signoff signoff-partition \
+        bench-top coverage-mutants early-partition early-top signoff signoff-partition \
         signoff-top signoff-own-checks release-signoff release-signoff-partition \
         release-signoff-top signoff-drc-extra own-checks ir-total ir-total-bad ir-untied \
         ir-untied-bad handoff clean
@@ -37,10 +37,6 @@ bench-top:
 bench-partition:
 	$(SIGNOFF) run signoff/dsc_partition.toml -j $(JOBS) --only lock,design,bench --out build/signoff/dsc_partition.bench
 
-# The background-level change's bench, on the patched copy of the sources
-bench-background: eco-background-sources
-	$(SIGNOFF) run signoff/dsc_top_background.toml -j $(JOBS) --only lock,design,bench --out build/signoff/dsc_top_background.bench
-
 coverage-mutants:
 	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) --only coverage,mutants --out build/signoff/dsc_top.mutants
 	$(SIGNOFF) run signoff/dsc_partition.toml -j $(JOBS) --only coverage,mutants --out build/signoff/dsc_partition.mutants
@@ -56,8 +52,6 @@ coverage-mutants:
 # ----------------------------------------------------------------------------
 include tests/own.mk
 include tests/drc/extra.mk
-include eco/background/background.mk
--include eco/background/eco.mk
 -include flow/flat.mk
 
 # ----------------------------------------------------------------------------
@@ -79,7 +73,7 @@ ci: ci-function ci-flow
 
 ci-function: check-vectors model-test xcheck xcheck-bad eco-cap-report eco-cap-report-bad \
              short-beam short-beam-bad view-corners-bad extra-rules-join-bad \
-             bench bench-background coverage-mutants
+             bench coverage-mutants
 
 ci-flow: partition-place early-partition check-floorplan top-netlist early-top
 
@@ -88,10 +82,7 @@ ci-flow: partition-place early-partition check-floorplan top-netlist early-top
 # ----------------------------------------------------------------------------
 # Run as 'make -k signoff' to see every failure in one pass. With -j3 the
 # partition's sign-off runs beside the top's flow, and the own checks after
-# both sign-off runs, so that they read the sign-off extractions. The
-# background-level ECO (eco/background/eco.mk) starts from the base top's
-# routed database, beside the base top's sign-off run; its own sign-off run
-# and checks follow those of the base. The flow's
+# both sign-off runs, so that they read the sign-off extractions. The flow's
 # thread counts (PARTITION_CORES, TOP_CORES) stay pinned at 8, since only
 # then does a build repeat exactly. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
@@ -99,7 +90,7 @@ PARTITION_FINAL = build/dsc_partition/results/ihp-sg13g2/dsc_partition/base
 TOP_FINAL       = build/dsc_top/results/ihp-sg13g2/dsc_top/base
 SIGNOFF_FLAGS  ?=
 
-signoff: signoff-partition signoff-top signoff-own-checks signoff-background signoff-background-checks
+signoff: signoff-partition signoff-top signoff-own-checks
 
 signoff-partition: partition-signoff
 
@@ -109,11 +100,10 @@ signoff-top: partition-abstract top-all signoff-partition
 	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dsc_top
 
 # The release bars on a build that make signoff has finished, each run in a
-# folder of its own. With -j2 the partition's run goes beside the top's, and
-# the ECO top follows the top alone, since two top runs side by side ran out
-# of memory in run R22. No flow stage runs here.
+# folder of its own. With -j2 the partition's run goes beside the top's.
+# Two top runs side by side ran out of memory in run R22. No flow stage runs
+# here.
 release-signoff: release-signoff-partition release-signoff-top
-	$(MAKE) --no-print-directory release-signoff-background
 
 release-signoff-partition:
 	$(SIGNOFF) run signoff/dsc_partition.toml -j $(JOBS) --release --out build/signoff/dsc_partition.release
@@ -121,16 +111,16 @@ release-signoff-partition:
 release-signoff-top:
 	$(SIGNOFF) run signoff/dsc_top.toml -j $(JOBS) --release --out build/signoff/dsc_top.release
 
-# The command's drc with the kit's extra rules on the ECO top, from a copy of
+# The command's drc with the kit's extra rules on the top, from a copy of
 # its configuration with decks.extra_rules set (pending row top-extra-rules).
 # It reads the partition as a black box, as every top run does.
-SIGNOFF_EXTRA_CONFIG = build/signoff/dsc_top_background_extra.toml
+SIGNOFF_EXTRA_CONFIG = build/signoff/dsc_top_extra.toml
 
 signoff-drc-extra:
 	mkdir -p $(dir $(SIGNOFF_EXTRA_CONFIG))
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/dsc_top_background.toml >$(SIGNOFF_EXTRA_CONFIG)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/dsc_top.toml >$(SIGNOFF_EXTRA_CONFIG)
 	grep -q '^extra_rules = true$$' $(SIGNOFF_EXTRA_CONFIG)
-	$(SIGNOFF) run $(SIGNOFF_EXTRA_CONFIG) --only drc -j $(JOBS) --out build/signoff/dsc_top_background.extra_drc
+	$(SIGNOFF) run $(SIGNOFF_EXTRA_CONFIG) --only drc -j $(JOBS) --out build/signoff/dsc_top.extra_drc
 
 signoff-own-checks: signoff-partition signoff-top
 	$(MAKE) --no-print-directory own-checks
@@ -231,7 +221,7 @@ ir-untied-bad:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # 'make handoff' builds both levels and collects their views and reports in
-# $(HANDOFF), and the background-level ECO's in $(HANDOFF)/background.
+# $(HANDOFF).
 # 'make handoff-collect' only reads finished results.
 include flow/handoff.mk
 

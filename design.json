@@ -81,7 +81,13 @@
       "tests/cases/limits_frame.hex",
       "tests/cases/limits_tables.hex",
       "tests/cases/limits_geometry.hex",
-      "tests/cases/limits_expect.hex"
+      "tests/cases/limits_expect.hex",
+      "tests/cases/background_first_expect.hex",
+      "tests/cases/background_first_geometry.hex",
+      "tests/cases/background_first_level.hex",
+      "tests/cases/background_second_expect.hex",
+      "tests/cases/background_second_geometry.hex",
+      "tests/cases/background_second_level.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -94,7 +100,9 @@
       "+test=reset_ring",
       "+test=ring",
       "+test=sector",
-      "+test=limits"
+      "+test=limits",
+      "+test=background",
+      "+test=background_reset"
     ]
   },
   "spec": "doc/specification.rst",

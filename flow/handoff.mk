@@ -24,12 +24,9 @@ HANDOFF_CORNERS = slow typ fast
 # Entry
 # ----------------------------------------------------------------------------
 # The build targets rerun the flow's extraction and views, so the
-# collection is a target of its own that only reads finished results. The
-# background-level ECO's top follows in $(HANDOFF)/background
-# (eco/background/eco.mk).
+# collection is a target of its own that only reads finished results.
 handoff: partition-abstract top-all
 	$(MAKE) --no-print-directory handoff-collect HANDOFF=$(HANDOFF)
-	$(MAKE) --no-print-directory handoff-background HANDOFF=$(HANDOFF)
 
 # A flat check that fails still leaves its report, so the manifest is
 # written first and the verdicts fail the target after it.

@@ -88,7 +88,7 @@ top-extract: top-finish
 	$(MAKE) --no-print-directory -f Makefile $(TOP_RESULTS)/6_final_slow.spef
 
 # LEF and Liberty of the top for chip integration, one session a corner.
-# Argument: the flow's make of the work area (also the background ECO's).
+# Argument: the flow's make of the work area.
 top_abstract = for corner in fast typ slow; do \
                  $(1) run RUN_SCRIPT=flow/top/abstract.tcl \
                    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner || exit 1; \

@@ -74,13 +74,15 @@ class Geometry:
     range_scale: int
     angle_start: int
     beam_scale:  int
+    background:  int = 0
 
     def __post_init__(self):
         for name, low, high in (("apex_x", -2048, 2047),
                                 ("apex_y", -2048, 2047),
                                 ("range_scale", 0, 65535),
                                 ("angle_start", -32768, 32767),
-                                ("beam_scale", 0, 65535)):
+                                ("beam_scale", 0, 65535),
+                                ("background", 0, 65535)):
             value = getattr(self, name)
             if not low <= value <= high:
                 raise ValueError(f"{name} = {value} outside {low}..{high}")
@@ -94,12 +96,13 @@ class Geometry:
                 self.beam_scale]
 
     @classmethod
-    def from_registers(cls, words):
+    def from_registers(cls, words, background=0):
         return cls(apex_x=sign_extend(words[0], 12),
                    apex_y=sign_extend(words[1], 12),
                    range_scale=words[2] & 0xFFFF,
                    angle_start=sign_extend(words[3], 16),
-                   beam_scale=words[4] & 0xFFFF)
+                   beam_scale=words[4] & 0xFFFF,
+                   background=background & 0xFFFF)
 
 
 # ----------------------------------------------------------------------------
@@ -359,12 +362,12 @@ def partition_partials(images, requests):
     return partials
 
 
-def final_sum(partials, in_sector):
+def final_sum(partials, in_sector, background=0):
     total = partials.sum(axis=0)
     require_width(total, SUM_WIDTH, "partial sum")
     rounded = (total + 2) >> 2
     pixel = np.clip(rounded, 0, PIXEL_MAX)
-    pixel = np.where(in_sector, pixel, 0)
+    pixel = np.where(in_sector, pixel, background)
     return total, rounded, pixel.astype(np.uint16)
 
 
@@ -406,6 +409,6 @@ def convert(frame, range_table, lateral_table, geometry, iterations=CORDIC_ITERA
     mapping = map_pixels(geometry, x, y, iterations)
     requests = form_requests(mapping, range_table, lateral_table)
     partials = partition_partials(bank_images(frame), requests)
-    total, rounded, pixels = final_sum(partials, mapping.in_sector)
+    total, rounded, pixels = final_sum(partials, mapping.in_sector, geometry.background)
     return Result(mapping=mapping, requests=requests, partials=partials,
                   total=total, rounded=rounded, pixels=pixels)

@@ -81,6 +81,7 @@ class Case:
     frame:       object
     seed:        int
     full_sector: bool = False
+    level_file:  bool = False
 
 
 # The virus apex sits 300 lines above the display. Its farthest corner (984 px)
@@ -97,6 +98,17 @@ CASES = [
     Case("update", model.Geometry(  360,  -150,  3600, -5461, 12192), "virus",  "virus",  random_frame,  0x5EED0001),
     Case("sector", model.Geometry(  400,    10, 19514, -17294, 5418), "sector", "sector", sector_frame,  0x5EED0002),
     Case("limits", model.Geometry(-2048, -2048,   750,  7282, 65535), "limits", "limits", extreme_frame, 0x5EED0005),
+]
+
+# Two frames of the sector case's geometry and data with different
+# background levels, for back-to-back frames. Pixel (0, 0) lies on the apex
+# row and line 599 beyond the far range end, so both ends of a frame are out
+# of sector. The levels are complements, so every bit changes between them.
+BACKGROUND_CASES = [
+    Case("background_first",  model.Geometry(400, 10, 19514, -17294, 5418, 0x1234), "sector", "sector",
+         sector_frame, 0x5EED0002, level_file=True),
+    Case("background_second", model.Geometry(400, 10, 19514, -17294, 5418, 0xEDCB), "sector", "sector",
+         sector_frame, 0x5EED0002, level_file=True),
 ]
 
 
@@ -122,7 +134,7 @@ def generate(iterations):
     kernel = model.default_kernel()
     words = model.table_words(kernel)
 
-    for case in CASES:
+    for case in CASES + BACKGROUND_CASES:
         frame = case.frame(case.seed)
         geometry = case.geometry
         result = model.convert(frame, kernel, kernel, geometry, iterations)
@@ -152,6 +164,11 @@ def generate(iterations):
              f"Values {geometry.apex_x}, {geometry.apex_y}, {geometry.range_scale}, "
              f"{geometry.angle_start}, {geometry.beam_scale}"],
             registers, 4)
+
+        if case.level_file:
+            files[f"{case.name}_level.hex"] = file_text(
+                [f"BACKGROUND for {case.name}: {geometry.background}"],
+                [geometry.background], 4)
 
         files[f"{case.name}_expect.hex"] = file_text(
             [f"Expected pixels for {case.name}: pixel (x, y) on line y*800 + x",

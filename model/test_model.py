@@ -202,6 +202,20 @@ def test_out_of_sector_is_zero(kernel):
     assert (np.abs(result.pixels[interior].astype(int) - 50000) <= 1).all()
 
 
+def test_out_of_sector_takes_background(kernel):
+    frame = np.full((model.BEAMS, model.SAMPLES), 50000)
+    plain = model.convert(frame, kernel, kernel, SECTOR)
+    level = model.Geometry(SECTOR.apex_x, SECTOR.apex_y, SECTOR.range_scale,
+                           SECTOR.angle_start, SECTOR.beam_scale, background=0x1234)
+    result = model.convert(frame, kernel, kernel, level)
+    outside = ~result.mapping.in_sector
+    assert (result.pixels[outside] == 0x1234).all()
+    assert (result.pixels[~outside] == plain.pixels[~outside]).all()
+    assert (result.partials == plain.partials).all()
+    with pytest.raises(ValueError):
+        model.Geometry(0, 0, 0, 0, 0, background=65536)
+
+
 def test_virus_geometry_fills_display(kernel):
     mapping = model.map_pixels(VIRUS, *model.display_pixels())
     assert mapping.in_sector.all()

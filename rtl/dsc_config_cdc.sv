@@ -39,6 +39,7 @@ module dsc_config_cdc (
     output logic        [15:0] range_scale,
     output logic signed [15:0] angle_start,
     output logic        [15:0] beam_scale,
+    output logic        [15:0] background,
     output logic               table_write,
     output logic               table_select,
     output logic        [5:0]  table_phase,
@@ -57,6 +58,7 @@ module dsc_config_cdc (
     localparam logic [7:0] ADDR_RANGE_SCALE = 8'h12;
     localparam logic [7:0] ADDR_ANGLE_START = 8'h13;
     localparam logic [7:0] ADDR_BEAM_SCALE  = 8'h14;
+    localparam logic [7:0] ADDR_BACKGROUND  = 8'h15;
     localparam logic [7:0] ADDR_COMMIT      = 8'h1F;
 
     logic        req;
@@ -157,7 +159,7 @@ module dsc_config_cdc (
     assign perform          = req_sync != ack && transfer_tag == req_sync && pix_running;
     assign perform_register = perform && transfer_kind == KIND_REGISTER;
     assign perform_table    = perform && transfer_kind == KIND_TABLE;
-    assign perform_geometry = perform_register && transfer_addr >= ADDR_APEX_X && transfer_addr <= ADDR_BEAM_SCALE;
+    assign perform_geometry = perform_register && transfer_addr >= ADDR_APEX_X && transfer_addr <= ADDR_BACKGROUND;
     assign table_accepted   = perform_table && idle;
 
     // A transfer in flight when the pixel domain enters reset is still
@@ -207,6 +209,7 @@ module dsc_config_cdc (
     logic        [15:0] pending_range_scale;
     logic signed [15:0] pending_angle_start;
     logic        [15:0] pending_beam_scale;
+    logic        [15:0] pending_background;
 
     logic               pending_clock_enable;
 
@@ -230,6 +233,7 @@ module dsc_config_cdc (
             pending_range_scale <= '0;
             pending_angle_start <= '0;
             pending_beam_scale  <= '0;
+            pending_background  <= '0;
         end else if (perform_geometry) begin
             if (transfer_addr == ADDR_APEX_X) begin
                 pending_apex_x <= transfer_data[11:0];
@@ -245,6 +249,9 @@ module dsc_config_cdc (
             end
             if (transfer_addr == ADDR_BEAM_SCALE) begin
                 pending_beam_scale <= transfer_data[15:0];
+            end
+            if (transfer_addr == ADDR_BACKGROUND) begin
+                pending_background <= transfer_data[15:0];
             end
         end
     end
@@ -272,12 +279,14 @@ module dsc_config_cdc (
             range_scale <= '0;
             angle_start <= '0;
             beam_scale  <= '0;
+            background  <= '0;
         end else if (apply_commit) begin
             apex_x      <= pending_apex_x;
             apex_y      <= pending_apex_y;
             range_scale <= pending_range_scale;
             angle_start <= pending_angle_start;
             beam_scale  <= pending_beam_scale;
+            background  <= pending_background;
         end
     end
 

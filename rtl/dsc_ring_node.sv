@@ -52,6 +52,7 @@ module dsc_ring_node (
     localparam logic [7:0] ADDR_RANGE_SCALE = 8'h12;
     localparam logic [7:0] ADDR_ANGLE_START = 8'h13;
     localparam logic [7:0] ADDR_BEAM_SCALE  = 8'h14;
+    localparam logic [7:0] ADDR_BACKGROUND  = 8'h15;
     localparam logic [7:0] ADDR_COMMIT      = 8'h1F;
 
     localparam logic [15:0] ID_VALUE = 16'hD5C0;
@@ -152,6 +153,7 @@ module dsc_ring_node (
             ADDR_RANGE_SCALE,
             ADDR_ANGLE_START,
             ADDR_BEAM_SCALE,
+            ADDR_BACKGROUND,
             ADDR_COMMIT: addr_pixel = 1'b1;
             default:     addr_pixel = 1'b0;
         endcase
@@ -203,6 +205,7 @@ module dsc_ring_node (
     logic        [15:0] range_scale_copy;
     logic        [15:0] angle_start_copy;
     logic        [15:0] beam_scale_copy;
+    logic        [15:0] background_copy;
     logic               copy_clock_enable;
 
     // The gate opens during reset as well, so the copies are cleared even
@@ -227,6 +230,7 @@ module dsc_ring_node (
             range_scale_copy <= '0;
             angle_start_copy <= '0;
             beam_scale_copy  <= '0;
+            background_copy  <= '0;
         end else if (copy_update) begin
             case (transfer_addr)
                 ADDR_CONTROL:     control_copy     <= transfer_value[0];
@@ -235,6 +239,7 @@ module dsc_ring_node (
                 ADDR_RANGE_SCALE: range_scale_copy <= transfer_value[15:0];
                 ADDR_ANGLE_START: angle_start_copy <= transfer_value[15:0];
                 ADDR_BEAM_SCALE:  beam_scale_copy  <= transfer_value[15:0];
+                ADDR_BACKGROUND:  background_copy  <= transfer_value[15:0];
                 default:          ;
             endcase
         end
@@ -298,6 +303,7 @@ module dsc_ring_node (
             ADDR_RANGE_SCALE: read_value = range_scale_copy;
             ADDR_ANGLE_START: read_value = angle_start_copy;
             ADDR_BEAM_SCALE:  read_value = beam_scale_copy;
+            ADDR_BACKGROUND:  read_value = background_copy;
             default:          read_value = 16'd0;
         endcase
     end

@@ -10,6 +10,7 @@ module dsc_sum (
     input  logic        in_eol,
     input  logic        in_in_sector,
     input  logic [91:0] partial_data,
+    input  logic [15:0] background,
     output logic        out_valid,
     output logic        out_sof,
     output logic        out_eol,
@@ -69,6 +70,24 @@ module dsc_sum (
     end
 
     // ------------------------------------------------------------------------
+    // Frame background, edge 9
+    // ------------------------------------------------------------------------
+
+    // The copy is loaded while the first pixel of a frame is in the last but
+    // one marker stage, so it changes on exactly the edge on which that pixel
+    // reaches the output select. Loading it any earlier gives the last pixels
+    // of the previous frame the new level when frames run back to back.
+    logic [15:0] frame_background;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_background <= '0;
+        end else if (marker_valid[MARKER_STAGES-2] && marker_sof[MARKER_STAGES-2]) begin
+            frame_background <= background;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Add, round and clamp, edge 10
     // ------------------------------------------------------------------------
 
@@ -91,7 +110,7 @@ module dsc_sum (
             out_valid <= marker_valid[MARKER_STAGES-1];
             out_sof   <= marker_sof[MARKER_STAGES-1];
             out_eol   <= marker_eol[MARKER_STAGES-1];
-            out_pixel <= marker_in_sector[MARKER_STAGES-1] ? clamped : 16'd0;
+            out_pixel <= marker_in_sector[MARKER_STAGES-1] ? clamped : frame_background;
         end
     end
 

@@ -189,6 +189,7 @@ module dsc_top #(
     logic        [15:0] range_scale;
     logic signed [15:0] angle_start;
     logic        [15:0] beam_scale;
+    logic        [15:0] background;
     logic               table_write;
     logic               table_select;
     logic        [5:0]  table_phase;
@@ -230,6 +231,7 @@ module dsc_top #(
         .range_scale           (range_scale),
         .angle_start           (angle_start),
         .beam_scale            (beam_scale),
+        .background            (background),
         .table_write           (table_write),
         .table_select          (table_select),
         .table_phase           (table_phase),
@@ -538,6 +540,7 @@ module dsc_top #(
         .in_eol       (request_eol),
         .in_in_sector (request_in_sector),
         .partial_data (partial_data),
+        .background   (background),
         .out_valid    (sum_valid),
         .out_sof      (sum_sof),
         .out_eol      (sum_eol),
