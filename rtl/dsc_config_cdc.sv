@@ -79,20 +79,20 @@ module dsc_config_cdc (
 
     // A ring reset returns the request toggle to 0, which the pixel side can
     // see as one more toggle. The tag holds the toggle value of the last launch
-    // and is reset to 1, so that falling edge never matches it and no earlier
-    // write is carried out twice. The rest of the payload has no reset.
+    // and that falling edge never matches it, because a request at 1 has a tag
+    // at 1. The tag and the rest of the payload have no reset, so a ring reset
+    // never changes a value that the pixel side compares while it decides.
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            req          <= 1'b0;
-            transfer_tag <= 1'b1;
+            req <= 1'b0;
         end else if (launch) begin
-            req          <= !req;
-            transfer_tag <= !req;
+            req <= !req;
         end
     end
 
     always_ff @(posedge ring_clk) begin
         if (launch) begin
+            transfer_tag  <= !req;
             transfer_kind <= launch_kind;
             transfer_addr <= launch_addr;
             transfer_data <= launch_data;
@@ -150,25 +150,33 @@ module dsc_config_cdc (
         end
     end
 
+    logic arrived;
     logic perform;
     logic perform_register;
     logic perform_table;
     logic perform_geometry;
     logic table_accepted;
 
-    assign perform          = req_sync != ack && transfer_tag == req_sync && pix_running;
+    assign arrived          = req_sync != ack && transfer_tag == req_sync;
+    assign perform          = arrived && pix_running;
     assign perform_register = perform && transfer_kind == KIND_REGISTER;
     assign perform_table    = perform && transfer_kind == KIND_TABLE;
     assign perform_geometry = perform_register && transfer_addr >= ADDR_APEX_X && transfer_addr <= ADDR_BACKGROUND;
     assign table_accepted   = perform_table && idle;
 
-    // A transfer in flight when the pixel domain enters reset is still
-    // acknowledged, and the cleared verdict reports it as refused.
-    always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-        if (!pix_rst_n) begin
-            verdict <= 1'b0;
-        end else if (perform) begin
-            verdict <= perform_register || table_accepted;
+    // The verdict follows one edge after the acknowledge, from the single
+    // flops that took the decision, and has no reset. A pixel reset that
+    // meets the decision edge therefore gives the same answer to the ring as
+    // to the table port, and a later one cannot rewrite it. A transfer that
+    // arrives in reset is acknowledged with a refusal.
+    logic decided;
+    logic register_done;
+
+    always_ff @(posedge pix_clk) begin
+        decided       <= req_sync != ack;
+        register_done <= perform_register;
+        if (decided) begin
+            verdict <= register_done || table_write;
         end
     end
 
@@ -294,19 +302,16 @@ module dsc_config_cdc (
     // Table write port
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-        if (!pix_rst_n) begin
-            table_write  <= 1'b0;
-            table_select <= 1'b0;
-            table_phase  <= '0;
-            table_data   <= '0;
-        end else begin
-            table_write <= table_accepted;
-            if (table_accepted) begin
-                table_select <= transfer_addr[6];
-                table_phase  <= transfer_addr[5:0];
-                table_data   <= transfer_data;
-            end
+    // No reset, so a pixel reset neither stops a write that the verdict
+    // reports nor moves an SRAM pin between clock edges. The word is taken on
+    // every arrival of a table transfer, so it is whole whenever table_write
+    // is set.
+    always_ff @(posedge pix_clk) begin
+        table_write <= table_accepted;
+        if (arrived && transfer_kind == KIND_TABLE) begin
+            table_select <= transfer_addr[6];
+            table_phase  <= transfer_addr[5:0];
+            table_data   <= transfer_data;
         end
     end
 
@@ -322,17 +327,41 @@ module dsc_config_cdc (
         end
     end
 
+    // The BIST result crosses as two exclusive levels, passed and failed, so
+    // that only one bit changes at a time and the ring never reads a done
+    // without the fail of that run.
+    logic bist_passed;
+    logic bist_failed;
+
+    always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+        if (!pix_rst_n) begin
+            bist_passed <= 1'b0;
+            bist_failed <= 1'b0;
+        end else begin
+            bist_passed <= mbist_done && !mbist_fail;
+            bist_failed <= mbist_done && mbist_fail;
+        end
+    end
+
     logic pix_running_sync;
+    logic idle_sync;
+    logic bist_passed_sync;
+    logic bist_failed_sync;
 
     dsc_sync #(
         .WIDTH (5)
     ) u_pix_status_sync (
         .clk (ring_clk),
-        .d   ({pix_running, idle_reg, commit_pending, mbist_done, mbist_fail}),
-        .q   ({pix_running_sync, idle_status, commit_pending_status, mbist_done_status, mbist_fail_status})
+        .d   ({pix_running, idle_reg, commit_pending, bist_passed, bist_failed}),
+        .q   ({pix_running_sync, idle_sync, commit_pending_status, bist_passed_sync, bist_failed_sync})
     );
 
-    assign pix_reset_status = !pix_running_sync;
+    // IDLE and PIX_RESET change on the same pixel edge, so IDLE is read only
+    // while the synchronised running flag agrees.
+    assign pix_reset_status  = !pix_running_sync;
+    assign idle_status       = idle_sync && pix_running_sync;
+    assign mbist_done_status = bist_passed_sync || bist_failed_sync;
+    assign mbist_fail_status = bist_failed_sync;
 
     dsc_sync #(
         .WIDTH (1)

@@ -6,7 +6,6 @@ module dsc_kernel_table (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        mbist_mode,
-    input  logic        idle,
     input  logic        read_enable,
     input  logic [5:0]  read_range_phase,
     input  logic [5:0]  read_lateral_phase,
@@ -26,11 +25,10 @@ module dsc_kernel_table (
     // Port selection
     // ------------------------------------------------------------------------
 
-    // The crossing accepts a load on the idle flag of the cycle before
-    // table_write, so the gate takes idle one cycle late to reach the same
-    // verdict. A frame that starts meanwhile reads its first coefficients
-    // more than twenty cycles later.
-    logic       idle_at_accept;
+    // The crossing accepts a load only while idle, and its verdict follows
+    // table_write, so every write that table_write starts is carried out. A
+    // frame that starts meanwhile reads its first coefficients more than
+    // twenty cycles later.
     logic       load;
     logic       range_load;
     logic       lateral_load;
@@ -38,15 +36,7 @@ module dsc_kernel_table (
     logic [5:0] lateral_addr;
     logic       bist_enable;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            idle_at_accept <= 1'b0;
-        end else begin
-            idle_at_accept <= idle;
-        end
-    end
-
-    assign load         = table_write && idle_at_accept;
+    assign load         = table_write;
     assign range_load   = load && !table_select;
     assign lateral_load = load && table_select;
     assign range_addr   = range_load ? table_phase : read_range_phase;
@@ -62,7 +52,6 @@ module dsc_kernel_table (
 
     dsc_sram_table u_range_table (
         .clk          (clk),
-        .rst_n        (rst_n),
         .mbist_mode   (mbist_mode),
         .write_enable (range_load),
         .read_enable  (read_enable && !range_load),
@@ -78,7 +67,6 @@ module dsc_kernel_table (
 
     dsc_sram_table u_lateral_table (
         .clk          (clk),
-        .rst_n        (rst_n),
         .mbist_mode   (mbist_mode),
         .write_enable (lateral_load),
         .read_enable  (read_enable && !lateral_load),

@@ -172,36 +172,23 @@ module dsc_mbist
     assign fifo_in_range  = address[9] == 1'b0;
     assign table_in_range = address[9:6] == 4'd0;
 
-    always_ff @(posedge bist_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bist_write       <= 1'b0;
-            bist_read        <= 1'b0;
-            bist_addr        <= '0;
-            bist_checker     <= 1'b0;
-            bist_invert      <= 1'b0;
-            fifo_bist_write  <= 1'b0;
-            fifo_bist_read   <= 1'b0;
-            fifo_bist_addr   <= '0;
-            fifo_bist_data   <= '0;
-            table_bist_write <= 1'b0;
-            table_bist_read  <= 1'b0;
-            table_bist_addr  <= '0;
-            table_bist_data  <= '0;
-        end else begin
-            bist_write       <= running && op_write;
-            bist_read        <= running && !op_write;
-            bist_addr        <= address;
-            bist_checker     <= background;
-            bist_invert      <= op_invert;
-            fifo_bist_write  <= running && op_write && fifo_in_range;
-            fifo_bist_read   <= running && !op_write && fifo_in_range;
-            fifo_bist_addr   <= address[8:0];
-            fifo_bist_data   <= op_pattern[31:0];
-            table_bist_write <= running && op_write && table_in_range;
-            table_bist_read  <= running && !op_write && table_in_range;
-            table_bist_addr  <= address[5:0];
-            table_bist_data  <= op_pattern;
-        end
+    // The operation registers drive SRAM pins, so they have no asynchronous
+    // reset. The gate is open in reset, where the sequence is held in its
+    // start state and these registers load an idle operation.
+    always_ff @(posedge bist_clk) begin
+        bist_write       <= running && op_write;
+        bist_read        <= running && !op_write;
+        bist_addr        <= address;
+        bist_checker     <= background;
+        bist_invert      <= op_invert;
+        fifo_bist_write  <= running && op_write && fifo_in_range;
+        fifo_bist_read   <= running && !op_write && fifo_in_range;
+        fifo_bist_addr   <= address[8:0];
+        fifo_bist_data   <= op_pattern[31:0];
+        table_bist_write <= running && op_write && table_in_range;
+        table_bist_read  <= running && !op_write && table_in_range;
+        table_bist_addr  <= address[5:0];
+        table_bist_data  <= op_pattern;
     end
 
     // ------------------------------------------------------------------------

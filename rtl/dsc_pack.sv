@@ -106,14 +106,20 @@ module dsc_pack
     // edges after the write.
     always_ff @(posedge acq_clk or negedge acq_rst_n) begin
       if (!acq_rst_n) begin
-        step         <= STEP_IDLE;
-        write_flag   <= 1'b0;
-        write_strobe <= 1'b0;
+        step       <= STEP_IDLE;
+        write_flag <= 1'b0;
       end else begin
-        step         <= step_next;
-        write_flag   <= (step_next != STEP_IDLE);
-        write_strobe <= (step_next == STEP_WRITE);
+        step       <= step_next;
+        write_flag <= (step_next != STEP_IDLE);
       end
+    end
+
+    // The strobe is the bank's write enable and has no asynchronous reset,
+    // so an acquisition reset never moves it between clock edges. A write
+    // that it has started is carried out whole, and the idle step clears it
+    // on the next edge.
+    always_ff @(posedge acq_clk) begin
+      write_strobe <= (step_next == STEP_WRITE);
     end
 
     assign bank_write_enable[bank] = write_strobe;

@@ -46,6 +46,7 @@ module dsc_partition
   logic                                  bist_clk;
 
   logic                                  req_valid_e1;
+  logic                                  read_enable_e1;
   logic [BANKS-1:0][BANK_ADDR_WIDTH-1:0] req_addr_e1;
   logic [BANKS-1:0]                      req_half_e1;
   logic [BANKS-1:0][COEF_WIDTH-1:0]      req_range_coef_e1;
@@ -109,16 +110,22 @@ module dsc_partition
   // Partition input registers
   // --------------------------------------------------------------------------
 
+  // The bank read enable and addresses have no asynchronous reset, so a
+  // pixel reset ends a read only at a clock edge. The pipeline takes its
+  // valid from a copy that the reset clears.
+  always_ff @(posedge pix_clk) begin
+    read_enable_e1 <= req_valid;
+    req_addr_e1    <= req_addr;
+  end
+
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       req_valid_e1        <= 1'b0;
-      req_addr_e1         <= '0;
       req_half_e1         <= '0;
       req_range_coef_e1   <= '0;
       req_lateral_coef_e1 <= '0;
     end else begin
       req_valid_e1        <= req_valid;
-      req_addr_e1         <= req_addr;
       req_half_e1         <= req_half;
       req_range_coef_e1   <= req_range_coef;
       req_lateral_coef_e1 <= req_lateral_coef;
@@ -140,28 +147,26 @@ module dsc_partition
   end
 
   // The BIST registers and compare run only in BIST mode. mbist_mode is
-  // static, so it can gate their clock directly.
+  // static, so it can gate their clock directly. The gate also opens in
+  // reset, because the BIST registers drive the bank pins and have no
+  // asynchronous reset: they load the controller's cleared operation there.
+  logic bist_clock_enable;
+
+  assign bist_clock_enable = mbist_mode || !pix_reset_n;
+
   dsc_clock_gate u_bist_gate (
     .clk         (pix_clk),
-    .enable      (mbist_mode),
+    .enable      (bist_clock_enable),
     .test_enable (test_enable),
     .gated_clk   (bist_clk)
   );
 
-  always_ff @(posedge bist_clk or negedge pix_reset_n) begin
-    if (!pix_reset_n) begin
-      bist_write_e1   <= 1'b0;
-      bist_read_e1    <= 1'b0;
-      bist_addr_e1    <= '0;
-      bist_checker_e1 <= 1'b0;
-      bist_invert_e1  <= 1'b0;
-    end else begin
-      bist_write_e1   <= bist_write;
-      bist_read_e1    <= bist_read;
-      bist_addr_e1    <= bist_addr;
-      bist_checker_e1 <= bist_checker;
-      bist_invert_e1  <= bist_invert;
-    end
+  always_ff @(posedge bist_clk) begin
+    bist_write_e1   <= bist_write;
+    bist_read_e1    <= bist_read;
+    bist_addr_e1    <= bist_addr;
+    bist_checker_e1 <= bist_checker;
+    bist_invert_e1  <= bist_invert;
   end
 
   // --------------------------------------------------------------------------
@@ -192,13 +197,11 @@ module dsc_partition
 
   dsc_sram_bank u_bank0 (
     .write_clk    (acq_clk),
-    .write_rst_n  (acq_reset_n),
     .write_enable (bank_write_enable[0]),
     .write_addr   (bank_write_addr[0]),
     .write_data   (bank_write_data[0]),
     .read_clk     (pix_clk),
-    .read_rst_n   (pix_reset_n),
-    .read_enable  (req_valid_e1),
+    .read_enable  (read_enable_e1),
     .read_addr    (req_addr_e1[0]),
     .read_data    (bank_read_data[0]),
     .mbist_mode   (mbist_mode),
@@ -210,13 +213,11 @@ module dsc_partition
 
   dsc_sram_bank u_bank1 (
     .write_clk    (acq_clk),
-    .write_rst_n  (acq_reset_n),
     .write_enable (bank_write_enable[1]),
     .write_addr   (bank_write_addr[1]),
     .write_data   (bank_write_data[1]),
     .read_clk     (pix_clk),
-    .read_rst_n   (pix_reset_n),
-    .read_enable  (req_valid_e1),
+    .read_enable  (read_enable_e1),
     .read_addr    (req_addr_e1[1]),
     .read_data    (bank_read_data[1]),
     .mbist_mode   (mbist_mode),
@@ -228,13 +229,11 @@ module dsc_partition
 
   dsc_sram_bank u_bank2 (
     .write_clk    (acq_clk),
-    .write_rst_n  (acq_reset_n),
     .write_enable (bank_write_enable[2]),
     .write_addr   (bank_write_addr[2]),
     .write_data   (bank_write_data[2]),
     .read_clk     (pix_clk),
-    .read_rst_n   (pix_reset_n),
-    .read_enable  (req_valid_e1),
+    .read_enable  (read_enable_e1),
     .read_addr    (req_addr_e1[2]),
     .read_data    (bank_read_data[2]),
     .mbist_mode   (mbist_mode),
@@ -246,13 +245,11 @@ module dsc_partition
 
   dsc_sram_bank u_bank3 (
     .write_clk    (acq_clk),
-    .write_rst_n  (acq_reset_n),
     .write_enable (bank_write_enable[3]),
     .write_addr   (bank_write_addr[3]),
     .write_data   (bank_write_data[3]),
     .read_clk     (pix_clk),
-    .read_rst_n   (pix_reset_n),
-    .read_enable  (req_valid_e1),
+    .read_enable  (read_enable_e1),
     .read_addr    (req_addr_e1[3]),
     .read_data    (bank_read_data[3]),
     .mbist_mode   (mbist_mode),

@@ -5,13 +5,11 @@
 
 module dsc_sram_bank (
   input  logic        write_clk,
-  input  logic        write_rst_n,
   input  logic        write_enable,
   input  logic [9:0]  write_addr,
   input  logic [31:0] write_data,
 
   input  logic        read_clk,
-  input  logic        read_rst_n,
   input  logic        read_enable,
   input  logic [9:0]  read_addr,
   output logic [31:0] read_data,
@@ -23,23 +21,15 @@ module dsc_sram_bank (
   input  logic [31:0] bist_din
 );
 
-  logic        write_men;
-  logic        read_men;
-  logic        bist_write_men;
-  logic        bist_read_men;
   logic [31:0] unused_write_port_data;
 
-  // Memory enables held low in reset
-  assign write_men = write_enable & write_rst_n;
-  assign read_men  = read_enable & read_rst_n;
-
-  // Both BIST ports are clocked by read_clk, so read_rst_n holds them.
-  assign bist_write_men = bist_write & read_rst_n;
-  assign bist_read_men  = bist_read & read_rst_n;
+  // No reset gates the enables. Each comes from a register without an
+  // asynchronous reset, so it changes only after its port's clock edge and
+  // never inside the macro's setup and hold. Both BIST ports run on read_clk.
 
   RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
     .A_CLK       (write_clk),
-    .A_MEN       (write_men),
+    .A_MEN       (write_enable),
     .A_WEN       (write_enable),
     .A_REN       (1'b0),
     .A_ADDR      (write_addr),
@@ -49,14 +39,14 @@ module dsc_sram_bank (
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (read_clk),
     .A_BIST_EN   (mbist_mode),
-    .A_BIST_MEN  (bist_write_men),
+    .A_BIST_MEN  (bist_write),
     .A_BIST_WEN  (bist_write),
     .A_BIST_REN  (1'b0),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_din),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (read_clk),
-    .B_MEN       (read_men),
+    .B_MEN       (read_enable),
     .B_WEN       (1'b0),
     .B_REN       (read_enable),
     .B_ADDR      (read_addr),
@@ -66,7 +56,7 @@ module dsc_sram_bank (
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (read_clk),
     .B_BIST_EN   (mbist_mode),
-    .B_BIST_MEN  (bist_read_men),
+    .B_BIST_MEN  (bist_read),
     .B_BIST_WEN  (1'b0),
     .B_BIST_REN  (bist_read),
     .B_BIST_ADDR (bist_addr),

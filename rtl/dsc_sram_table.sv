@@ -5,7 +5,6 @@
 
 module dsc_sram_table (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        mbist_mode,
 
   input  logic        write_enable,
@@ -22,11 +21,10 @@ module dsc_sram_table (
 );
 
   logic men;
-  logic bist_men_gated;
 
-  // Memory enables held low in reset
-  assign men            = (write_enable | read_enable) & rst_n;
-  assign bist_men_gated = bist_men & rst_n;
+  // No reset gates the enables. Each comes from a register, so it changes
+  // only after a clock edge and never inside the macro's setup and hold.
+  assign men = write_enable | read_enable;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -40,7 +38,7 @@ module dsc_sram_table (
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (mbist_mode),
-    .A_BIST_MEN  (bist_men_gated),
+    .A_BIST_MEN  (bist_men),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),

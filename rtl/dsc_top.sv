@@ -340,7 +340,6 @@ module dsc_top #(
         .clk                (pix_clk),
         .rst_n              (pix_reset_n),
         .mbist_mode         (mbist_mode),
-        .idle               (idle),
         .read_enable        (index_valid),
         .read_range_phase   (range_phase),
         .read_lateral_phase (beam_phase),

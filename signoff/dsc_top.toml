@@ -32,22 +32,38 @@ sdc  = ["flow/top/bist.sdc"]
 # BIST result the pixel stream's 5 ns.
 [[timing.port]]
 name       = "scan_*"
-modes      = ["func", "bist"]
+modes      = ["func", "bist", "shift"]
 input_pct  = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
 [[timing.port]]
 name      = "mbist_*"
-modes     = ["func", "bist"]
+modes     = ["func", "bist", "shift"]
 output_ns = [0.0, 5.0]
 
-# In shift mode every clock runs at 40 ns and the functional budgets stay as
-# written, so 5 ns is the least of them.
+# In shift mode every clock runs at 40 ns and each interface keeps its
+# functional budget.
 [[timing.port]]
-name      = "*"
+name      = "s_acq_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name      = "m_pix_*"
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name    = "*"
@@ -101,14 +117,13 @@ reason    = "synthesis removes the CORDIC's constant low angle bits and merges b
 # Crossings (interface specification, clocks and crossings)
 # ----------------------------------------------------------------------------
 # Synthesis merges equal registers: the pixel-running flag is kept as
-# u_cordic.g_iteration[3].angle[0], and the idle register as
-# u_kernel_table.idle_at_accept.
+# u_cordic.g_iteration[3].angle[0].
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_acq_in.acq_error", "u_config_cdc.ack", "u_config_cdc.commit_pending",
-          "u_config_cdc.transfer_id", "u_kernel_table.idle_at_accept",
-          "u_mbist.mbist_done", "u_mbist.mbist_fail", "u_cordic.g_iteration[3].angle[0]"]
-reason = "status levels into ring_clk and the request and acknowledge toggles of the configuration handshake each enter a two-flop synchroniser"
+          "u_config_cdc.transfer_id", "u_config_cdc.idle_reg",
+          "u_config_cdc.bist_passed", "u_config_cdc.bist_failed", "u_cordic.g_iteration[3].angle[0]"]
+reason = "status levels into ring_clk and the request and acknowledge toggles of the configuration handshake each enter a two-flop synchroniser; the BIST result crosses as two exclusive levels, so one bit changes at a time"
 
 [[crossing]]
 scheme = "reset"
@@ -120,12 +135,12 @@ reason = "each reset is asserted asynchronously and released through a two-stage
 scheme = "qualified"
 from   = ["u_config_cdc.transfer_tag", "u_config_cdc.transfer_kind",
           "u_config_cdc.transfer_addr", "u_config_cdc.transfer_data"]
-reason = "the configuration payload is held from launch until the acknowledge returns, and pix_clk reads it only after the request toggle has passed its synchroniser"
+reason = "the configuration payload, tag included, has no reset and is held from launch until the acknowledge returns, and pix_clk reads it only after the request toggle has passed its synchroniser"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_cdc.result_done"]
-reason = "the verdict is held once written, and ring_clk reads it only after the acknowledge toggle has passed its synchroniser"
+reason = "the verdict has no reset and is written one pixel cycle after the acknowledge toggles, and ring_clk reads it only after that toggle has passed its synchroniser, at least one ring period later"
 
 # ----------------------------------------------------------------------------
 # Power

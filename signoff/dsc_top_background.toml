@@ -55,22 +55,38 @@ sdc  = ["flow/top/bist.sdc"]
 # BIST result the pixel stream's 5 ns.
 [[timing.port]]
 name       = "scan_*"
-modes      = ["func", "bist"]
+modes      = ["func", "bist", "shift"]
 input_pct  = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
 [[timing.port]]
 name      = "mbist_*"
-modes     = ["func", "bist"]
+modes     = ["func", "bist", "shift"]
 output_ns = [0.0, 5.0]
 
-# In shift mode every clock runs at 40 ns and the functional budgets stay as
-# written, so 5 ns is the least of them.
+# In shift mode every clock runs at 40 ns and each interface keeps its
+# functional budget.
 [[timing.port]]
-name      = "*"
+name      = "s_acq_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name      = "m_pix_*"
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name    = "*"
