@@ -30,17 +30,19 @@ findings, their severity, the fix and the test or run that covers each one.
        switch can give a stray write. Samples were also accepted and lost.
      - serious
      - ``mbist_mode`` changes only with both resets asserted 100 ns before
-       and after. Wrappers hold MEN and BIST_MEN low in their port's reset,
-       and ``s_acq_tready`` is low in BIST mode.
+       and after, with both clocks running. The registers behind the SRAM
+       enables load their idle level on every clock edge in reset, and
+       ``s_acq_tready`` is low in BIST mode.
      - ``test=mbist``
    * - DR-2
      - A ring reset during a table transfer clears address, data and request
        after the pixel side has sampled the request, so a reset or mixed word
        is written.
      - serious
-     - The crossing's payload has no reset, so a ring reset clears only the
-       request toggle, and a tag in the payload keeps that edge from repeating
-       a write. Pixel-side geometry and tables are unchanged by it.
+     - The crossing's payload and its tag have no reset, so a ring reset
+       clears only the request toggle, and the tag keeps that edge from
+       repeating a write. A transfer is carried out whole or not at all, and
+       pixel-side geometry and tables are otherwise unchanged by the reset.
      - ``test=reset_ring``
    * - DR-3
      - Writes to the pixel domain while it is in reset or busy are lost
@@ -88,8 +90,9 @@ findings, their severity, the fix and the test or run that covers each one.
        forwarded in part.
      - moderate
      - Frames are marked by the strobe. After reset or a gap the node waits
-       for the strobe low, and a frame starting within three cycles of
-       release is dropped whole.
+       for the strobe low, so a frame whose first byte comes on one of the
+       first four ``ring_clk`` edges after release (five within the
+       synchroniser's uncertainty) is dropped whole.
      - ``test=reset_ring``
    * - DR-10
      - The partition's reset register becomes a scan flop, so shifting a 0
@@ -253,11 +256,11 @@ table gives these cases.
      - The partition's release draw leaves ``bist_write_e1`` without its
        reset as a survivor.
      - none
-     - None needed. In place it loads 0 on the three BIST clock edges
-       before the partition leaves reset, and the macro reads it only in
-       the bist mode (specification, section 9). At the partition's own
-       ports it is not equivalent.
-     - equivalence argument (specification, section 9);
+     - The register has no reset, like every register that drives a bank
+       pin (specification, section 4.1). It loads the controller's idle
+       operation on the clock edges in reset, and the macro reads it only
+       in the bist mode.
+     - ``test=mbist``, ``test=mbist_fault``;
        ``dsc_partition_tb +test=bist`` at the partition's ports
    * - V-3
      - The partition's release draw leaves

@@ -221,12 +221,12 @@ specification, section 10.1.
 
 ``mbist_mode`` changes only while ``pix_rst_n`` and ``acq_rst_n`` have both
 been asserted for at least 100 ns, and both stay asserted for at least
-100 ns after the change. The rule keeps every SRAM access out of the cycle
-before and after the SRAMs' BIST enables change, since those also switch
-the banks' write clock from ``acq_clk`` to ``pix_clk``. ``scan_enable`` and
-``test_mode`` change only between test sessions, and all three domains
-must be reset after scan, because shift leaves arbitrary state in every
-flop.
+100 ns after the change. ``pix_clk`` and ``acq_clk`` must run during that
+time. The rule keeps every SRAM access out of the cycle before and after the
+SRAMs' BIST enables change, since those also switch the banks' write clock
+from ``acq_clk`` to ``pix_clk``. ``scan_enable`` and ``test_mode`` change
+only between test sessions, and all three domains must be reset after scan,
+because shift leaves arbitrary state in every flop.
 
 6.2  Static test signals
 ------------------------
@@ -290,11 +290,17 @@ at 100 MHz. It is run as follows:
 2. Set ``mbist_mode`` to 1, wait at least 100 ns and release both resets.
    Acquisition may keep streaming, since ``s_acq_tready`` stays low.
 3. Wait for ``mbist_done``. The test takes 20,480 access cycles (about
-   205 us), and the flat final netlist raised ``mbist_done`` 20,525
-   ``pix_clk`` cycles after the pixel reset was released (run R26).
+   205 us). ``mbist_done`` rises on the 20,524th rising ``pix_clk`` edge
+   after ``pix_rst_n`` rises, with the usual uncertainty of one edge, also
+   when a pixel reset restarts the test in BIST mode. The flat final netlist
+   gave the same edge (run R26). ``make mbist-flat`` reports it as 20,525
+   cycles, because it counts falling edges from the release, and in its
+   bench one of them comes before the first rising edge.
 4. Read ``mbist_fail``, which is 0 when every SRAM passed and is valid while
    ``mbist_done`` is high. Both results can also be read over the ring, as
-   bits 4 (``MBIST_DONE``) and 5 (``MBIST_FAIL``) of the STATUS register.
+   bits 4 (``MBIST_DONE``) and 5 (``MBIST_FAIL``) of the STATUS register. A
+   STATUS read that shows ``MBIST_DONE`` always shows the ``MBIST_FAIL`` of
+   the same run.
 5. Leave the mode by the same rule, with both resets asserted around the
    change of ``mbist_mode``.
 

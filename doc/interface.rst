@@ -119,7 +119,7 @@ west    ``s_acq_tdata``, ``s_acq_tuser``,               acq_clk     9 ns        
 east    ``m_pix_tready`` in, the other ``m_pix_*`` out  pix_clk     5 ns         5 ns
 south   ``ring_in_data``, ``ring_in_strobe``            ring_clk    16 ns
 south   ``ring_out_data``, ``ring_out_strobe``          ring_clk                 16 ns
-south   ``scan_in``, ``scan_out`` (shift mode only)     any, 40 ns  16 ns        16 ns
+south   ``scan_in``, ``scan_out`` (shift mode only)     any, 40 ns  12 ns        12 ns
 ======  ==============================================  ==========  ===========  ============
 
 The budgets count from the mean clock arrival at the block's own port
@@ -151,6 +151,12 @@ third rising edge of its clock after the reset input rises (two synchroniser
 stages and the reset register), with the usual uncertainty of one edge for
 an asynchronous input. In ``test_mode`` the raw reset input is used.
 
+A reset pulse must be at least 4 ns long at the port, in every mode. Outside
+``test_mode`` it only clears the reset synchroniser, which then holds the
+domain in reset up to that third edge. In ``test_mode`` the pulse itself
+reaches every register with a reset. The figure is derived in the
+specification, section 5.2.
+
 No port accepts a transfer while the logic behind it is in reset. The
 following table gives the port levels during reset and the first transfer
 after it.
@@ -158,13 +164,18 @@ after it.
 ============  =======================  ==================================================
 Domain        Port held in reset       First transfer after release
 ============  =======================  ==================================================
-acquisition   ``s_acq_tready`` low     Samples are accepted once ``s_acq_tready`` is
-                                       high but are discarded up to and including the
-                                       first ``s_acq_tlast`` (section 10.1).
+acquisition   ``s_acq_tready`` low     ``s_acq_tready`` rises after the fourth
+                                       ``acq_clk`` edge after release (after the first
+                                       in ``test_mode``). Samples are accepted from then
+                                       on but are discarded up to and including the
+                                       first ``s_acq_tlast`` (section 10.1). Discarded
+                                       samples set no ``ACQ_ERROR``.
 pixel         ``m_pix_tvalid`` low     No pixel leaves until ``ENABLE`` is written. The
                                        first is (0, 0) with ``m_pix_tuser`` high.
-ring          ``ring_out_strobe`` low  A frame that starts within three ring cycles of
-                                       release is dropped whole. Later frames are
+ring          ``ring_out_strobe`` low  A frame whose first byte comes on one of the
+                                       first four ``ring_clk`` edges after release (five
+                                       when the release falls within the synchroniser's
+                                       uncertainty) is dropped whole. Later frames are
                                        handled normally.
 ============  =======================  ==================================================
 
@@ -279,9 +290,16 @@ crossing into the pixel domain, and the STATUS byte carries the pixel side's
 verdict. Such a frame is REFUSED when:
 
 - the crossing is still busy with an earlier write at the end of the frame,
-- the pixel domain is in reset (as seen through its synchronised status),
+- the pixel domain is in reset at the end of the frame (as seen through its
+  synchronised status) or when the transfer reaches the pixel side,
 - the verdict does not return before the STATUS byte leaves, or
 - the pixel side refuses it (a table write while the converter is not idle).
+
+The pixel side's verdict holds whatever the timing of a pixel reset. When it
+returns in time, DONE for a table write means that the word is in the table,
+and REFUSED that the entry is unchanged. A register write reported DONE was
+carried out, and a pixel reset after it clears the register as it clears
+every pixel-domain register.
 
 A refused frame is never queued. It sets the sticky ``REFUSED`` bit, and the
 host must send it again. A write to STATUS is local to the ring domain and
@@ -301,15 +319,17 @@ refused for a busy crossing.
 8  Register map
 ===============
 
-Registers are 16 bits wide. The following table gives the map. Reset values
-are those after the reset of the listed domain.
+Registers are 16 bits wide. Bits that the Bits column, or for STATUS the
+table of its bits, does not list read 0 and ignore writes. The following
+table gives the map. Reset values are those after the reset of the listed
+domain.
 
 ======  ===============  ======  ===========  ========  ======================================
 Addr    Name             Access  Domain       Reset     Bits
 ======  ===============  ======  ===========  ========  ======================================
 0x00    ``ID``           R       ring         0xD5C0    [15:0] identifier
 0x01    ``CONTROL``      RW      pixel        0x0000    [0] ``ENABLE``
-0x02    ``STATUS``       R, W1C  ring         0x0000    sticky bits, see below
+0x02    ``STATUS``       R, W1C  ring         0x0000    live and sticky bits, see below
 0x10    ``APEX_X``       RW      pixel, pend  0x0000    [11:0] signed, reads sign-extended
 0x11    ``APEX_Y``       RW      pixel, pend  0x0000    [11:0] signed, reads sign-extended
 0x12    ``RANGE_SCALE``  RW      pixel, pend  0x0000    [15:0] unsigned
@@ -320,27 +340,31 @@ Addr    Name             Access  Domain       Reset     Bits
 0x1F    ``COMMIT``       W       pixel        0x0000    any data, reads 0
 ======  ===============  ======  ===========  ========  ======================================
 
-The following table gives the STATUS bits. Bits 0 to 5 are live copies,
-taken through synchronisers except ``BUSY``, which is the ring side's own
+The following table gives the STATUS bits. Bits 0 to 5 are live and are
+taken through synchronisers, except ``BUSY``, which is the ring side's own
 handshake state. Bits 8 to 10 are sticky, cleared by writing 1 and by a ring
 reset.
 
-=====  ==================  ======  ==================================================
+=====  ==================  ======  ====================================================
 Bit    Name                Access  Meaning
-=====  ==================  ======  ==================================================
+=====  ==================  ======  ====================================================
 0      ``PIX_RESET``       R       pixel domain in reset
-1      ``IDLE``            R       no frame in progress and no pixel before the FIFO
+1      ``IDLE``            R       no frame in progress and no pixel before the FIFO,
+                                   reads 0 while ``PIX_RESET`` is 1
 2      ``COMMIT_PENDING``  R       a COMMIT waits for the next frame start
 3      ``BUSY``            R       crossing busy with a write
-4      ``MBIST_DONE``      R       copy of ``mbist_done``
-5      ``MBIST_FAIL``      R       copy of ``mbist_fail``
+4      ``MBIST_DONE``      R       BIST finished, passed or failed (``mbist_done``)
+5      ``MBIST_FAIL``      R       BIST finished and failed (``mbist_fail``)
 8      ``REFUSED``         W1C     a frame was refused
 9      ``FRAME_ERROR``     W1C     a frame was malformed, too long or illegal
 10     ``ACQ_ERROR``       W1C     an acquisition beam was too long or short
-=====  ==================  ======  ==================================================
+=====  ==================  ======  ====================================================
+
+The BIST result crosses into the ring domain as two exclusive levels, passed
+and failed, so only one of them changes at a time. A read that shows
+``MBIST_DONE`` therefore always shows the ``MBIST_FAIL`` of the same run.
 
 An event in the same cycle as a write that clears its bit leaves the bit set.
-Other bits read 0 and ignore writes.
 
 A read of CONTROL or of a geometry register returns the ring-side copy of
 the last value written with DONE, not the pixel-side register. The pixel-side
@@ -362,7 +386,7 @@ given in the specification, section 2.4. Tables cannot be read over the ring.
 
 A geometry write fills the pending set. COMMIT marks the set, and the whole
 pending set becomes the active set at the first frame start after the COMMIT,
-so a frame always uses one consistent set. With ``ENABLE`` = 1 a frame starts
+so every pixel of a frame uses the same set. With ``ENABLE`` = 1 a frame starts
 when the raster is idle or at the end of the current frame. ``ENABLE`` = 0
 takes effect at the end of the current frame, and no frame is cut short.
 ``IDLE`` means that no frame is in progress and no pixel lies between the
@@ -370,8 +394,10 @@ raster and the FIFO. Table writes are carried out only while ``IDLE`` is 1.
 
 A normal start loads both tables while the converter is idle, writes the
 five geometry registers, writes COMMIT and then sets ``ENABLE``. To change
-tables the host clears ``ENABLE``, waits for ``IDLE`` and loads them. To
-change geometry it writes the new values and COMMIT at any time.
+tables the host clears ``ENABLE``, waits for ``IDLE`` and loads them. While
+``ENABLE`` and ``COMMIT_PENDING`` are 1, a geometry write joins the set that
+the next frame start applies. The host therefore waits until
+``COMMIT_PENDING`` reads 0 before it writes the next set.
 
 From release 1.2 the pending set also holds ``BACKGROUND``. Every
 out-of-sector pixel of a frame carries the ``BACKGROUND`` value of the set
@@ -398,8 +424,14 @@ pixel read of a bank word in the cycle     the tap returns a whole old or a whol
 that acquisition writes it                 sample, never a mix. A read whose partition
                                            input edge sees the write flag (from at most
                                            30 ns to at least 100 ns after the write
-                                           register loads) returns the new word. A
-                                           short beam can break this (next row)
+                                           register loads) returns the new word. The
+                                           write register loads on the third
+                                           ``acq_clk`` edge after the edge on which the
+                                           port takes the word's second sample. With
+                                           the FIFO empty and the output never stalled,
+                                           a pixel's ``m_pix_tvalid`` rises 13
+                                           ``pix_clk`` cycles after its partition input
+                                           edge. A short beam can break this (next row)
 bank word reloaded 5 or 6 acquisition      one tap of one or two pixels can return a value
 cycles after the previous word of its      mixed from the two words, see below
 bank, after a short beam
@@ -421,6 +453,8 @@ last pixels of a frame and the first of    each pixel carries the ``BACKGROUND``
 the next, back to back, with a new         own frame's active set, so (799, 599) has the
 ``BACKGROUND`` committed (release 1.2)     old level and (0, 0) the new one
 two COMMITs before one frame start         one update with the pending set at that start
+geometry write while a COMMIT waits        joins the pending set, which the next frame
+                                           start applies
 ``ENABLE`` cleared and set in one frame    the value at the end of the frame decides,
                                            frames continue if it is 1
 write frame while the crossing is busy     REFUSED, ``REFUSED`` bit set, never queued
@@ -429,7 +463,10 @@ ring read and write of one register        in frame order, a read after a DONE w
 ring frame during ring reset               dropped whole, never forwarded in part
 frame leaving the node at ring reset       cut short at ``ring_out``, the host
                                            treats the short frame as lost
-frame within three cycles of ring release  dropped whole
+frame whose first byte comes on one of     dropped whole
+the first four ``ring_clk`` edges after
+release (five within the synchroniser's
+uncertainty)
 sticky STATUS event and its W1C write      bit stays set
 in one cycle
 BIST against functional access             excluded by the mode-change rule and
@@ -438,10 +475,15 @@ FIFO write and read of one entry           internal, pixels leave in order, none
                                            or repeated
 =========================================  ================================================
 
-An acquisition reset that falls between the loading of a write register and
-the write itself can stop the write. A read that took the copied word then
+A bank write is carried out whole or not at all under an acquisition reset.
+A reset that falls between the loading of the write register (e1 in the
+specification, section 4.4) and the edge before the write (e3) stops the
+write, and the bank keeps the old word. A read that took the copied word then
 returns the new sample and later reads return the old one, so each read still
-returns a whole sample.
+returns a whole sample. Once the write strobe is set at e3, the write is
+carried out at e4 whatever the reset does. A reset that falls on e3 itself
+gives one of the two outcomes. A pixel reset ends a bank read only at a clock
+edge, so every read returns a whole word.
 
 A beam that ends early sets ``ACQ_ERROR`` and returns the range counter to
 0, so the next beam of the same partition can complete a word of bank 0 or 1
@@ -474,7 +516,10 @@ and every other pixel, before and after, return whole samples. The banks
 hold the right words, so nothing persists beyond those pixels of the frame
 being displayed. ``ACQ_ERROR`` is the only report. It is set by every short
 beam and does not show whether a reload met a copy, so while it stays clear
-no pixel has been disturbed in this way.
+no pixel has been disturbed in this way. An acquisition reset within 60 ns
+after the ``acq_clk`` edge that takes the sample that makes the error can
+keep ``ACQ_ERROR`` clear. Samples after the reset are then discarded up to
+the next ``s_acq_tlast``, so no reload can disturb a pixel in that case.
 
 10.1  Reset of one domain alone
 -------------------------------
@@ -489,26 +534,32 @@ pixel        Pipeline, FIFO, raster, geometry (pending   Acquisition keeps writi
              and active), ``ENABLE``, the commit flag,   ring refuses frames for pixel-domain
              BIST state and ``bist_fail`` are cleared    targets while ``PIX_RESET`` is set, and
              and ``m_pix_tvalid`` is low. Tables and     its copies keep the last accepted values.
-             banks keep their contents. From release     A transfer in flight is discarded and
-             1.2 the geometry includes ``BACKGROUND``    returns REFUSED.
-             and the sum stage's frame copy, so
-             out-of-sector pixels are 0 until a new
-             value is written and committed.
+             banks keep their contents. From release     A transfer that reaches the pixel side
+             1.2 the geometry includes ``BACKGROUND``    during the reset is not carried out and
+             and the sum stage's frame copy, so          returns REFUSED. One that the pixel side
+             out-of-sector pixels are 0 until a new      carried out before the reset returns
+             value is written and committed.             DONE. Its table word stays written, and
+                                                         a register it wrote is then cleared.
 acquisition  ``s_acq_tready`` is low. The range          The pixel side goes on reading the banks,
              counter, holding registers and write flags  which keep their contents. The ring
              are cleared. The write registers have no    domain keeps ``ACQ_ERROR``.
-             reset and keep their last words. After
-             release, samples are discarded up to and
-             including the first ``s_acq_tlast``, so
-             one beam (or the rest of the interrupted
-             beam) is lost.
+             reset and keep their last words. A bank
+             write whose strobe is set is carried out
+             (section 10). After release, samples are
+             discarded up to and including the first
+             ``s_acq_tlast``, so one beam (or the rest
+             of the interrupted beam) is lost.
 ring         The node and delay line are flushed and     The pixel-side geometry, tables and
              ``ring_out_strobe`` is low. Ring-side       ``ENABLE`` are unchanged. A transfer
-             copies and sticky bits are cleared. Frames  already launched is carried out once if
-             during reset are dropped whole. From        the pixel side has sampled its request,
-             release 1.2 this includes the copy of       otherwise not at all, and its STATUS
-             ``BACKGROUND``, which reads 0 while the     byte is lost. Out-of-sector pixels keep
-             pixel side keeps its level.                 the active ``BACKGROUND``.
+             copies and sticky bits are cleared. Frames  already launched is carried out whole,
+             during reset are dropped whole. From        once if the pixel side samples its
+             release 1.2 this includes the copy of       request and otherwise not at all. A
+             ``BACKGROUND``, which reads 0 while the     launch that set the request toggle to 1
+             pixel side keeps its level.                 is withdrawn by the reset unless it has
+                                                         been sampled, and one that set it to 0
+                                                         stays visible and is carried out once.
+                                                         Its STATUS byte is lost. Out-of-sector
+                                                         pixels keep the active ``BACKGROUND``.
 ===========  ==========================================  ==========================================
 
 After a pixel reset the host waits until ``PIX_RESET`` reads 0, then writes

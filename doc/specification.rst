@@ -284,9 +284,27 @@ and reads on port B, both on ``pix_clk``. The tables use their single port on
 reaches all 19 macros.
 
 The wrappers tie A_DLY and B_DLY to 1 and every functional and BIST bit mask
-to all ones. A_BIST_EN and B_BIST_EN follow ``mbist_mode``. MEN and BIST_MEN
-of a port are held low while the domain of that port is in reset. The macro
+to all ones. A_BIST_EN and B_BIST_EN follow ``mbist_mode``. The macro
 instance in every wrapper is named ``u_macro``.
+
+The bank and table wrappers gate no enable with a reset. The registers that
+drive the bank pins (write strobe, read enable and read address, and the
+partition's BIST registers), the table write port (``table_write``,
+``table_select``, ``table_phase``, ``table_data``) and the BIST controller's
+operation registers have no asynchronous reset. Their pins therefore change
+only after a clock edge of their port and never inside the macro's setup and
+hold window. In reset the enables among them load their idle level on every
+clock edge, and the BIST clock gates are open in reset for that purpose, so
+each enable is low from the first or second edge of its clock in reset. A
+write that has been started is carried out whole at the next edge, and every
+bank read returns a whole word.
+
+Two ports of the top differ. The FIFO wrapper holds MEN and BIST_MEN low
+while the pixel domain is in reset, which is harmless because a pixel reset
+empties the FIFO. The tables' read enable and read address come from
+registers with an asynchronous reset, so a pixel reset can end a table read
+between clock edges. The table's write enable stays low in that case, so no
+table word is touched.
 
 4.2  Beam memory organisation
 -----------------------------
@@ -362,8 +380,9 @@ register, the sequence is as the following table gives.
 =========  ===========  ==============================================
 acq edge   Time         Event
 =========  ===========  ==============================================
-e1         0 ns         write register loaded, write flag set
-e3 to e4   40 to 60 ns  A_MEN and A_WEN asserted (registered wrapper outputs)
+e1         0 ns         write register loaded, write flag set (third edge
+                        after the port takes the word's second sample)
+e3 to e4   40 to 60 ns  A_MEN and A_WEN asserted (write strobe register)
 e4         60 ns        port A writes the word
 e6         100 ns       write flag cleared
 =========  ===========  ==============================================
@@ -450,6 +469,29 @@ for its own logic, so release happens on the same edge at both levels. In
 bypassed and the raw reset input is used. Reset registers are kept out of
 the scan chains.
 
+A reset pulse must be at least 4 ns long at the port. Outside ``test_mode``
+the raw pulse reaches only the clear pins of the two flops of its
+``dsc_reset_sync``, and the domain then stays in reset up to the third clock
+edge after the pulse. In ``test_mode`` the raw pulse passes the bypass to
+every flop with a reset, so the figure is set by the flops' minimum pulse
+width on RESET_B. The kit's Liberty at the slow corner gives it for every
+flop with a reset (``sg13g2_dfrbp``, ``sg13g2_dfrbpq``, ``sg13g2_sdfrbp``,
+``sg13g2_sdfrbpq``, sizes 1 and 2) as the following table shows.
+
+=====================  ====================
+Slew at RESET_B        Minimum pulse width
+=====================  ====================
+0.019 ns               0.17 to 0.20 ns
+0.516 ns               0.85 ns
+1.263 ns               2.08 ns
+2.507 ns (slew limit)  4.14 ns
+=====================  ====================
+
+Above 0.5 ns the width is about 1.65 times the slew. The closure margins
+(section 5.6) keep every pin at or below 90% of its slew limit, or 2.26 ns,
+where the width is 3.72 ns. A 4 ns pulse leaves 0.28 ns for the difference
+between the rising and falling delays of the reset path.
+
 5.3  Crossings
 --------------
 
@@ -459,22 +501,44 @@ The crossings are few. The following table lists them.
 Crossing                    Direction       Method
 ==========================  ==============  ====================================================
 geometry and table writes   ring to pix     two-phase handshake, payload held stable (qualified)
-verdict                     pix to ring     acknowledge toggle through ``dsc_sync``
-status bits                 pix to ring     two-flop synchronisers
+verdict                     pix to ring     acknowledge toggle through ``dsc_sync``, verdict
+                                            register without reset
+status bits                 pix to ring     two-flop synchronisers, BIST result as two exclusive
+                                            levels
 acquisition error           acq to ring     two-flop synchroniser
 bank write flag and word    acq to pix      flag through ``dsc_sync``, word copied under the flag
 ``mbist_mode``              static to acq   two-flop synchroniser, holds ``s_acq_tready`` low
 ==========================  ==============  ====================================================
 
-The handshake payload (kind 2 bits, address 8 bits, data 64 bits) has no
-reset, so a ring reset cannot hand the pixel side a half-cleared word. The
-request toggle is cleared by a ring reset, which the pixel side can see as one
-more toggle. A tag register beside the payload holds the toggle value of the
-last launch and is reset to 1, and the pixel side carries out a transfer only
-when the tag equals the synchronised request. The falling edge that a reset
-makes therefore never matches, and no earlier write is repeated. The
-acknowledge follows the synchronised request in every cycle, in pixel reset
-too, so a transfer in flight at a pixel reset is absorbed. Apart from the write flag, ``acq_clk`` and ``pix_clk``
+The handshake payload (kind 2 bits, address 8 bits, data 64 bits) and the
+tag beside it have no reset, so a ring reset never changes a value that the
+pixel side compares while it decides, and it cannot hand the pixel side a
+half-cleared word. The tag holds the toggle value of the last launch, and the
+pixel side carries out a transfer only when the tag equals the synchronised
+request. Only the request toggle is cleared by a ring reset, which the pixel
+side can see as one more toggle. A toggle at 1 always has a tag at 1, so the
+falling edge that a reset makes never matches, and no earlier write is
+repeated. A transfer is therefore carried out whole or not at all. A launch
+that set the toggle to 1 is withdrawn by the reset unless the pixel side has
+sampled it, and one that set it to 0 stays visible and is carried out once.
+
+The pixel side decides a transfer on the edge P on which the acknowledge
+toggles. Single flops take the decision there (``table_write`` and
+``register_done``), and the verdict is written from them on P+1. The table
+SRAM writes the word on the same edge P+1, and neither these flops nor the
+verdict have a reset, so a verdict of DONE means that the word is in the
+table and one of REFUSED that the entry is unchanged, whatever the timing of
+a pixel reset.
+The acknowledge follows the synchronised request in every cycle, in pixel
+reset too, so a transfer that arrives during a pixel reset is absorbed and
+refused.
+
+The BIST result crosses as two exclusive levels, passed and failed, each
+registered in the pixel domain from ``mbist_done`` and ``mbist_fail``. Only
+one of them changes at a time, so the ring side never reads ``MBIST_DONE``
+without the ``MBIST_FAIL`` of that run. The ring side reads ``IDLE`` only
+while the synchronised running flag is set, so ``IDLE`` is 0 whenever
+``PIX_RESET`` is 1. Apart from the write flag, ``acq_clk`` and ``pix_clk``
 meet only inside the banks.
 
 5.4  Modes
@@ -503,9 +567,11 @@ uses the default.
 
 ``mbist_mode`` changes only while ``pix_rst_n`` and ``acq_rst_n`` have both
 been asserted for at least 100 ns, and they stay asserted for at least 100 ns
-after the change. Because A_BIST_EN also switches the bank's port A clock
-from ``acq_clk`` to ``pix_clk`` inside the macro, this rule is what keeps
-every access out of the cycle before and after a BIST_EN change.
+after the change. ``pix_clk`` and ``acq_clk`` run during that time, because
+the SRAM enables reach their idle level at clock edges in reset (section
+4.1). Because A_BIST_EN also switches the bank's port A clock from
+``acq_clk`` to ``pix_clk`` inside the macro, this rule is what keeps every
+access out of the cycle before and after a BIST_EN change.
 
 5.5  Pixel clock tree
 ---------------------
@@ -1193,30 +1259,16 @@ bank macro that corrupts a port B read whose clock edge falls within 1 ns of a
 port A write to the same address. The frame of 480,000 pixels must take no more than 480,000
 cycles.
 
-Two mutants of the partition's release draw survive the bench and are
-equivalent at the top's ports for every input that the interface
-specification allows. The first is ``bist_write_e1`` without its reset. The
-register is clocked through the BIST clock gate, which ``mbist_mode`` opens,
-and drives only A_BIST_WEN and, with the pixel reset, A_BIST_MEN of the four
-banks, which the macro reads only while A_BIST_EN (``mbist_mode``) is 1. In
-the bist mode the partition leaves reset on the third ``pix_clk`` edge after
-``pix_rst_n`` rises, with ``mbist_mode`` static since at least 100 ns before
-(section 5.4) and the BIST controller held in the same reset, so the register
-loads 0 on those edges as with its reset. In every other mode A_BIST_EN is 0.
-At the partition's own ports, where ``bist_write`` is free at the release,
-the mutant is not equivalent, and the partition-level bench
-(``dsc_partition_tb``, ``+test=bist``) catches it there; that bench does not
-count at a release.
-
-The second is ``u_range_interp.lateral_coef_e3`` without its reset, which
-holds at the partition's own ports in every mode. The register loads
-``lateral_coef_e2`` on every ``pix_clk`` edge, so it differs only after a
-reset with no clock edge inside it, which test mode allows, and then only in
-the one pipeline slot whose range coefficients, half select, read word and
-collision fields were all cleared. That slot's range sum is 0, the lateral
-product of a zero multiplicand is 0 in the carry-save form as well (the sign
-and correction rows cancel modulo the product width), and its partial valid
-is 0 in both. Only the internal carry-save registers differ, for one cycle.
+A mutant that removes the reset of ``u_range_interp.lateral_coef_e3`` survives
+the bench and is equivalent at the partition's own ports in every mode. The
+register loads ``lateral_coef_e2`` on every ``pix_clk`` edge, so it differs
+only after a reset with no clock edge inside it, which test mode allows, and
+then only in the one pipeline slot whose range coefficients, half select, read
+word and collision fields were all cleared. That slot's range sum is 0, the
+lateral product of a zero multiplicand is 0 in the carry-save form as well
+(the sign and correction rows cancel modulo the product width), and its
+partial valid is 0 in both. Only the internal carry-save registers differ, for
+one cycle.
 
 
 10  Change control
