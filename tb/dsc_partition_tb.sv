@@ -1121,6 +1121,17 @@ module dsc_partition_tb;
     pix_cycles(50);
 
     mode_change(1'b1);
+
+    // A pixel reset alone, between two edges while the first writes are
+    // taken, must not move a bank pin before the next edge.
+    for (int a = 0; a < 300; a++)
+      bist_op(1'b1, 1'b0, a, 1'b0, 1'b0);
+    @(posedge pix_clk);
+    #(2.3);
+    pix_reset_assert();
+    pix_cycles(3);
+    pix_reset_release();
+    pix_cycles(4);
     march();
     if (bist_fail !== fault_mask())
       fail($sformatf("bist_fail is %b after March C-, expected %b", bist_fail, fault_mask()));
@@ -1232,6 +1243,8 @@ module dsc_partition_tb;
       fail($sformatf("only %0d words read after an acquisition reset stopped their write", locked_words));
     if (test_name == "bist" && fault_mask() != 4'h0 && bist_failures_seen != 2)
       fail("the planted faults were not reported by both March runs");
+    if (sram_pin_check::errors != 0)
+      fail($sformatf("SRAM pin between clock edges: %0d changes in all", sram_pin_check::errors));
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -5,6 +5,12 @@
 
 `timescale 1ns/1ps
 
+// The kernel tables take this model in place of the kit's, so that their pins
+// are checked like the banks'. The output FIFO keeps the kit's model and is
+// not checked, because its wrapper and driver still clear its enables with
+// the pixel reset.
+`include "tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+
 module dsc_tb;
 
   // ==========================================================================
@@ -213,6 +219,11 @@ module dsc_tb;
   int          cut_shortest = 1 << 30;
   bit          cut_learn = 1'b0;
 
+  // pixel below line 0 on the cleared geometry
+  bit          probe_check = 1'b0;
+  bit          probe_seen = 1'b0;
+  logic [15:0] probe_value = '0;
+
   // output ready pattern
   int     ready_percent = 100;
   int     ready_hold_cycles = 0;
@@ -302,6 +313,9 @@ module dsc_tb;
   endfunction
 
   task automatic end_run();
+    if (sram_pin_check::errors != 0)
+      note($sformatf("SRAM pin between clock edges: %0d changes in all", sram_pin_check::errors));
+    error_count += sram_pin_check::errors;
     note($sformatf("test %s: %0d pixels checked, %0d pixel mismatches, %0d errors",
                    test_name, pixels_checked, pixel_errors, error_count));
     if (error_count == 0)
@@ -443,6 +457,24 @@ module dsc_tb;
         pixel_errors++;
         fail($sformatf("frame %0d pixel (%0d,%0d): got 0x%04h, expected the old sample 0x%04h or the new 0x%04h",
                        mon_frame, x, y, m_pix_tdata, cut_old, cut_new));
+      end
+    end
+    else if (probe_check) begin
+      if (y == 0) begin
+        if (m_pix_tdata !== 16'h0000) begin
+          pixel_errors++;
+          fail($sformatf("frame %0d pixel (%0d,0): got 0x%04h, expected 0x0000 on the cleared geometry",
+                         mon_frame, x, m_pix_tdata));
+        end
+      end
+      else if (!probe_seen) begin
+        probe_value = m_pix_tdata;
+        probe_seen  = 1'b1;
+      end
+      else if (m_pix_tdata !== probe_value) begin
+        pixel_errors++;
+        fail($sformatf("frame %0d pixel (%0d,%0d): got 0x%04h, expected 0x%04h as every pixel below line 0 on the cleared geometry",
+                       mon_frame, x, y, m_pix_tdata, probe_value));
       end
     end
     else if (pattern_only) begin
@@ -1192,6 +1224,14 @@ module dsc_tb;
 
     // enter BIST
     change_mode(1'b1);
+
+    // A pixel reset alone, between two edges in the middle of the March,
+    // restarts the test. No SRAM pin may move before the next edge.
+    repeat (3000) @(posedge pix_clk);
+    #(3.3);
+    pix_rst_n = 1'b0;
+    #(120.0);
+    pix_rst_n = 1'b1;
     wait_mbist_done(bist_cycles);
     if (mbist_done !== 1'b1)
       fail($sformatf("mbist_done not raised within %0d pixel cycles", MBIST_LIMIT_CYCLES));
@@ -1434,6 +1474,7 @@ module dsc_tb;
     wait_line(next_frame, 23, "frame after pixel reset");
 
     capture_mode_reset();
+    table_verdict_sweep();
   endtask
 
   // test_mode changes with all three domains in reset
@@ -1650,6 +1691,187 @@ module dsc_tb;
   endtask
 
   // ==========================================================================
+  // Table words read through the cleared geometry
+  // ==========================================================================
+  // Phase 0 words that pass one tap. On the cleared geometry every pixel
+  // below line 0 then shows sample (0, 0), (0, 2), (1, 0) or (1, 2), so the
+  // pixel tells which of two words each table holds.
+  localparam logic [63:0] RANGE_TAP_0 = 64'h0000_0000_4000_0000;
+  localparam logic [63:0] BEAM_TAP_0  = 64'h0000_0000_4000_0000;
+
+  function automatic logic [63:0] other_word(input bit lateral, input logic [63:0] word);
+    if (lateral)
+      return (word == BEAM_TAP_0) ? BEAM_TAP_1 : BEAM_TAP_0;
+    return (word == RANGE_TAP_0) ? RANGE_TAP_2 : RANGE_TAP_0;
+  endfunction
+
+  // Both word pairs must give different pixels.
+  task automatic probe_words(input string what, output logic [63:0] range_word, output logic [63:0] lateral_word);
+    logic [15:0] samples [4];
+    pixel_reset_to_idle(what);
+    range_word   = RANGE_TAP_0;
+    lateral_word = BEAM_TAP_0;
+    table_write(0, range_word, DONE, {what, ": range table word 0"});
+    table_write(TABLE_WORDS / 2, lateral_word, DONE, {what, ": lateral table word 0"});
+    samples[0] = phase_zero_pixel(RANGE_TAP_0, BEAM_TAP_0);
+    samples[1] = phase_zero_pixel(RANGE_TAP_2, BEAM_TAP_0);
+    samples[2] = phase_zero_pixel(RANGE_TAP_0, BEAM_TAP_1);
+    samples[3] = phase_zero_pixel(RANGE_TAP_2, BEAM_TAP_1);
+    if (samples[0] == samples[1] || samples[2] == samples[3] || samples[0] == samples[2] || samples[1] == samples[3])
+      fail($sformatf("%s: samples 0x%04h 0x%04h 0x%04h 0x%04h of beams 0 and 1 do not tell the table words apart",
+                     what, samples[0], samples[1], samples[2], samples[3]));
+  endtask
+
+  // Enables the converter on the cleared geometry, takes the first pixel of
+  // line 1 and stops the converter again with a short pixel reset.
+  task automatic probe_pixel(input string what, output logic [15:0] value, output bit seen);
+    real limit;
+    probe_seen  = 1'b0;
+    probe_check = 1'b1;
+    enable(what);
+    limit = $realtime + 30000.0;
+    while (!probe_seen && $realtime < limit)
+      @(posedge pix_clk);
+    seen  = probe_seen;
+    value = probe_value;
+    if (!seen)
+      fail($sformatf("%s: no pixel below line 0 within 30 us of ENABLE", what));
+    @(posedge pix_clk);
+    #(3.3);
+    pix_rst_n = 1'b0;
+    #(100.0);
+    pix_rst_n   = 1'b1;
+    probe_check = 1'b0;
+    wait_ring_cycles(6);
+  endtask
+
+  // Moves a time that falls within 50 ps of a pixel clock edge clear of it.
+  function automatic real clear_of_pixel_edges(input real time_ns);
+    real phase;
+    phase = time_ns - pix_half_ns * $floor(time_ns / pix_half_ns);
+    if (phase < 0.05 || phase > pix_half_ns - 0.05)
+      return time_ns + 0.2;
+    return time_ns;
+  endfunction
+
+  // ==========================================================================
+  // Table write verdict under a pixel reset
+  // ==========================================================================
+  // A table write is sent to the idle converter, and a pixel reset is
+  // asserted at steps through the 200 ns after the ring edge that launches
+  // the transfer, held 50 to 200 ns. The STATUS byte must be DONE exactly
+  // when the table took the new word and REFUSED exactly when it kept the
+  // old one. Range and lateral words take turns.
+  localparam real VERDICT_SPAN_NS = 200.0;
+  localparam real VERDICT_STEP_NS = 3.0;
+
+  task automatic pixel_reset_after_launch(input real delay_ns, input real hold_ns);
+    real launch_ns;
+    real assert_ns;
+    real release_ns;
+    wait (ring_in_strobe === 1'b1);
+    wait (ring_in_strobe === 1'b0);
+    @(posedge ring_clk);
+    launch_ns = $realtime;
+    assert_ns = clear_of_pixel_edges(launch_ns + delay_ns);
+    #(assert_ns - $realtime);
+    pix_rst_n = 1'b0;
+    release_ns = clear_of_pixel_edges(assert_ns + hold_ns);
+    #(release_ns - $realtime);
+    pix_rst_n = 1'b1;
+  endtask
+
+  task automatic table_verdict_sweep();
+    logic [63:0] range_word;
+    logic [63:0] lateral_word;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [15:0] old_pixel;
+    logic [15:0] new_pixel;
+    logic [15:0] pixel;
+    logic [15:0] value;
+    logic [7:0]  status;
+    logic [7:0]  read_status;
+    frame_t      request;
+    frame_t      reply;
+    int          reply_length;
+    bit          received;
+    bit          seen;
+    bit          lateral;
+    int          word;
+    int          done_count;
+    int          refused_count;
+    real         delay_ns;
+    real         hold_ns;
+    string       table_name;
+    string       what;
+
+    probe_words("verdict", range_word, lateral_word);
+    done_count    = 0;
+    refused_count = 0;
+    for (int point = 0; real'(point) * VERDICT_STEP_NS <= VERDICT_SPAN_NS; point++) begin
+      delay_ns  = real'(point) * VERDICT_STEP_NS;
+      hold_ns   = 50.0 + real'((point * 37) % 151);
+      lateral   = point[0];
+      word      = lateral ? TABLE_WORDS / 2 : 0;
+      old_word  = lateral ? lateral_word : range_word;
+      new_word  = other_word(lateral, old_word);
+      old_pixel = phase_zero_pixel(range_word, lateral_word);
+      new_pixel = lateral ? phase_zero_pixel(range_word, new_word) : phase_zero_pixel(new_word, lateral_word);
+      table_name = "range";
+      if (lateral)
+        table_name = "lateral";
+      what = $sformatf("table write verdict, %s word 0 with a pixel reset %0.1f ns after the launch edge for %0.0f ns",
+                       table_name, delay_ns, hold_ns);
+
+      // write and reset
+      request = make_frame(8'h00, CMD_TABLE, 8'(word), new_word, 8);
+      fork
+        ring_exchange(request, 12, what, reply, reply_length, received);
+        pixel_reset_after_launch(delay_ns, hold_ns);
+      join
+      if (!received || reply_length != 12)
+        continue;
+      status = reply[11];
+
+      // PIX_RESET clear, REFUSED as the STATUS byte
+      reg_read(REG_STATUS, {what, ": STATUS"}, value, read_status);
+      if (value[ST_PIX_RESET] !== 1'b0)
+        fail($sformatf("%s: PIX_RESET still set after the release", what));
+      if (value[ST_REFUSED] !== (status == REFUSED))
+        fail($sformatf("%s: sticky REFUSED is %0b after STATUS byte 0x%02h", what, value[ST_REFUSED], status));
+      if (value[ST_REFUSED] === 1'b1)
+        reg_write(REG_STATUS, 16'h0100, DONE, {what, ": REFUSED clear"});
+
+      // table word through the pixels
+      probe_pixel(what, pixel, seen);
+      if (!seen)
+        continue;
+      if (pixel !== new_pixel && pixel !== old_pixel)
+        fail($sformatf("%s: pixels show 0x%04h, neither the old word's 0x%04h nor the new word's 0x%04h",
+                       what, pixel, old_pixel, new_pixel));
+      else if (status == DONE && pixel !== new_pixel)
+        fail($sformatf("%s: STATUS DONE but the table kept the old word", what));
+      else if (status == REFUSED && pixel !== old_pixel)
+        fail($sformatf("%s: STATUS REFUSED but the table took the new word", what));
+      else if (status != DONE && status != REFUSED)
+        fail($sformatf("%s: STATUS byte 0x%02h", what, status));
+      if (pixel === new_pixel) begin
+        if (lateral)
+          lateral_word = new_word;
+        else
+          range_word = new_word;
+      end
+      done_count    += (status == DONE);
+      refused_count += (status == REFUSED);
+    end
+
+    note($sformatf("table write verdict: %0d writes DONE, %0d REFUSED", done_count, refused_count));
+    if (done_count == 0 || refused_count == 0)
+      fail("table write verdict: the pixel reset times did not give both outcomes");
+  endtask
+
+  // ==========================================================================
   // Run: reset_ring
   // ==========================================================================
   // Sends one table word and asserts ring_rst_n 15 ns after the given
@@ -1665,9 +1887,12 @@ module dsc_tb;
     #(15.0);
     ring_rst_n = 1'b0;
     repeat (4) @(negedge ring_clk);
+    reply_heads(request, $sformatf("table word %0d cut by ring reset", word));
+  endtask
 
-    // A frame that was leaving the node is cut short at ring_out by the
-    // reset. Only such a head of the table frame may have come out.
+  // A frame that was leaving the node is cut short at ring_out by the
+  // reset. Only such a head of the table frame may have come out.
+  task automatic reply_heads(input frame_t request, input string what);
     while (ring_rx_frames.size() != 0) begin
       frame_t head;
       int     head_length;
@@ -1675,12 +1900,10 @@ module dsc_tb;
       head_length = ring_rx_lengths.pop_front();
       void'(ring_rx_starts.pop_front());
       if (head_length >= 12 || head[0] !== 8'hFF)
-        fail($sformatf("table word %0d cut by ring reset: unexpected frame of %0d bytes:%s", word, head_length,
-                       frame_text(head, head_length)));
+        fail($sformatf("%s: unexpected frame of %0d bytes:%s", what, head_length, frame_text(head, head_length)));
       for (int i = 1; i < head_length; i++)
         if (head[i] !== request[i])
-          fail($sformatf("table word %0d cut by ring reset: byte %0d of its head is 0x%02h, sent 0x%02h",
-                         word, i, head[i], request[i]));
+          fail($sformatf("%s: byte %0d of its head is 0x%02h, sent 0x%02h", what, i, head[i], request[i]));
     end
   endtask
 
@@ -1760,6 +1983,77 @@ module dsc_tb;
     wait_line(next_frame, 23, "frame after ring resets");
     if (mon_frame != next_frame)
       fail("ring reset while converting interrupted the frame");
+
+    decision_cycle_resets();
+  endtask
+
+  // ==========================================================================
+  // Ring reset in the decision cycle
+  // ==========================================================================
+  // After a ring reset the first launch sets the request toggle and the
+  // second returns it to 0, which a further ring reset leaves as it is. The
+  // pixel side samples the request on the first pixel edge after the launch
+  // edge and decides on the second. A ring reset after the first of these
+  // meets a transfer that the pixel side has sampled, so the table write
+  // must be carried out, and whole.
+  localparam int  DECISION_POINTS        = 4;
+  localparam int  DECISION_EDGES [4]     = '{1, 2, 2, 2};
+  localparam real DECISION_OFFSET_NS [4] = '{5.0, 1.5, 5.0, 8.5};
+
+  task automatic decision_cycle_resets();
+    logic [63:0] range_word;
+    logic [63:0] lateral_word;
+    logic [63:0] new_word;
+    logic [15:0] old_pixel;
+    logic [15:0] new_pixel;
+    logic [15:0] pixel;
+    frame_t      request;
+    longint      start_cycle;
+    bit          seen;
+    string       what;
+
+    probe_words("decision cycle", range_word, lateral_word);
+    for (int point = 0; point < DECISION_POINTS; point++) begin
+      what = $sformatf("ring reset in the decision cycle, %0.1f ns after pixel edge %0d of the launch",
+                       DECISION_OFFSET_NS[point], DECISION_EDGES[point]);
+
+      // request toggle to 0, then to 1
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      repeat (4) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      wait_ring_cycles(8);
+      table_write(TABLE_WORDS / 2, lateral_word, DONE, {what, ": first launch"});
+
+      // second launch, cut by the ring reset
+      new_word  = other_word(1'b0, range_word);
+      old_pixel = phase_zero_pixel(range_word, lateral_word);
+      new_pixel = phase_zero_pixel(new_word, lateral_word);
+      request   = make_frame(8'h00, CMD_TABLE, 8'h00, new_word, 8);
+      ring_flush(what);
+      @(negedge ring_clk);
+      ring_drive(request, 12, start_cycle);
+      @(posedge ring_clk);
+      repeat (DECISION_EDGES[point]) @(posedge pix_clk);
+      #(DECISION_OFFSET_NS[point]);
+      ring_rst_n = 1'b0;
+      repeat (4) @(negedge ring_clk);
+      reply_heads(request, what);
+      ring_rst_n = 1'b1;
+      wait_ring_cycles(8);
+
+      // table word through the pixels
+      probe_pixel(what, pixel, seen);
+      if (!seen)
+        continue;
+      if (pixel === old_pixel)
+        fail($sformatf("%s: the table kept the old word, so a transfer that the pixel side had sampled was dropped", what));
+      else if (pixel !== new_pixel)
+        fail($sformatf("%s: pixels show 0x%04h, neither the old word's 0x%04h nor the new word's 0x%04h",
+                       what, pixel, old_pixel, new_pixel));
+      else
+        range_word = new_word;
+    end
   endtask
 
   // ==========================================================================
@@ -2073,6 +2367,10 @@ module dsc_tb;
   // so it interpolates ranges 0 to 2 of beams 0 to 2 through phase 0 of
   // both tables.
   function automatic logic [15:0] cleared_geometry_pixel();
+    return phase_zero_pixel(table_data[0][63:0], table_data[TABLE_WORDS / 2][63:0]);
+  endfunction
+
+  function automatic logic [15:0] phase_zero_pixel(input logic [63:0] range_word, input logic [63:0] lateral_word);
     longint sum;
     longint accumulator;
     longint range_sum;
@@ -2081,9 +2379,9 @@ module dsc_tb;
     for (int j = 0; j <= 2; j++) begin
       accumulator = 0;
       for (int i = 0; i <= 2; i++)
-        accumulator += longint'($signed(table_data[0][16 * (i + 1) +: 16])) * longint'(frame_data[j * RANGES + i][15:0]);
+        accumulator += longint'($signed(range_word[16 * (i + 1) +: 16])) * longint'(frame_data[j * RANGES + i][15:0]);
       range_sum = accumulator >>> 12;
-      sum += (range_sum * longint'($signed(table_data[TABLE_WORDS / 2][16 * (j + 1) +: 16]))) >>> 14;
+      sum += (range_sum * longint'($signed(lateral_word[16 * (j + 1) +: 16]))) >>> 14;
     end
     rounded = (sum + 2) >>> 2;
     if (rounded < 0)

@@ -1,9 +1,20 @@
 // ============================================================================
 // RM_IHPSG13_2P_1024x32_c2_bm_bist.v
-// Bank macro model that corrupts colliding reads
+// Bank macro model with read collisions and pin timing checks
 // ============================================================================
 
 `timescale 1ns/1ps
+
+// ----------------------------------------------------------------------------
+// Pin timing errors
+// ----------------------------------------------------------------------------
+// The SRAM models count pins that change between clock edges here, and every
+// bench adds the count to its own errors. Only the first few are printed.
+package sram_pin_check;
+    localparam int REPORTS = 8;
+
+    int errors = 0;
+endpackage
 
 module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     A_CLK,
@@ -217,6 +228,83 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
             else
                 b_read_data <= b_read_word;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pin timing
+    // ------------------------------------------------------------------------
+    // In zero-delay simulation a pin that changes outside the time step of its
+    // port's clock edge stands for a change inside the macro's setup and hold
+    // window. Every enable, address and data pin of all four ports is held to
+    // that, from the first edge of the port's clock on.
+    typedef struct packed {
+        logic        men;
+        logic        wen;
+        logic [9:0]  addr;
+        logic [31:0] din;
+    } pins_t;
+
+    string instance_path;
+    real   a_edge_ns;
+    real   b_edge_ns;
+    real   a_bist_edge_ns;
+    real   b_bist_edge_ns;
+    pins_t a_last;
+    pins_t b_last;
+    pins_t a_bist_last;
+    pins_t b_bist_last;
+
+    initial begin
+        instance_path  = $sformatf("%m");
+        a_edge_ns      = -1.0;
+        b_edge_ns      = -1.0;
+        a_bist_edge_ns = -1.0;
+        b_bist_edge_ns = -1.0;
+    end
+
+    always @(posedge A_CLK)      a_edge_ns = $realtime;
+    always @(posedge B_CLK)      b_edge_ns = $realtime;
+    always @(posedge A_BIST_CLK) a_bist_edge_ns = $realtime;
+    always @(posedge B_BIST_CLK) b_bist_edge_ns = $realtime;
+
+    function automatic void pin_check(input string port, input real edge_ns, input pins_t previous, input pins_t current);
+        string moved;
+        if (edge_ns < 0.0 || $realtime == edge_ns)
+            return;
+        sram_pin_check::errors++;
+        if (sram_pin_check::errors > sram_pin_check::REPORTS)
+            return;
+        moved = "";
+        if (previous.men !== current.men)
+            moved = {moved, " ", port, "_MEN"};
+        if (previous.wen !== current.wen)
+            moved = {moved, " ", port, "_WEN"};
+        if (previous.addr !== current.addr)
+            moved = {moved, " ", port, "_ADDR"};
+        if (previous.din !== current.din)
+            moved = {moved, " ", port, "_DIN"};
+        $display("%0.3f ns  error: SRAM pin between clock edges: %s%s changed %0.3f ns after the %s_CLK edge",
+                 $realtime, instance_path, moved, $realtime - edge_ns, port);
+    endfunction
+
+    always @(A_MEN or A_WEN or A_ADDR or A_DIN) begin
+        pin_check("A", a_edge_ns, a_last, {A_MEN, A_WEN, A_ADDR, A_DIN});
+        a_last = {A_MEN, A_WEN, A_ADDR, A_DIN};
+    end
+
+    always @(B_MEN or B_WEN or B_ADDR or B_DIN) begin
+        pin_check("B", b_edge_ns, b_last, {B_MEN, B_WEN, B_ADDR, B_DIN});
+        b_last = {B_MEN, B_WEN, B_ADDR, B_DIN};
+    end
+
+    always @(A_BIST_MEN or A_BIST_WEN or A_BIST_ADDR or A_BIST_DIN) begin
+        pin_check("A_BIST", a_bist_edge_ns, a_bist_last, {A_BIST_MEN, A_BIST_WEN, A_BIST_ADDR, A_BIST_DIN});
+        a_bist_last = {A_BIST_MEN, A_BIST_WEN, A_BIST_ADDR, A_BIST_DIN};
+    end
+
+    always @(B_BIST_MEN or B_BIST_WEN or B_BIST_ADDR or B_BIST_DIN) begin
+        pin_check("B_BIST", b_bist_edge_ns, b_bist_last, {B_BIST_MEN, B_BIST_WEN, B_BIST_ADDR, B_BIST_DIN});
+        b_bist_last = {B_BIST_MEN, B_BIST_WEN, B_BIST_ADDR, B_BIST_DIN};
     end
 
     assign A_DOUT = a_read_data;
