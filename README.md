@@ -27,6 +27,38 @@ run. The following table lists them.
 | 1.2 | a6ad761 | R29 | release 1.1 plus the background-level ECO of the top (`BACKGROUND`, ring address 0x15; specification, section 11): RTL, model and bench as patches in `eco/background/`, the ECO stage on release 1.1's routed top, its own sign-off configuration `signoff/dsc_top_background.toml` |
 | 1.3 | e248d7c | R30 | release 1.2's layouts (identical by SHA-1) with the bench that kills the survivors of release 1.2's draws, the specification corrected for short beams (sections 4.3 and 4.4, interface section 10), the pixel period as one setting of the constraints, the kit's extra DRC rules on both tops, every rule with a result or its time-out (R31, R33), and a placement trial at 110 MHz (R32) |
 
+The sources after release 1.3 hold a repair of the reset and status
+crossings, in one new layout of both levels with the background level in
+the RTL (run R35, runs/r35_reset_crossings.rst). It is not a release: its
+layouts are built and the partition's checks pass, but the top's complete
+and release sign-off runs and the own checks have not run on it.
+
+- A table write reports DONE exactly when the word is in the table. The
+  verdict is written one pixel edge after the acknowledge from the flops
+  that took the decision, and neither it nor the table write port has a
+  reset (interface specification, section 7.3; specification, section 5.3).
+- The BIST result crosses into `ring_clk` as two exclusive levels (passed,
+  failed), so no STATUS read shows `MBIST_DONE` without the `MBIST_FAIL`
+  of that run, and `IDLE` reads 0 while `PIX_RESET` reads 1.
+- The configuration tag has no reset, so a ring reset never changes a
+  value that the pixel side compares while it decides, and a transfer is
+  carried out whole or not at all.
+- No SRAM wrapper gates an enable with a reset, and the registers that
+  drive the bank pins, the kernel tables' write port and the BIST pins have
+  no asynchronous reset (specification, section 4.1).
+- The background level (`BACKGROUND`, ring address 0x15) is part of the RTL,
+  model and bench. The scripts and patches of its ECO stay in
+  `eco/background/` and `signoff/dsc_top_background.toml`, outside `make`
+  and CI; they run at commit e248d7c (release 1.3).
+- In shift mode the top's configuration holds every interface to its own
+  port budget (acquisition 9 ns, pixel and BIST 5 ns, ring 16 ns, scan 30%
+  of the period).
+
+The bench checks each of the four faults and fails on the RTL of release
+1.3 (R35, section 3). Its runs now take 87 s (top) and 57 s (partition) in
+all, over the 40 s after which the command notes that gatesim and mutants
+slow down.
+
 Release 1.3 is release 1.2's layouts with the stronger bench, the
 corrected specification and the kit's extra DRC rules run on both tops
 (R31 and R33, on the layouts of R30). Its clean build (run R30) started from an empty build
@@ -89,10 +121,22 @@ command's count). The 24 scan chains stay.
 ![Background ECO area](doc/images/eco_background_r29.png)
 
 The picture marks the ECO's new cells by class on the routed top of run
-R29 (`make eco-background-image`).
+R29 (`make eco-background-image` at commit e248d7c).
 
 Still open:
 
+- The layouts of R35 have no complete or release sign-off run at the top,
+  and the own checks (flat timing, clock insertion, scan shift, flat BIST,
+  four-state, IR) have not run on them. The shift-mode port budgets are
+  therefore not yet shown met in a sign-off run. Release 1.3 stays the
+  last signed-off layout.
+- Two SRAM drivers stay as released, since their modules are locked. The
+  output FIFO's wrapper still gates its enables with the pixel reset, which
+  empties the FIFO, so no such word is read. The kernel tables' read enable
+  and read address have an asynchronous reset, so a pixel reset can end a
+  table read between clock edges while the write enable stays low.
+- With no reset on the SRAM enables, both clocks must run around a change
+  of `mbist_mode` (integration notes, section 6.1).
 - The sign-off command's drc runs only the kit's main rules at the top
   (`top-extra-rules`, 'tool:'). `make extra-rules` stands in, with
   `pSD.d` and `LU.c1` (both tops) and `LU.a` (base top) listed with their
@@ -122,10 +166,14 @@ Still open:
 - The partition's flow SDC leaves the test inputs free, which breaks its
   repair at a pixel period that does not divide 20 ns (run R32).
 
-The RTL is frozen; the lock holds it as released.
+The lock holds the RTL as released except for the ten files of the
+repair (the configuration crossing, BIST controller, packing, SRAM
+wrappers, kernel table, partition, top, ring node and sum).
 
 ## Targets and results
 
+The table gives the figures of the signed-off layouts of release 1.3. R35's
+layouts have only the partition's figures so far (runs/r35_reset_crossings.rst).
 Every figure in the following table comes from run R26, the clean build of
 commit 0445ef5 (release 1.1), unless its row says otherwise; R29 and R30
 rebuilt the same layouts and R30 gave the same sign-off figures. The ECO top of release 1.2 has its figures beside these
@@ -186,21 +234,19 @@ runs `make ci`. The main targets are:
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make partition-place`, `make top-place` | flow stages per level (see `flow/*.mk`) |
 | `make top-eco` | post-route ECO of the top (driver sizing for capacitance, partition balance, region alignment and pixel-clock window, clock fanout, slew and far clock pins, port, partition-output and SRAM-input buffers, sizing, hold, design rules), routing of the touched nets only, antenna repair and the supply tap repair |
-| `make -j3 signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks, then the background ECO on the base top, its sign-off run and its own checks; with `-j3` the partition's sign-off runs beside the top's flow and the ECO beside the top's sign-off run, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | both levels built (on a finished build no flow stage runs again), then `make handoff-collect`: GDS, LEF, Liberty (slow, typ, fast), netlist, SPEF (slow, typ, fast) and one SDC per mode of both levels, timing and clock reports of every mode and corner at both levels and flat, and a manifest, in `build/handoff` (`HANDOFF=`); the same set with the ECO top in `build/handoff/background` (`make handoff-background`) |
+| `make -j3 signoff` | every level from a clean checkout to GDS, the sign-off command at both levels and the project's own checks; with `-j3` the partition's sign-off runs beside the top's flow, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | both levels built (on a finished build no flow stage runs again), then `make handoff-collect`: GDS, LEF, Liberty (slow, typ, fast), netlist, SPEF (slow, typ, fast) and one SDC per mode of both levels, timing and clock reports of every mode and corner at both levels and flat, and a manifest, in `build/handoff` (`HANDOFF=`) |
 | `make handoff-bad` | the collection must stop on a missing view (`tests/cases/handoff_missing`) |
 | `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window, acquisition and ring tree insertion; the verdict is the aggregate target's, and a single `flat-timing-MODE-CORNER` only writes its report |
 | `make xcheck`, `make scan-shift`, `make mbist-flat` | the project's own checks |
 | `make short-beam` | reload spacing of every bank's write register for full, short and long beams, against the specification (section 4.3), in `make ci` |
-| `make bench-background`, `make eco-background`, `make eco-background-checks` | the patched bench of the background level (in CI); its ECO on the released routed top; the own checks on the ECO layout |
-| `make eco-background-all`, `make signoff-background`, `make eco-background-image` | the ECO's layout with its extraction, LEF, Liberty and reports; its sign-off run after the base top's; the picture of its area with the new cells marked |
-| `make -j2 release-signoff` | the release bars (`--release`) of the partition, the top and the ECO top on a finished build, the partition's run beside the top's and the ECO top's after them (`make release-signoff-background` for the ECO top alone) |
+| `make -j2 release-signoff` | the release bars (`--release`) of the partition and the top on a finished build, the partition's run beside the top's |
 | `make ir-pretap`, `make ir-maps IR_RUN=R26` | the sign-off command's power and IR checks on the top's filled route before the tap repair (`signoff/dsc_top_pretap.toml`); maps of both levels with colour bar in mV and per cent, die coordinates, partitions and taps, each top rail before and after the repair on one scale (`make ir-maps-bad` feeds a cut voltage file) |
 | `make ir-total` | static drop of both levels added up from their sign-off runs and held to 2% at 1.25 times the virus power |
 | `make ir-untied` | the top's static drop solved again with each partition cut into pieces along its TopMetal1 straps (38 strap pairs by 8 bands) that draw the power of the partition cells beside them and that the solver does not tie together, next to the same solve with the partition tied, held to the top's 1.1% share; `make ir-untied-bad` cuts the partition's power report inside its last number |
 | `make cell-count`, `make tap-currents` | placed cells of both levels by class and stage; current per supply tap from the top's sign-off IR run |
 | `make extra-rules`, `make extra-rules-bad` | the kit's extra DRC rules, one KLayout run a rule with its own time-out, on the merged top (`EXTRA_GDS`, `EXTRA_MODE`); the bad case must fail on a marker and on a time-out |
-| `make extra-rules-tables`, `make signoff-drc-extra` | the joined tables of run R33 from its passes' tables in `runs/extra_rules/` (`make extra-rules-join-bad`, in `make ci`, must fail on a marker, a rule without a result, an unread row and a rule outside the set); the sign-off command's drc with the kit's extra rules on the ECO top, from a copy of its configuration |
+| `make extra-rules-tables`, `make signoff-drc-extra` | the joined tables of run R33 from its passes' tables in `runs/extra_rules/` (`make extra-rules-join-bad`, in `make ci`, must fail on a marker, a rule without a result, an unread row and a rule outside the set); the sign-off command's drc with the kit's extra rules on the top, from a copy of its configuration |
 | `make view-corners`, `make view-latency` | every clock arc of each level's timing views must rise from the fast to the typical to the slow view (`VIEW_SETS`; `make view-corners-bad`, in `make ci`); the routed top's clock latency, one corner a session, beside the views (reports, no verdict) |
 | `make m4d-top` | minimum Metal4 area on the merged top GDS, the partitions' full layout included |
 | `make eco-cap-report` | the post-route stage's capacitance report reader on a good and a wrapped report (in `make ci`) |
