@@ -59,7 +59,7 @@ R30    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0  
 R30    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0         0      16.23        r30_release_1_3.rst
 R30    top ECO      SIGNOFF PASS        +0.739    0         +0.271 / +0.079  0         0      16.23        r30_release_1_3.rst
 R35    partition    layout checks pass  +1.132    0         +0.409 / +0.081  0         0      2.495        r35_reset_crossings.rst
-R35    top          routed, not signed  n/a       n/a       n/a              0         n/a    16.23        r35_reset_crossings.rst
+R35    top          timing checks pass  +0.870    0         +0.268 / +0.082  0         n/a    16.23        r35_reset_crossings.rst
 R31    top ECO      extra DRC rules     n/a       n/a       n/a              n/a       open   16.23        r31_extra_rules.rst
 R32    both         trial at 9.09 ns    -0.332    -5.366    n/a              n/a       n/a    16.23        r32_trial_110mhz.rst
 R33    both tops    extra DRC rules     n/a       n/a       n/a              n/a       0      16.23        r33_extra_rules_complete.rst
@@ -143,5 +143,5 @@ with the kit's extra rules on the ECO top, which was stopped after
 
 R35 repairs the reset and status crossings of release 1.3 and lays out both
 levels again with the background level in the RTL. Its partition figures
-come from a run of the layout checks alone (``--only``); the top is routed
-and has no sign-off figures yet.
+and the top's come from runs of the layout and timing checks alone
+(``--only``); neither level has a complete sign-off run on them yet.

@@ -111,15 +111,52 @@ that changes between clock edges:
 A run stops at its first failing checks, so the logs of release 1.3 do
 not show on their own that the checks of the other three faults fail there.
 
-4  Not run
+4  Sign-off runs on the new layouts
+===================================
+
+The top's layout and timing checks ran at 14:42 UTC in a run of their own
+(``--only``, so no sign-off; 13 checks, 27 minutes). All passed: crossings
+with the new waivers, placement, grid, routing, antenna, corners,
+parasitics, slack, clocks, electrical, sdc, constrained and exceptions. The
+following table gives the slack figures against release 1.3 (R30, base
+top).
+
+==========================  ==============  ==============
+Figure (ns)                 R35             R30
+==========================  ==============  ==============
+setup, func, slow           +0.870          +0.746
+hold, func, slow            +0.268          +0.277
+hold, func, fast            +0.082          +0.081
+setup, shift, slow          +1.522          n/a
+hold, shift, fast           +0.082          n/a
+==========================  ==============  ==============
+
+The shift-mode port budgets of the top's configuration (acquisition 9 ns,
+pixel and BIST 5 ns, ring 16 ns, scan 30%) are among the slack items that
+passed.
+
+The partition's complete run started at 14:42 UTC with ``--record``,
+before the pending rows of coverage and mutants existed. Coverage and
+mutants failed there: the partition bench's ``test=bist``, with its pixel
+reset alone during BIST writes, passes on the RTL but fails on the RTL as
+Yosys reads it.
+
+.. code-block:: text
+
+   ERROR 221630.000 ns: bist_fail[0] is 1 with no mismatching read of bank 0
+
+The run with ``--only coverage,mutants`` after the rows were added ends
+OPEN with the same error. The cause is not traced.
+
+5  Not run
 ==========
 
-* The partition's complete run was started at 14:42 UTC with ``--record``.
-  Its result is in the run table once it ends.
 * The top's complete and release sign-off runs, ``make release-signoff``
   and the own checks (flat timing, clock insertion, scan shift, flat BIST,
-  four-state, ``ir-total``, ``ir-untied``) did not run. The shift-mode port
-  budgets are therefore not yet shown met.
-* Coverage and mutants were not drawn on the new RTL and bench.
+  four-state, ``ir-total``, ``ir-untied``) did not run. The top's drc,
+  lvs, power, ir, gatesim, equiv and rtl checks therefore have no result
+  on the new layout.
+* The top's coverage and mutants passed in CI's run on the new RTL and
+  bench; the partition's did not run (see section 4).
 * ``make view-corners``, the kit's extra DRC rules on the merged top and
   ``make handoff`` did not run on the new layouts.

@@ -30,8 +30,9 @@ run. The following table lists them.
 The sources after release 1.3 hold a repair of the reset and status
 crossings, in one new layout of both levels with the background level in
 the RTL (run R35, runs/r35_reset_crossings.rst). It is not a release: its
-layouts are built and the partition's checks pass, but the top's complete
-and release sign-off runs and the own checks have not run on it.
+layouts are built, and the partition's layout checks and the top's layout
+and timing checks pass in runs of their own, but no level has a complete
+or release sign-off run on it and the own checks have not run.
 
 - A table write reports DONE exactly when the word is in the table. The
   verdict is written one pixel edge after the acknowledge from the flops
@@ -127,9 +128,15 @@ Still open:
 
 - The layouts of R35 have no complete or release sign-off run at the top,
   and the own checks (flat timing, clock insertion, scan shift, flat BIST,
-  four-state, IR) have not run on them. The shift-mode port budgets are
-  therefore not yet shown met in a sign-off run. Release 1.3 stays the
-  last signed-off layout.
+  four-state, IR) have not run on them. A run of the top's layout and
+  timing checks alone passed, with the shift-mode port budgets among its
+  slack items (setup +0.870 ns func slow, +1.522 ns shift slow, hold
+  +0.082 ns at fast), but it is no sign-off run. Release 1.3 stays the last
+  signed-off layout.
+- The partition's coverage and mutants cannot run: the partition bench's
+  `test=bist` with a pixel reset alone during BIST writes passes on the RTL
+  but fails on the RTL as Yosys reads it (pending rows
+  `dsc_partition:coverage` and `dsc_partition:mutants`; cause not traced).
 - Two SRAM drivers stay as released, since their modules are locked. The
   output FIFO's wrapper still gates its enables with the pixel reset, which
   empties the FIFO, so no such word is read. The kernel tables' read enable
