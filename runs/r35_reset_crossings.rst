@@ -145,8 +145,18 @@ Yosys reads it.
 
    ERROR 221630.000 ns: bist_fail[0] is 1 with no mismatching read of bank 0
 
-The run with ``--only coverage,mutants`` after the rows were added ends
-OPEN with the same error. The cause is not traced.
+The run ended at 15:14 UTC:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dsc_partition (not signed off): 27 passed; failed: coverage, mutants;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, gatesim (24 runs on the netlists), drc, lvs and
+ir among them, with setup +1.132 ns, hold +0.081 ns at fast, 28.57 mW and
+0.029% IR. The run wrote the partition's rows of ``runs/signoff.csv``
+with these figures. The run with ``--only coverage,mutants`` after the
+rows were added ends OPEN with the same error. The cause is not traced.
 
 5  Not run
 ==========
