@@ -121,10 +121,7 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
             moved = {moved, " ", port, "_DIN"};
         if (moved == "")
             return;
-        sram_pin_check::errors++;
-        if (sram_pin_check::errors <= sram_pin_check::REPORTS)
-            $display("%0.3f ns  error: SRAM pin between clock edges: %s%s changed %0.3f ns after the %s_CLK edge",
-                     $realtime, instance_path, moved, $realtime - last_edge_ns, port);
+        sram_pin_check::report(instance_path, moved, port, $realtime - last_edge_ns);
     endfunction
 
     always @(A_MEN or A_WEN or A_ADDR or A_DIN) begin

@@ -14,6 +14,13 @@ package sram_pin_check;
     localparam int REPORTS = 8;
 
     int errors = 0;
+
+    function automatic void report(input string path, input string moved, input string port, input real after_ns);
+        errors++;
+        if (errors <= REPORTS)
+            $display("%0.3f ns  error: SRAM pin between clock edges: %s%s changed %0.3f ns after the %s_CLK edge",
+                     $realtime, path, moved, after_ns, port);
+    endfunction
 endpackage
 
 module RM_IHPSG13_2P_1024x32_c2_bm_bist (
@@ -271,9 +278,6 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
         string moved;
         if (edge_ns < 0.0 || $realtime == edge_ns)
             return;
-        sram_pin_check::errors++;
-        if (sram_pin_check::errors > sram_pin_check::REPORTS)
-            return;
         moved = "";
         if (previous.men !== current.men)
             moved = {moved, " ", port, "_MEN"};
@@ -283,8 +287,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
             moved = {moved, " ", port, "_ADDR"};
         if (previous.din !== current.din)
             moved = {moved, " ", port, "_DIN"};
-        $display("%0.3f ns  error: SRAM pin between clock edges: %s%s changed %0.3f ns after the %s_CLK edge",
-                 $realtime, instance_path, moved, $realtime - edge_ns, port);
+        sram_pin_check::report(instance_path, moved, port, $realtime - edge_ns);
     endfunction
 
     always @(A_MEN or A_WEN or A_ADDR or A_DIN) begin

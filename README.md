@@ -56,7 +56,8 @@ or release sign-off run on it and the own checks have not run.
   of the period).
 
 The bench checks each of the four faults and fails on the RTL of release
-1.3 (R35, section 3). Its runs now take 87 s (top) and 57 s (partition) in
+1.3, where seven top runs stop first on the SRAM pin check, so the other
+three checks were not seen failing there on their own (R35, section 3). Its runs now take 87 s (top) and 57 s (partition) in
 all, over the 40 s after which the command notes that gatesim and mutants
 slow down.
 
