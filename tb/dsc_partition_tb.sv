@@ -331,11 +331,11 @@ module dsc_partition_tb;
     end
   endtask
 
-  // The last March element leaves the checkerboard with invert 0
-  task automatic image_after_march();
+  // Functional image from the BIST image
+  task automatic image_from_bist();
     for (int k = 0; k < BANKS; k++) begin
       for (int a = 0; a < WORDS; a++) begin
-        image[k][a] = pattern(a, 1'b1, 1'b0);
+        image[k][a] = bist_image[k][a];
         previous[k][a] = image[k][a];
         known_new[k][a] = 1'b1;
         known_old[k][a] = 1'b1;
@@ -651,7 +651,7 @@ module dsc_partition_tb;
     record_range[slot] = req_range_coef;
     record_lateral[slot] = req_lateral_coef;
     record_ns[slot] = $realtime;
-    if (pix_count >= 2)
+    if (mbist_mode)
       capture_bist();
   end
 
@@ -847,6 +847,10 @@ module dsc_partition_tb;
   // ==========================================================================
   // A mismatching read may raise its bank's bist_fail three or four edges
   // after the input register takes it, and the bit then holds until reset.
+  // The BIST input registers have no reset and take an operation on every
+  // edge in BIST mode, so a write is carried out even in pixel reset. A read
+  // is compared only if pix_rst_n was high on the edge that took it, because
+  // the compare registers stay cleared up to that edge.
   task automatic capture_bist();
     logic [31:0] expected;
     logic [31:0] word;
@@ -857,7 +861,7 @@ module dsc_partition_tb;
       for (int k = 0; k < BANKS; k++)
         bist_image[k][address] = expected;
     end
-    if (bist_read) begin
+    if (bist_read && pix_rst_n) begin
       bist_reads++;
       for (int k = 0; k < BANKS; k++) begin
         word = from_bank(k, address, bist_image[k][address]);
@@ -1155,9 +1159,10 @@ module dsc_partition_tb;
       return;
     end
 
-    // Pixel reset alone in BIST mode. The write presented for the edge on
-    // which the partition leaves reset must be ignored, so every word still
-    // holds the checkerboard when it is read back.
+    // Pixel reset alone in BIST mode, with a write presented for the edge on
+    // which the partition leaves reset. The BIST registers have no reset, so
+    // the write is carried out whole and address 5 then differs from the
+    // checkerboard in every bank.
     #(2.2);
     pix_reset_assert();
     pix_cycles(3);
@@ -1167,16 +1172,33 @@ module dsc_partition_tb;
     bist_checker = 1'b1;
     bist_invert = 1'b1;
     bist_op(1'b0, 1'b0, 0, 1'b0, 1'b0);
+
+    // Every other word unchanged
     for (int a = 0; a < WORDS; a++)
-      bist_op(1'b0, 1'b1, a, 1'b1, 1'b0);
+      if (a != 5)
+        bist_op(1'b0, 1'b1, a, 1'b1, 1'b0);
+    bist_op(1'b0, 1'b0, 0, 1'b0, 1'b0);
+    pix_cycles(4);
+    if (bist_fail !== 4'h0)
+      fail($sformatf("bist_fail is %b after reading back the words not written on the release edge", bist_fail));
+
+    // Release-edge word written whole
+    bist_op(1'b0, 1'b1, 5, 1'b1, 1'b1);
+    bist_op(1'b0, 1'b0, 0, 1'b0, 1'b0);
+    pix_cycles(4);
+    if (bist_fail !== 4'h0)
+      fail($sformatf("bist_fail is %b after reading address 5 against the release-edge write", bist_fail));
+
+    // Flagged against the checkerboard
+    bist_op(1'b0, 1'b1, 5, 1'b1, 1'b0);
     bist_op(1'b0, 1'b0, 0, 1'b0, 1'b0);
     pix_cycles(8);
-    if (bist_fail !== 4'h0)
-      fail($sformatf("bist_fail is %b after a BIST write in the last cycle of pixel reset", bist_fail));
+    if (bist_fail !== 4'hf)
+      fail($sformatf("bist_fail is %b after reading address 5 against the checkerboard, expected 1111", bist_fail));
 
-    // Functional reads see the last March pattern
+    // Functional reads see the words BIST left
     mode_change(1'b0);
-    image_after_march();
+    image_from_bist();
     read_mode = MODE_TARGET;
     pix_cycles(600);
     read_mode = MODE_RANDOM;
