@@ -204,6 +204,18 @@ module dsc_partition_tb;
   bit          fault_value [BANKS];
   int          fault_checks [BANKS];
 
+  // Read enables and BIST inputs outside BIST mode
+  int          bank_macro [BANKS];
+  bit          macros_found = 1'b0;
+  real         edge_ns = -1.0;
+  bit          valid_last = 1'b0;
+  bit          enable_expected = 1'b0;
+  bit          bist_in_functional = 1'b0;
+  logic [31:0] bist_random_state = 32'd1;
+  longint      functional_bist_reads = 0;
+  longint      functional_bist_mismatches = 0;
+  logic [3:0]  bist_fail_last = '0;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -564,7 +576,12 @@ module dsc_partition_tb;
       check_partial();
     if (checking)
       check_bist_fail();
+    if (checking)
+      check_bist_held();
+    if (pix_edge >= 2)
+      check_read_enables();
     drive_request();
+    drive_functional_bist();
   end
 
   function automatic int pick_address(int bank);
@@ -651,8 +668,13 @@ module dsc_partition_tb;
     record_range[slot] = req_range_coef;
     record_lateral[slot] = req_lateral_coef;
     record_ns[slot] = $realtime;
+    edge_ns = $realtime;
+    enable_expected = valid_last;
+    valid_last = req_valid;
     if (mbist_mode)
       capture_bist();
+    else if (bist_in_functional && bist_read && pix_rst_n)
+      capture_functional_bist_read();
   end
 
   // ==========================================================================
@@ -974,6 +996,83 @@ module dsc_partition_tb;
   endtask
 
   // ==========================================================================
+  // Bank read enables
+  // ==========================================================================
+  // The read enable is an input register without reset that takes req_valid
+  // on every edge, in pixel reset too, so every bank must take on each edge
+  // the req_valid of the edge before. The first edge takes power-up state.
+  task automatic check_read_enables();
+    int macro;
+    if (!macros_found) begin
+      for (int k = 0; k < BANKS; k++) begin
+        bank_macro[k] = sram_pin_check::find($sformatf("u_bank%0d", k));
+        if (bank_macro[k] < 0)
+          fail($sformatf("bench: no bank macro with u_bank%0d in its path", k));
+      end
+      macros_found = 1'b1;
+    end
+    for (int k = 0; k < BANKS; k++) begin
+      macro = bank_macro[k];
+      if (macro < 0)
+        continue;
+      if (sram_pin_check::b_taken_ns[macro] < edge_ns || sram_pin_check::b_taken_ns[macro] >= edge_ns + pix_half_ns)
+        fail($sformatf("bank %0d macro took nothing on the pix_clk edge at %0.3f ns", k, edge_ns));
+      else if (sram_pin_check::b_men[macro] !== enable_expected || sram_pin_check::b_ren[macro] !== enable_expected)
+        fail($sformatf("bank %0d took B_MEN %b and B_REN %b with req_valid %b on the edge before",
+                       k, sram_pin_check::b_men[macro], sram_pin_check::b_ren[macro], enable_expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // BIST inputs outside BIST mode
+  // ==========================================================================
+  // Out of pixel reset in functional mode the BIST registers and compare get
+  // no clock, so random BIST operations must leave bist_fail as it was. The
+  // first edge after the release still has the gate open from reset, so the
+  // inputs stay idle until it has passed. They draw from a linear congruential
+  // generator of their own, which leaves the functional stimulus of every
+  // seed as it was.
+  task automatic drive_functional_bist();
+    if (!bist_in_functional || mbist_mode)
+      return;
+    if (!pix_rst_n || pix_count < 1) begin
+      bist_write = 1'b0;
+      bist_read = 1'b0;
+      bist_addr = '0;
+      bist_checker = 1'b0;
+      bist_invert = 1'b0;
+      return;
+    end
+    bist_random_state = bist_random_state * 32'd1664525 + 32'd1013904223;
+    {bist_write, bist_read, bist_addr, bist_checker, bist_invert} = bist_random_state[31:18];
+  endtask
+
+  // Were the compare clocked, a read taken with a request would be compared
+  // with the words of that request. It is counted when one of them differs
+  // from its pattern.
+  task automatic capture_functional_bist_read();
+    logic [31:0] expected;
+    int          address;
+    functional_bist_reads++;
+    if (!req_valid)
+      return;
+    expected = pattern(int'(bist_addr), bist_checker, bist_invert);
+    for (int k = 0; k < BANKS; k++) begin
+      address = int'(req_addr[10*k +: 10]);
+      if (known_new[k][address] && from_bank(k, address, image[k][address]) != expected) begin
+        functional_bist_mismatches++;
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_bist_held();
+    if (!mbist_mode && pix_rst_n && pix_count >= 2 && bist_fail !== bist_fail_last)
+      fail($sformatf("bist_fail changed from %b to %b in functional mode", bist_fail_last, bist_fail));
+    bist_fail_last = bist_fail;
+  endtask
+
+  // ==========================================================================
   // Test steps
   // ==========================================================================
   task automatic fill(int percent, int longest);
@@ -1241,6 +1340,7 @@ module dsc_partition_tb;
     acq_reset_release();
     pix_reset_release();
     checking = 1'b1;
+    bist_in_functional = 1'b1;
     pix_cycles(4);
 
     case (test_name)
@@ -1255,8 +1355,8 @@ module dsc_partition_tb;
     stream_on = 1'b0;
     pix_cycles(LATENCY + 4);
 
-    $display("partials %0d, taps near a write %0d, taps in the copy window %0d, words written %0d, words held after reset %0d, BIST reads %0d",
-             partials_checked, window_taps, copy_taps, words_written, locked_words, bist_reads);
+    $display("partials %0d, taps near a write %0d, taps in the copy window %0d, words written %0d, words held after reset %0d, BIST reads %0d, BIST reads in functional mode %0d (%0d against a differing word)",
+             partials_checked, window_taps, copy_taps, words_written, locked_words, bist_reads, functional_bist_reads, functional_bist_mismatches);
     if (test_name != "bist" && partials_checked < 1000)
       fail($sformatf("only %0d partials checked", partials_checked));
     if (test_name == "collide" && copy_taps < 1000)
@@ -1265,6 +1365,8 @@ module dsc_partition_tb;
       fail($sformatf("only %0d words read after an acquisition reset stopped their write", locked_words));
     if (test_name == "bist" && fault_mask() != 4'h0 && bist_failures_seen != 2)
       fail("the planted faults were not reported by both March runs");
+    if (functional_bist_mismatches < 100)
+      fail($sformatf("only %0d BIST reads in functional mode against a word that differs from their pattern", functional_bist_mismatches));
     if (sram_pin_check::errors != 0)
       fail($sformatf("SRAM pin between clock edges: %0d changes in all", sram_pin_check::errors));
     if (error_count == 0)

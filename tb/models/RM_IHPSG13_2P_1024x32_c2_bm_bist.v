@@ -6,7 +6,7 @@
 `timescale 1ns/1ps
 
 // ----------------------------------------------------------------------------
-// Pin timing errors
+// Pin timing errors and port B enables
 // ----------------------------------------------------------------------------
 // The SRAM models count pins that change between clock edges here, and every
 // bench adds the count to its own errors. Only the first few are printed.
@@ -20,6 +20,43 @@ package sram_pin_check;
         if (errors <= REPORTS)
             $display("%0.3f ns  error: SRAM pin between clock edges: %s%s changed %0.3f ns after the %s_CLK edge",
                      $realtime, path, moved, after_ns, port);
+    endfunction
+
+    // Port B enables as each bank model took them at its last B_CLK edge.
+    // Benches find a macro here by a part of its path, because a synthesised
+    // partition keeps no register names that a bench could probe instead.
+    localparam int MACROS = 64;
+
+    int    macro_count = 0;
+    string macro_path [MACROS];
+    real   b_taken_ns [MACROS];
+    logic  b_men [MACROS];
+    logic  b_ren [MACROS];
+
+    function automatic int enter(input string path);
+        if (macro_count == MACROS)
+            $fatal(1, "sram_pin_check: more than %0d bank macros", MACROS);
+        macro_path[macro_count] = path;
+        b_taken_ns[macro_count] = -1.0;
+        b_men[macro_count] = 1'bx;
+        b_ren[macro_count] = 1'bx;
+        macro_count++;
+        return macro_count - 1;
+    endfunction
+
+    function automatic void port_b_taken(input int index, input logic men, input logic ren);
+        b_taken_ns[index] = $realtime;
+        b_men[index] = men;
+        b_ren[index] = ren;
+    endfunction
+
+    // First macro whose path contains part, -1 if none
+    function automatic int find(input string part);
+        for (int m = 0; m < macro_count; m++)
+            for (int i = 0; i + part.len() <= macro_path[m].len(); i++)
+                if (macro_path[m].substr(i, i + part.len() - 1) == part)
+                    return m;
+        return -1;
     endfunction
 endpackage
 
@@ -252,6 +289,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     } pins_t;
 
     string instance_path;
+    int    macro_index;
     real   a_edge_ns;
     real   b_edge_ns;
     real   a_bist_edge_ns;
@@ -263,6 +301,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
 
     initial begin
         instance_path  = $sformatf("%m");
+        macro_index    = sram_pin_check::enter(instance_path);
         a_edge_ns      = -1.0;
         b_edge_ns      = -1.0;
         a_bist_edge_ns = -1.0;
@@ -273,6 +312,9 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     always @(posedge B_CLK)      b_edge_ns = $realtime;
     always @(posedge A_BIST_CLK) a_bist_edge_ns = $realtime;
     always @(posedge B_BIST_CLK) b_bist_edge_ns = $realtime;
+
+    always @(posedge B_CLK)
+        sram_pin_check::port_b_taken(macro_index, B_MEN, B_REN);
 
     function automatic void pin_check(input string port, input real edge_ns, input pins_t previous, input pins_t current);
         string moved;
