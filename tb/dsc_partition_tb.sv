@@ -913,6 +913,7 @@ module dsc_partition_tb;
 
   // March C-: up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up r0
   task automatic march();
+    sram_pin_check::bist_words_clear();
     for (int background = 0; background < 2; background++) begin
       for (int a = 0; a < WORDS; a++)
         bist_op(1'b1, 1'b0, a, background[0], 1'b0);
@@ -937,6 +938,23 @@ module dsc_partition_tb;
     end
     bist_op(1'b0, 1'b0, 0, 1'b0, 1'b0);
     pix_cycles(8);
+    check_bist_words();
+  endtask
+
+  // The March must reach every bank address through port A's BIST pins with
+  // the solid and checkerboard words, each both ways, and no other word.
+  task automatic check_bist_words();
+    int missing;
+    int strays;
+    if (sram_pin_check::macro_count != BANKS)
+      fail($sformatf("bench: %0d bank macros, expected %0d", sram_pin_check::macro_count, BANKS));
+    for (int m = 0; m < sram_pin_check::macro_count; m++) begin
+      missing = sram_pin_check::bist_words_missing(m);
+      strays = sram_pin_check::bist_strays[m];
+      if (missing != 0 || strays != 0)
+        fail($sformatf("%s: %0d addresses not written with all four BIST words, %0d other words written",
+                       sram_pin_check::macro_path[m], missing, strays));
+    end
   endtask
 
   // Both resets are held across the change of mbist_mode

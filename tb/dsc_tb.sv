@@ -273,6 +273,21 @@ module dsc_tb;
   int     ring_rx_lengths [$];
   longint ring_rx_starts [$];
 
+  // bank pins
+  localparam int PARTITIONS = 4;
+  localparam int BANKS      = 4;
+
+  int     bank_macro [PARTITIONS][BANKS];
+  bit     bank_macros_found = 1'b0;
+  real    pix_reset_fall_ns = -1.0;
+  real    pix_reset_rise_ns = -1.0;
+  real    counted_fall_ns = -1.0;
+  int     reset_edges = 0;
+  int     release_edges = 0;
+  int     pixel_resets_seen = 0;
+  longint idle_enable_checks = 0;
+  int     bist_word_checks = 0;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -316,6 +331,8 @@ module dsc_tb;
     if (sram_pin_check::errors != 0)
       note($sformatf("SRAM pin between clock edges: %0d changes in all", sram_pin_check::errors));
     error_count += sram_pin_check::errors;
+    note($sformatf("bank read enables low on %0d edges around %0d pixel resets, BIST words checked after %0d runs",
+                   idle_enable_checks, pixel_resets_seen, bist_word_checks));
     note($sformatf("test %s: %0d pixels checked, %0d pixel mismatches, %0d errors",
                    test_name, pixels_checked, pixel_errors, error_count));
     if (error_count == 0)
@@ -549,6 +566,137 @@ module dsc_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Bank pins
+  // ==========================================================================
+  always @(negedge pix_rst_n) begin
+    pix_reset_fall_ns = $realtime;
+    sram_pin_check::bist_words_clear();
+  end
+
+  always @(posedge pix_rst_n)
+    pix_reset_rise_ns = $realtime;
+
+  // A reset that comes while the window of the one before is still watched
+  // is picked up by that loop, which restarts its count.
+  always @(negedge pix_rst_n)
+    watch_read_enables();
+
+  function automatic bit path_has(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void find_bank_macros();
+    string path;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int k = 0; k < BANKS; k++) begin
+        bank_macro[p][k] = -1;
+        for (int m = 0; m < sram_pin_check::macro_count; m++) begin
+          path = sram_pin_check::macro_path[m];
+          if (path_has(path, $sformatf("u_part%0d", p)) && path_has(path, $sformatf("u_bank%0d", k)))
+            bank_macro[p][k] = m;
+        end
+        if (bank_macro[p][k] < 0)
+          fail($sformatf("bench: no bank macro of u_part%0d.u_bank%0d", p, k));
+      end
+    bank_macros_found = 1'b1;
+  endfunction
+
+  // Every bank's B_MEN and B_REN come from one read enable register per
+  // partition, without reset, that takes req_valid on every edge. req_valid
+  // is cleared from the start of a pixel reset until the domain leaves it,
+  // three edges after the release (at the release in test mode), so the
+  // enables taken from the second edge in reset to the second edge after
+  // the domain leaves it must be low.
+  //
+  // Each rising edge is checked on the falling edge after it, once every
+  // model has taken it. A reset edge in the time step of a clock edge is
+  // counted after that edge when it asserts and before it when it releases,
+  // which only shortens the checked window.
+  task automatic watch_read_enables();
+    bit done;
+    done = 1'b0;
+    while (!done) begin
+      @(negedge pix_clk);
+      done = check_read_enables($realtime - pix_half_ns);
+    end
+  endtask
+
+  function automatic bit check_read_enables(input real edge_ns);
+    bit    in_reset;
+    bit    idle;
+    int    macro;
+    string where;
+
+    if (!bank_macros_found)
+      find_bank_macros();
+
+    in_reset = pix_reset_fall_ns < edge_ns
+               && !(pix_reset_rise_ns > pix_reset_fall_ns && pix_reset_rise_ns <= edge_ns);
+    if (pix_reset_fall_ns != counted_fall_ns && (in_reset || pix_reset_rise_ns > pix_reset_fall_ns)) begin
+      counted_fall_ns = pix_reset_fall_ns;
+      reset_edges = 0;
+      release_edges = 0;
+      pixel_resets_seen++;
+    end
+
+    idle = 1'b0;
+    if (in_reset) begin
+      reset_edges++;
+      idle = reset_edges >= 2;
+    end
+    else if (pix_reset_rise_ns > pix_reset_fall_ns) begin
+      release_edges++;
+      idle = (release_edges == 1 && reset_edges >= 1) || release_edges == 2 || (release_edges <= 5 && !test_mode);
+    end
+    if (!idle)
+      return pix_reset_rise_ns > pix_reset_fall_ns && release_edges >= (test_mode ? 2 : 5);
+
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int k = 0; k < BANKS; k++) begin
+        macro = bank_macro[p][k];
+        if (macro < 0)
+          continue;
+        if (sram_pin_check::b_taken_ns[macro] < edge_ns || sram_pin_check::b_taken_ns[macro] >= edge_ns + pix_half_ns)
+          fail($sformatf("u_part%0d.u_bank%0d macro took nothing on the pix_clk edge at %0.3f ns", p, k, edge_ns));
+        else if (sram_pin_check::b_men[macro] !== 1'b0 || sram_pin_check::b_ren[macro] !== 1'b0) begin
+          if (in_reset)
+            where = $sformatf("edge %0d in pixel reset", reset_edges);
+          else
+            where = $sformatf("edge %0d after the release of pixel reset", release_edges);
+          fail($sformatf("u_part%0d.u_bank%0d took B_MEN %b and B_REN %b on %s",
+                         p, k, sram_pin_check::b_men[macro], sram_pin_check::b_ren[macro], where));
+        end
+      end
+    idle_enable_checks++;
+    return 1'b0;
+  endfunction
+
+  // March C- writes every bank address through port A's BIST pins with the
+  // solid and checkerboard words, each both ways. A pixel reset clears the
+  // record, because it restarts the March.
+  always @(posedge mbist_done)
+    if (mbist_mode && pix_rst_n)
+      check_bist_words();
+
+  function automatic void check_bist_words();
+    int missing;
+    int strays;
+    if (sram_pin_check::macro_count != PARTITIONS * BANKS)
+      fail($sformatf("bench: %0d bank macros, expected %0d", sram_pin_check::macro_count, PARTITIONS * BANKS));
+    for (int m = 0; m < sram_pin_check::macro_count; m++) begin
+      missing = sram_pin_check::bist_words_missing(m);
+      strays = sram_pin_check::bist_strays[m];
+      if (missing != 0 || strays != 0)
+        fail($sformatf("%s: %0d addresses not written with all four BIST words, %0d other words written",
+                       sram_pin_check::macro_path[m], missing, strays));
+    end
+    bist_word_checks++;
+  endfunction
 
   // ==========================================================================
   // Acquisition source

@@ -6,7 +6,7 @@
 `timescale 1ns/1ps
 
 // ----------------------------------------------------------------------------
-// Pin timing errors and port B enables
+// Pin timing errors, port B enables and BIST words
 // ----------------------------------------------------------------------------
 // The SRAM models count pins that change between clock edges here, and every
 // bench adds the count to its own errors. Only the first few are printed.
@@ -48,6 +48,47 @@ package sram_pin_check;
         b_taken_ns[index] = $realtime;
         b_men[index] = men;
         b_ren[index] = ren;
+    endfunction
+
+    // BIST words written through port A since the last clear, one bit per
+    // word of the address's parity: solid 0, solid 1, checkerboard 0 and
+    // checkerboard 1. Any other word is counted as a stray.
+    localparam int WORDS = 1024;
+
+    bit [3:0] bist_words [MACROS][WORDS];
+    int       bist_strays [MACROS];
+
+    function automatic void bist_write_taken(input int index, input logic [9:0] address, input logic [31:0] word);
+        logic [31:0] checkerboard;
+        checkerboard = address[0] ? 32'h5555_5555 : 32'hAAAA_AAAA;
+        if (word == 32'h0000_0000)
+            bist_words[index][address][0] = 1'b1;
+        else if (word == 32'hFFFF_FFFF)
+            bist_words[index][address][1] = 1'b1;
+        else if (word == checkerboard)
+            bist_words[index][address][2] = 1'b1;
+        else if (word == ~checkerboard)
+            bist_words[index][address][3] = 1'b1;
+        else
+            bist_strays[index]++;
+    endfunction
+
+    function automatic void bist_words_clear();
+        for (int m = 0; m < macro_count; m++) begin
+            for (int a = 0; a < WORDS; a++)
+                bist_words[m][a] = 4'h0;
+            bist_strays[m] = 0;
+        end
+    endfunction
+
+    // Addresses of one macro that lack one of the four words
+    function automatic int bist_words_missing(input int index);
+        int missing;
+        missing = 0;
+        for (int a = 0; a < WORDS; a++)
+            if (bist_words[index][a] != 4'hF)
+                missing++;
+        return missing;
     endfunction
 
     // First macro whose path contains part, -1 if none
@@ -242,6 +283,8 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     always @(posedge a_clk) begin
         if (a_men && a_wen) begin
             memory[a_address] <= (memory[a_address] & ~a_bm) | (a_din & a_bm);
+            if (A_BIST_EN)
+                sram_pin_check::bist_write_taken(macro_index, a_address, a_din);
             if (a_ren)
                 a_read_data <= stored(a_address, (memory[a_address] & ~a_bm) | (a_din & a_bm));
             a_write_time    = $realtime;
