@@ -1270,6 +1270,17 @@ lateral product of a zero multiplicand is 0 in the carry-save form as well
 partial valid is 0 in both. Only the internal carry-save registers differ, for
 one cycle.
 
+Two mutants that hold the partition's BIST clock gate open outside BIST
+mode (its enable, ``mbist_mode || !pix_reset_n``, stuck at 1) survive the
+top's bench and are equivalent at the top's ports and at every SRAM pin.
+``mbist_mode`` changes only under reset, and in reset the controller's
+operation registers load the idle operation (no write or read, address 0,
+solid background, no inversion), which they then hold behind the
+controller's own closed gate. The partition's BIST registers and compare
+therefore reload the values that they already hold, and only the clock
+activity of those flops differs. The partition's own bench drives its BIST
+inputs in functional mode and catches both.
+
 
 10  Change control
 ==================
