@@ -279,6 +279,8 @@ module dsc_tb;
 
   int     bank_macro [PARTITIONS][BANKS];
   bit     bank_macros_found = 1'b0;
+  bit     pix_clock_seen = 1'b0;
+  bit     power_up_reset = 1'b0;
   real    pix_reset_fall_ns = -1.0;
   real    pix_reset_rise_ns = -1.0;
   real    counted_fall_ns = -1.0;
@@ -572,11 +574,17 @@ module dsc_tb;
   // ==========================================================================
   always @(negedge pix_rst_n) begin
     pix_reset_fall_ns = $realtime;
+    power_up_reset = !pix_clock_seen;
     sram_pin_check::bist_words_clear();
   end
 
   always @(posedge pix_rst_n)
     pix_reset_rise_ns = $realtime;
+
+  // A reset held from time zero has no edge, so the reset registers take it
+  // only on the first clock edge and the enables are low from the third.
+  always @(posedge pix_clk)
+    pix_clock_seen = 1'b1;
 
   // A reset that comes while the window of the one before is still watched
   // is picked up by that loop, which restarts its count.
@@ -647,7 +655,7 @@ module dsc_tb;
     idle = 1'b0;
     if (in_reset) begin
       reset_edges++;
-      idle = reset_edges >= 2;
+      idle = reset_edges >= (power_up_reset ? 3 : 2);
     end
     else if (pix_reset_rise_ns > pix_reset_fall_ns) begin
       release_edges++;
