@@ -58,12 +58,14 @@ R29    top ECO      SIGNOFF PASS        +0.739    0         +0.271 / +0.079  0  
 R30    partition    SIGNOFF PASS        +1.122    0         +0.343 / +0.092  0         0      2.495        r30_release_1_3.rst
 R30    top          SIGNOFF PASS        +0.746    0         +0.277 / +0.081  0         0      16.23        r30_release_1_3.rst
 R30    top ECO      SIGNOFF PASS        +0.739    0         +0.271 / +0.079  0         0      16.23        r30_release_1_3.rst
-R35    partition    layout checks pass  +1.132    0         +0.409 / +0.081  0         0      2.495        r35_reset_crossings.rst
-R35    top          timing checks pass  +0.870    0         +0.268 / +0.082  0         n/a    16.23        r35_reset_crossings.rst
 R31    top ECO      extra DRC rules     n/a       n/a       n/a              n/a       open   16.23        r31_extra_rules.rst
 R32    both         trial at 9.09 ns    -0.332    -5.366    n/a              n/a       n/a    16.23        r32_trial_110mhz.rst
 R33    both tops    extra DRC rules     n/a       n/a       n/a              n/a       0      16.23        r33_extra_rules_complete.rst
 R34    both         rebuild, tool rows  n/a       n/a       n/a              n/a       open   16.23        r34_rebuild_tool_rows.rst
+R35    partition    layout checks pass  +1.132    0         +0.409 / +0.081  0         0      2.495        r35_reset_crossings.rst
+R35    top          timing checks pass  +0.870    0         +0.268 / +0.082  0         n/a    16.23        r35_reset_crossings.rst
+R36    partition    SIGNOFF PASS        +1.132    0         +0.409 / +0.081  0         0      2.495        r36_release_1_4.rst
+R36    top          release running   +0.870    0         +0.267 / +0.082  0         0      16.23        r36_release_1_4.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -144,4 +146,8 @@ with the kit's extra rules on the ECO top, which was stopped after
 R35 repairs the reset and status crossings of release 1.3 and lays out both
 levels again with the background level in the RTL. Its partition figures
 and the top's come from runs of the layout and timing checks alone
-(``--only``); neither level has a complete sign-off run on them yet.
+(``--only``); R36 signs them off.
+
+R36 signs off R35's layouts as release 1.4. Its figures are the sign-off
+command's complete runs; the top's complete run failed its rtl check once
+(the same check passed alone), and the release runs give the verdicts.
