@@ -65,7 +65,7 @@ R34    both         rebuild, tool rows  n/a       n/a       n/a              n/a
 R35    partition    layout checks pass  +1.132    0         +0.409 / +0.081  0         0      2.495        r35_reset_crossings.rst
 R35    top          timing checks pass  +0.870    0         +0.268 / +0.082  0         n/a    16.23        r35_reset_crossings.rst
 R36    partition    SIGNOFF PASS        +1.132    0         +0.409 / +0.081  0         0      2.495        r36_release_1_4.rst
-R36    top          release running   +0.870    0         +0.267 / +0.082  0         0      16.23        r36_release_1_4.rst
+R36    top          SIGNOFF PASS        +0.870    0         +0.267 / +0.082  0         0      16.23        r36_release_1_4.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are

@@ -79,7 +79,7 @@ partition complete run ``--record``            17:25         17:56        SIGNOF
 partition release run (bench of 26e0b36)       18:06         18:33        SIGNOFF PASS, 30 passed
 top complete run ``--record``                  18:30         20:40        SIGNOFF FAIL, 29 passed, rtl failed
 top ``--only rtl``                             19:29         19:33        PARTIAL, rtl passed
-top release run (commit 87b779d)               20:40         running      every check passed up to drc and lvs
+top release run (commit 87b779d)               20:40         22:44        SIGNOFF PASS, 31 passed
 partition release run (commit 87b779d)         20:40         21:14        SIGNOFF FAIL, gatesim failed
 partition release run (commit 55572de)         21:19         21:49        SIGNOFF PASS, 30 passed
 ``make handoff HANDOFF_CORES=4``                21:09         21:49        exit 0, every flat verdict passes
@@ -104,7 +104,18 @@ The RTL and the layout are those of the first run, and the same check
 alone (``--only rtl``) on the same build and commit passed in four minutes
 with the first run's figures. In the failing run the check took 54
 minutes, and 343 RTL registers and 193 netlist registers found no partner.
-The cause is not traced. The release run below is the top's sign-off.
+The cause is not traced. The top's release run then passed every check,
+rtl among them (7 of 7 items):
+
+.. code-block:: text
+
+   SIGNOFF PASS dsc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's release run at 55572de gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS dsc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 3  Results
 ==========

@@ -63,8 +63,9 @@ R36 gave:
 - `SIGNOFF PASS` for `dsc_partition` in its complete run (29 passed) and
   in its release run at 55572de (30 passed); its release run at 87b779d
   failed gatesim on that power-up window (R36, section 3);
-- for `dsc_top`, a release run at 87b779d that had passed every check but
-  drc and lvs when this line was written (R36, section 2);
+- `SIGNOFF PASS` for `dsc_top` in its release run at 87b779d (31 passed,
+  the shift-mode port budgets among its slack items, and the record check
+  against `runs/signoff.csv`);
 - `SIGNOFF FAIL` for the top's complete run on its rtl check alone (29
   passed), where 215 registers and 188 macro inputs found no match; the
   same check alone on the same build and commit passed, as it did in the
@@ -172,6 +173,12 @@ Still open:
 - Short beams after an `ACQ_ERROR` beam (review V-1) have no RTL
   interlock; the frozen RTL is unchanged.
 - Partition mutants 2, 19 and 102 survive the top's bench in the release draw and are argued equivalent at the top (specification, section 9); the partition's own bench catches 2 and 102.
+- The bench's runs take over the 40 s after which the command notes that
+  gatesim and mutants slow down. The partition bench presents no BIST read
+  on the edges around a reset release and no BIST write in reset, and its
+  random BIST inputs in functional mode do not follow the seed. The BIST
+  word check and the macro path search are written twice (both benches,
+  and the bench and the bank model).
 - The partition's flow SDC leaves the test inputs free, which breaks its
   repair at a pixel period that does not divide 20 ns (run R32).
 
