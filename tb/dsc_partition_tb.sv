@@ -944,16 +944,13 @@ module dsc_partition_tb;
   // The March must reach every bank address through port A's BIST pins with
   // the solid and checkerboard words, each both ways, and no other word.
   task automatic check_bist_words();
-    int missing;
-    int strays;
+    string problem;
     if (sram_pin_check::macro_count != BANKS)
       fail($sformatf("bench: %0d bank macros, expected %0d", sram_pin_check::macro_count, BANKS));
     for (int m = 0; m < sram_pin_check::macro_count; m++) begin
-      missing = sram_pin_check::bist_words_missing(m);
-      strays = sram_pin_check::bist_strays[m];
-      if (missing != 0 || strays != 0)
-        fail($sformatf("%s: %0d addresses not written with all four BIST words, %0d other words written",
-                       sram_pin_check::macro_path[m], missing, strays));
+      problem = sram_pin_check::bist_words_problem(m);
+      if (problem != "")
+        fail(problem);
     end
   endtask
 

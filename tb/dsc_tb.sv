@@ -591,13 +591,6 @@ module dsc_tb;
   always @(negedge pix_rst_n)
     watch_read_enables();
 
-  function automatic bit path_has(input string path, input string part);
-    for (int i = 0; i + part.len() <= path.len(); i++)
-      if (path.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
   function automatic void find_bank_macros();
     string path;
     for (int p = 0; p < PARTITIONS; p++)
@@ -605,7 +598,8 @@ module dsc_tb;
         bank_macro[p][k] = -1;
         for (int m = 0; m < sram_pin_check::macro_count; m++) begin
           path = sram_pin_check::macro_path[m];
-          if (path_has(path, $sformatf("u_part%0d", p)) && path_has(path, $sformatf("u_bank%0d", k)))
+          if (sram_pin_check::path_has(path, $sformatf("u_part%0d", p))
+              && sram_pin_check::path_has(path, $sformatf("u_bank%0d", k)))
             bank_macro[p][k] = m;
         end
         if (bank_macro[p][k] < 0)
@@ -692,16 +686,13 @@ module dsc_tb;
       check_bist_words();
 
   function automatic void check_bist_words();
-    int missing;
-    int strays;
+    string problem;
     if (sram_pin_check::macro_count != PARTITIONS * BANKS)
       fail($sformatf("bench: %0d bank macros, expected %0d", sram_pin_check::macro_count, PARTITIONS * BANKS));
     for (int m = 0; m < sram_pin_check::macro_count; m++) begin
-      missing = sram_pin_check::bist_words_missing(m);
-      strays = sram_pin_check::bist_strays[m];
-      if (missing != 0 || strays != 0)
-        fail($sformatf("%s: %0d addresses not written with all four BIST words, %0d other words written",
-                       sram_pin_check::macro_path[m], missing, strays));
+      problem = sram_pin_check::bist_words_problem(m);
+      if (problem != "")
+        fail(problem);
     end
     bist_word_checks++;
   endfunction

@@ -91,12 +91,29 @@ package sram_pin_check;
         return missing;
     endfunction
 
+    // Addresses without all four words and stray words of one macro, as a
+    // line for the bench's error report, or empty
+    function automatic string bist_words_problem(input int index);
+        int missing;
+        missing = bist_words_missing(index);
+        if (missing == 0 && bist_strays[index] == 0)
+            return "";
+        return $sformatf("%s: %0d addresses not written with all four BIST words, %0d other words written",
+                         macro_path[index], missing, bist_strays[index]);
+    endfunction
+
+    function automatic bit path_has(input string path, input string part);
+        for (int i = 0; i + part.len() <= path.len(); i++)
+            if (path.substr(i, i + part.len() - 1) == part)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
     // First macro whose path contains part, -1 if none
     function automatic int find(input string part);
         for (int m = 0; m < macro_count; m++)
-            for (int i = 0; i + part.len() <= macro_path[m].len(); i++)
-                if (macro_path[m].substr(i, i + part.len() - 1) == part)
-                    return m;
+            if (path_has(macro_path[m], part))
+                return m;
         return -1;
     endfunction
 endpackage
@@ -205,13 +222,6 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     integer fault_bit;
     integer fault_value;
 
-    function automatic bit path_has(input string path, input string part);
-        for (int i = 0; i + part.len() <= path.len(); i++)
-            if (path.substr(i, i + part.len() - 1) == part)
-                return 1'b1;
-        return 1'b0;
-    endfunction
-
     initial begin : fault_setup
         string text;
         string path;
@@ -237,7 +247,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
                 if (i == text.len() || text[i] == ",") begin
                     if (count != 4 || field[0] == "" || field[1].atoi() > 1023 || field[2].atoi() > 31)
                         $fatal(1, "bad +bank_fault=%s, expected INSTANCE:ADDRESS:BIT:VALUE", text);
-                    if (!fault_on && path_has(path, field[0])) begin
+                    if (!fault_on && sram_pin_check::path_has(path, field[0])) begin
                         fault_on      = 1'b1;
                         fault_address = field[1].atoi();
                         fault_bit     = field[2].atoi();
