@@ -204,3 +204,10 @@ verdict, to give its memory (about 23 GB) to the top's sign-off runs.
 * The bench's new checks were each seen failing with their mutant on, in
   builds made as the command makes them; the check of the power-up window
   was seen failing only in the partition's gate-level runs above.
+
+After the release runs, commit afa3171 merged repeated bench code (the
+macro path search and the BIST word report) into the bank model's package.
+``make bench`` and ``make coverage-mutants`` passed at both levels on it,
+and the partition bench's six runs passed on Yosys's reading of the
+partition, with mutants 12 and 94 failing it as before. No sign-off run
+ran at that commit.

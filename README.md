@@ -176,9 +176,7 @@ Still open:
 - The bench's runs take over the 40 s after which the command notes that
   gatesim and mutants slow down. The partition bench presents no BIST read
   on the edges around a reset release and no BIST write in reset, and its
-  random BIST inputs in functional mode do not follow the seed. The BIST
-  word check and the macro path search are written twice (both benches,
-  and the bench and the bank model).
+  random BIST inputs in functional mode do not follow the seed.
 - The partition's flow SDC leaves the test inputs free, which breaks its
   repair at a pixel period that does not divide 20 ns (run R32).
 
@@ -188,11 +186,14 @@ wrappers, kernel table, partition, top, ring node and sum).
 
 ## Targets and results
 
-The table gives the figures of release 1.4, the layouts of run R35 signed
-off in run R36 (runs/r36_release_1_4.rst), unless a row names another run.
-Sign-off figures are the command's, from the partition's complete run and
-the top's complete run; flat figures are the own checks' on the sign-off
-extractions of both levels. Release 1.3's figures are in
+The table gives the figures of release 1.4, the layouts that run R35
+built at commit 65bf7a5, signed off in run R36 (runs/r36_release_1_4.rst),
+unless a row names another run. Sign-off figures are the command's, from
+the complete runs of both levels at commit 26e0b36, which the release runs
+at 87b779d (top) and 55572de (partition) met within the record check's 2%.
+Flat figures are the own checks' on the sign-off extractions of both
+levels, at 87b779d (scan shift, flat BIST and four-state at 972f1d4). Commit afa3171 only merged repeated bench code after the
+release runs; the bench behaves as before. Release 1.3's figures are in
 runs/r30_release_1_3.rst and runs/r26_release_1_1.rst.
 
 | Target | Requirement | Measured |
