@@ -15,6 +15,7 @@ module dsc_scale (
     input  logic signed [15:0] angle_start,
     input  logic        [15:0] beam_scale,
     output logic               out_valid,
+    output logic               out_read,
     output logic               out_sof,
     output logic               out_eol,
     output logic               out_in_sector,
@@ -192,19 +193,27 @@ module dsc_scale (
             out_eol         <= 1'b0;
             out_in_sector   <= 1'b0;
             out_range_index <= '0;
-            out_range_phase <= '0;
             out_beam_index  <= '0;
-            out_beam_phase  <= '0;
         end else begin
             out_valid       <= s3_valid;
             out_sof         <= s3_sof;
             out_eol         <= s3_eol;
             out_in_sector   <= s3_in_sector && s3_beam_fix >= 19'sd0 && s3_beam_fix <= BEAM_LIMIT;
             out_range_index <= s3_range_fix[13:6];
-            out_range_phase <= s3_range_fix[5:0];
             out_beam_index  <= s3_beam_fix[12:6];
-            out_beam_phase  <= s3_beam_fix[5:0];
         end
+    end
+
+    // The table read enable and the phases drive the kernel tables' A_MEN,
+    // A_REN and A_ADDR, so they have no asynchronous reset and change only
+    // after a clock edge. In reset they load the cleared stage 3 on every
+    // edge, so the read enable is low from the first edge of a pixel reset.
+    // out_read is a copy of out_valid for the tables; the pipeline keeps
+    // out_valid, which the reset clears.
+    always_ff @(posedge clk) begin
+        out_read        <= s3_valid;
+        out_range_phase <= s3_range_fix[5:0];
+        out_beam_phase  <= s3_beam_fix[5:0];
     end
 
 endmodule

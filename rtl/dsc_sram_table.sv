@@ -22,8 +22,10 @@ module dsc_sram_table (
 
   logic men;
 
-  // No reset gates the enables. Each comes from a register, so it changes
-  // only after a clock edge and never inside the macro's setup and hold.
+  // No reset gates the enables. Each enable, the address and the write data
+  // come from registers without an asynchronous reset, through the kernel
+  // table's port selection, so they change only after a clock edge and never
+  // inside the macro's setup and hold.
   assign men = write_enable | read_enable;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (

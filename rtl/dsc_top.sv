@@ -295,6 +295,7 @@ module dsc_top #(
     );
 
     logic       index_valid;
+    logic       index_read;
     logic       index_sof;
     logic       index_eol;
     logic       index_in_sector;
@@ -316,6 +317,7 @@ module dsc_top #(
         .angle_start     (angle_start),
         .beam_scale      (beam_scale),
         .out_valid       (index_valid),
+        .out_read        (index_read),
         .out_sof         (index_sof),
         .out_eol         (index_eol),
         .out_in_sector   (index_in_sector),
@@ -340,7 +342,7 @@ module dsc_top #(
         .clk                (pix_clk),
         .rst_n              (pix_reset_n),
         .mbist_mode         (mbist_mode),
-        .read_enable        (index_valid),
+        .read_enable        (index_read),
         .read_range_phase   (range_phase),
         .read_lateral_phase (beam_phase),
         .range_word         (range_word),
