@@ -77,13 +77,12 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     // ------------------------------------------------------------------------
     // Pin timing
     // ------------------------------------------------------------------------
-    // A_WEN and every pin of the BIST port must change in the time step of
-    // their clock edge. A_MEN, A_ADDR and A_DIN are held to it only while
-    // A_WEN is high, because the read enable and read address come from the
-    // index stage, whose registers a pixel reset still clears.
+    // Every enable, the address and the write data of both ports must change
+    // in the time step of their clock edge, reads included, in reset too.
     typedef struct packed {
         logic        men;
         logic        wen;
+        logic        ren;
         logic [5:0]  addr;
         logic [63:0] din;
     } pins_t;
@@ -104,34 +103,35 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     always @(posedge A_BIST_CLK) bist_edge_ns = $realtime;
 
     function automatic void pin_check(input string port, input real last_edge_ns, input pins_t previous,
-                                      input pins_t current, input bit write_only);
+                                      input pins_t current);
         string moved;
         if (last_edge_ns < 0.0 || $realtime == last_edge_ns)
             return;
-        if (write_only && previous.wen !== 1'b1 && current.wen !== 1'b1)
-            return;
         moved = "";
-        if (previous.men !== current.men && !(write_only && current.wen !== 1'b1))
+        if (previous.men !== current.men)
             moved = {moved, " ", port, "_MEN"};
         if (previous.wen !== current.wen)
             moved = {moved, " ", port, "_WEN"};
-        if (previous.addr !== current.addr && !(write_only && current.wen !== 1'b1))
+        if (previous.ren !== current.ren)
+            moved = {moved, " ", port, "_REN"};
+        if (previous.addr !== current.addr)
             moved = {moved, " ", port, "_ADDR"};
-        if (previous.din !== current.din && !(write_only && current.wen !== 1'b1))
+        if (previous.din !== current.din)
             moved = {moved, " ", port, "_DIN"};
         if (moved == "")
             return;
         sram_pin_check::report(instance_path, moved, port, $realtime - last_edge_ns);
     endfunction
 
-    always @(A_MEN or A_WEN or A_ADDR or A_DIN) begin
-        pin_check("A", edge_ns, last, {A_MEN, A_WEN, A_ADDR, A_DIN}, 1'b1);
-        last = {A_MEN, A_WEN, A_ADDR, A_DIN};
+    always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN) begin
+        pin_check("A", edge_ns, last, {A_MEN, A_WEN, A_REN, A_ADDR, A_DIN});
+        last = {A_MEN, A_WEN, A_REN, A_ADDR, A_DIN};
     end
 
-    always @(A_BIST_MEN or A_BIST_WEN or A_BIST_ADDR or A_BIST_DIN) begin
-        pin_check("A_BIST", bist_edge_ns, bist_last, {A_BIST_MEN, A_BIST_WEN, A_BIST_ADDR, A_BIST_DIN}, 1'b0);
-        bist_last = {A_BIST_MEN, A_BIST_WEN, A_BIST_ADDR, A_BIST_DIN};
+    always @(A_BIST_MEN or A_BIST_WEN or A_BIST_REN or A_BIST_ADDR or A_BIST_DIN) begin
+        pin_check("A_BIST", bist_edge_ns, bist_last,
+                  {A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN});
+        bist_last = {A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN};
     end
 
 endmodule
