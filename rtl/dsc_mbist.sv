@@ -164,11 +164,9 @@ module dsc_mbist
     // Operation registers
     // ------------------------------------------------------------------------
 
-    logic [63:0] op_pattern;
     logic        fifo_in_range;
     logic        table_in_range;
 
-    assign op_pattern     = bist_pattern(address[0], background, op_invert);
     assign fifo_in_range  = address[9] == 1'b0;
     assign table_in_range = address[9:6] == 4'd0;
 
@@ -183,13 +181,17 @@ module dsc_mbist
         bist_invert      <= op_invert;
         fifo_bist_write  <= running && op_write && fifo_in_range;
         fifo_bist_read   <= running && !op_write && fifo_in_range;
-        fifo_bist_addr   <= address[8:0];
-        fifo_bist_data   <= op_pattern[31:0];
         table_bist_write <= running && op_write && table_in_range;
         table_bist_read  <= running && !op_write && table_in_range;
-        table_bist_addr  <= address[5:0];
-        table_bist_data  <= op_pattern;
     end
+
+    // The FIFO and tables take address and word from the registers above.
+    // Separate copies would load the same values with no reset to tell them
+    // apart, and synthesis would merge them into one flop.
+    assign fifo_bist_addr  = bist_addr[8:0];
+    assign table_bist_addr = bist_addr[5:0];
+    assign table_bist_data = bist_pattern(bist_addr[0], bist_checker, bist_invert);
+    assign fifo_bist_data  = table_bist_data[31:0];
 
     // ------------------------------------------------------------------------
     // Expected data for the top SRAMs
