@@ -51,6 +51,7 @@ coverage-mutants:
 # Own checks: four-state, scan shift, flat memory BIST
 # ----------------------------------------------------------------------------
 include tests/own.mk
+include tests/noreset/noreset.mk
 include tests/drc/extra.mk
 -include flow/flat.mk
 
@@ -73,9 +74,9 @@ ci: ci-function ci-flow
 
 ci-function: check-vectors model-test xcheck xcheck-bad eco-cap-report eco-cap-report-bad \
              short-beam short-beam-bad view-corners-bad extra-rules-join-bad \
-             bench coverage-mutants
+             noreset-bad bench coverage-mutants
 
-ci-flow: partition-place early-partition check-floorplan top-netlist early-top
+ci-flow: partition-place early-partition check-floorplan top-netlist early-top noreset
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout

@@ -288,23 +288,28 @@ to all ones. A_BIST_EN and B_BIST_EN follow ``mbist_mode``. The macro
 instance in every wrapper is named ``u_macro``.
 
 The bank and table wrappers gate no enable with a reset. The registers that
-drive the bank pins (write strobe, read enable and read address, and the
-partition's BIST registers), the table write port (``table_write``,
-``table_select``, ``table_phase``, ``table_data``) and the BIST controller's
-operation registers have no asynchronous reset. Their pins therefore change
-only after a clock edge of their port and never inside the macro's setup and
+drive the bank and table pins have no asynchronous reset. They are the bank
+write strobe, the bank read enable and read address, the partition's BIST
+registers, the table write port (``table_write``, ``table_select``,
+``table_phase``, ``table_data``), the table read enable and read phases
+(``dsc_scale``'s ``out_read``, ``out_range_phase``, ``out_beam_phase``) and
+the BIST controller's operation registers. Their pins therefore change only
+after a clock edge of their port and never inside the macro's setup and
 hold window. In reset the enables among them load their idle level on every
 clock edge, and the BIST clock gates are open in reset for that purpose, so
 each enable is low from the first or second edge of its clock in reset. A
-write that has been started is carried out whole at the next edge, and every
-bank read returns a whole word.
+write that has been started is carried out whole at the next edge, and
+every bank and table read returns a whole word. The pipeline keeps its own
+valid bits, which the reset clears.
 
-Two ports of the top differ. The FIFO wrapper holds MEN and BIST_MEN low
-while the pixel domain is in reset, which is harmless because a pixel reset
-empties the FIFO. The tables' read enable and read address come from
-registers with an asynchronous reset, so a pixel reset can end a table read
-between clock edges. The table's write enable stays low in that case, so no
-table word is touched.
+No two of these registers load the same value. The FIFO and tables take
+their BIST address and word from the controller's ``bist_addr``,
+``bist_checker`` and ``bist_invert``, so synthesis merges none of them and
+the netlist needs no common start state to match the RTL.
+
+The output FIFO wrapper differs. It holds MEN and BIST_MEN low while the
+pixel domain is in reset, which is harmless because a pixel reset empties
+the FIFO.
 
 4.2  Beam memory organisation
 -----------------------------
@@ -1258,6 +1263,10 @@ the partition in place. The virus run uses a stricter simulation model of the
 bank macro that corrupts a port B read whose clock edge falls within 1 ns of a
 port A write to the same address. The frame of 480,000 pixels must take no more than 480,000
 cycles.
+
+The bench's models of the bank and table macros count as an error every
+change of an enable, address or write data pin, functional or BIST, outside
+the time step of that port's clock edge, in reads, writes and reset alike.
 
 A mutant that removes the reset of ``u_range_interp.lateral_coef_e3`` survives
 the bench and is equivalent at the partition's own ports in every mode. The
