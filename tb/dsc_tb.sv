@@ -332,6 +332,8 @@ module dsc_tb;
   task automatic end_run();
     if (sram_pin_check::errors != 0)
       note($sformatf("SRAM pin between clock edges: %0d changes in all", sram_pin_check::errors));
+    else if (sram_pin_check::changes != 0)
+      note($sformatf("SRAM pin between clock edges: %0d changes in all, not counted", sram_pin_check::changes));
     error_count += sram_pin_check::errors;
     note($sformatf("bank read enables low on %0d edges around %0d pixel resets, BIST words checked after %0d runs",
                    idle_enable_checks, pixel_resets_seen, bist_word_checks));

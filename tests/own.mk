@@ -5,7 +5,7 @@
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad mbist-flat mbist-flat-bad \
         eco-cap-report eco-cap-report-bad eco-net-compare eco-net-compare-bad \
         eco-estimate-compare cell-count cell-count-bad \
-        tap-currents tap-currents-bad m4d-top m4d-top-bad
+        tap-currents tap-currents-bad m4d-top m4d-top-bad status-skew status-skew-bad
 
 TESTS_BUILD ?= build/tests
 
@@ -388,6 +388,68 @@ m4d-top-bad: $(M4D_TOP)
 	$(PYTHON_EXE) tests/cases/m4d_bad/add_small_metal4.py $< $(M4D_BUILD)/bad.gds dsc_top
 	$(call m4d_check,$(M4D_BUILD)/bad.gds,bad,1)
 	@echo "m4d-top-bad: the added square was found, as it must be"
+
+#------------------------------------------------------------------------------
+# Status bits into the ring domain
+#------------------------------------------------------------------------------
+
+# STATUS_SKEW_ROOT names another tree's RTL, which the bench of this tree
+# then runs.
+STATUS_SKEW_ROOT  ?= .
+STATUS_SKEW_BUILD ?= $(TESTS_BUILD)/status_skew
+STATUS_SKEW_BENCH  = $(STATUS_SKEW_BUILD)/obj/status_skew
+STATUS_SKEW_FAULT  = +bank_fault=u_part2.u_bank1.u_macro:517:9:1
+
+# Each bit of the status synchroniser is made late in a run of its own,
+# a failing BIST with three pixel resets. The running and idle bits are
+# also made late in the pixel reset run.
+STATUS_SKEW_RUNS = mbist_fault:0 mbist_fault:1 mbist_fault:2 mbist_fault:3 mbist_fault:4 \
+                   reset_pix:3 reset_pix:4
+
+STATUS_SKEW_MODELS = tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+                     $(KIT_SRAM)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                     $(SRAM_CORE_2P) \
+                     $(KIT_STDCELL)/verilog/sg13g2_stdcell.v \
+                     $(KIT_STDCELL)/verilog/sg13g2_udp.v
+
+VERILATOR       = verilator
+VERILATOR_BENCH = $(VERILATOR) --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+                  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+                  -DFUNCTIONAL -DUNIT_DELAY= --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+status-skew:
+	rm -rf $(STATUS_SKEW_BUILD)
+	mkdir -p $(STATUS_SKEW_BUILD)
+	$(VERILATOR_BENCH) --Mdir $(STATUS_SKEW_BUILD)/obj -o status_skew --top-module dsc_tb -I. \
+	  $(STATUS_SKEW_MODELS) $(addprefix $(STATUS_SKEW_ROOT)/,$(XCHECK_RTL_FILES)) \
+	  tb/dsc_tb.sv tests/status/status_skew.sv >$(STATUS_SKEW_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(STATUS_SKEW_BUILD)/build.log; exit 1; }
+	STATUS_SKEW_ARGS="$(STATUS_SKEW_FAULT) $(STATUS_SKEW_ARGS)" \
+	  sh tests/status/run_skew.sh $(STATUS_SKEW_BENCH) $(STATUS_SKEW_BUILD) $(STATUS_SKEW_RUNS) \
+	  | tee $(STATUS_SKEW_BUILD)/summary.txt
+	! grep -q -v '^STATUS_SKEW PASS' $(STATUS_SKEW_BUILD)/summary.txt
+	test "$$(grep -c '^STATUS_SKEW PASS' $(STATUS_SKEW_BUILD)/summary.txt)" -eq $(words $(STATUS_SKEW_RUNS))
+
+# The copy crosses the BIST result as two independent bits and reads IDLE
+# without the running flag, as release 1.3 did. Every run must finish, and
+# the late fail, idle and running bits must each be caught.
+STATUS_SKEW_BAD_BUILD = $(TESTS_BUILD)/status_skew_bad
+STATUS_SKEW_BAD_PATCH = tests/cases/status_skew_bad/release_1_3_status.patch
+STATUS_SKEW_BAD_LINES = $(STATUS_SKEW_BAD_BUILD)/run/summary.txt
+
+status-skew-bad:
+	rm -rf $(STATUS_SKEW_BAD_BUILD)
+	mkdir -p $(STATUS_SKEW_BAD_BUILD)/rtl
+	cp --parents $(XCHECK_RTL_FILES) $(STATUS_SKEW_BAD_BUILD)/rtl
+	patch -d $(STATUS_SKEW_BAD_BUILD)/rtl -p1 --forward --no-backup-if-mismatch <$(STATUS_SKEW_BAD_PATCH)
+	! $(MAKE) --no-print-directory status-skew STATUS_SKEW_ROOT=$(STATUS_SKEW_BAD_BUILD)/rtl \
+	  STATUS_SKEW_BUILD=$(STATUS_SKEW_BAD_BUILD)/run
+	test "$$(grep -c '^STATUS_SKEW' $(STATUS_SKEW_BAD_LINES))" -eq $(words $(STATUS_SKEW_RUNS))
+	! grep -q 'no result\|exit status' $(STATUS_SKEW_BAD_LINES)
+	grep -q '^STATUS_SKEW FAIL test mbist_fault bit 0: .*, [1-9][0-9]* MBIST_DONE without MBIST_FAIL' $(STATUS_SKEW_BAD_LINES)
+	grep -q '^STATUS_SKEW FAIL test mbist_fault bit 3: .*, [1-9][0-9]* IDLE with PIX_RESET' $(STATUS_SKEW_BAD_LINES)
+	grep -q '^STATUS_SKEW FAIL test mbist_fault bit 4: .*, [1-9][0-9]* IDLE with PIX_RESET' $(STATUS_SKEW_BAD_LINES)
+	@echo "status-skew-bad: failure seen as expected"
 
 #------------------------------------------------------------------------------
 # Bank write register reload spacing

@@ -10,16 +10,24 @@
 // ----------------------------------------------------------------------------
 // The SRAM models count pins that change between clock edges here, and every
 // bench adds the count to its own errors. Only the first few are printed.
+// With +sram_pin_check=off the changes are printed but not counted, so that
+// the checks behind a failing pin check can be seen on their own.
 package sram_pin_check;
     localparam int REPORTS = 8;
 
-    int errors = 0;
+    int errors  = 0;
+    int changes = 0;
 
     function automatic void report(input string path, input string moved, input string port, input real after_ns);
-        errors++;
-        if (errors <= REPORTS)
-            $display("%0.3f ns  error: SRAM pin between clock edges: %s%s changed %0.3f ns after the %s_CLK edge",
-                     $realtime, path, moved, after_ns, port);
+        string setting;
+        bit    counted;
+        counted = !($value$plusargs("sram_pin_check=%s", setting) && setting == "off");
+        changes++;
+        if (counted)
+            errors++;
+        if (changes <= REPORTS)
+            $display("%0.3f ns  %s: SRAM pin between clock edges: %s%s changed %0.3f ns after the %s_CLK edge%s",
+                     $realtime, counted ? "error" : "note", path, moved, after_ns, port, counted ? "" : " (not counted)");
     endfunction
 
     // Port B enables as each bank model took them at its last B_CLK edge.
