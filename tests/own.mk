@@ -5,7 +5,8 @@
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad mbist-flat mbist-flat-bad \
         eco-cap-report eco-cap-report-bad eco-net-compare eco-net-compare-bad \
         eco-estimate-compare cell-count cell-count-bad \
-        tap-currents tap-currents-bad m4d-top m4d-top-bad status-skew status-skew-bad
+        tap-currents tap-currents-bad m4d-top m4d-top-bad status-skew status-skew-bad \
+        bench-pins-off
 
 TESTS_BUILD ?= build/tests
 
@@ -450,6 +451,22 @@ status-skew-bad:
 	grep -q '^STATUS_SKEW FAIL test mbist_fault bit 3: .*, [1-9][0-9]* IDLE with PIX_RESET' $(STATUS_SKEW_BAD_LINES)
 	grep -q '^STATUS_SKEW FAIL test mbist_fault bit 4: .*, [1-9][0-9]* IDLE with PIX_RESET' $(STATUS_SKEW_BAD_LINES)
 	@echo "status-skew-bad: failure seen as expected"
+
+# The bench on another tree's RTL (BENCH_ROOT) with the SRAM pin check
+# printed but not counted, so that the checks behind it are seen on their own
+BENCH_ROOT       ?= .
+BENCH_PINS_BUILD ?= $(TESTS_BUILD)/bench_pins_off
+
+bench-pins-off:
+	rm -rf $(BENCH_PINS_BUILD)
+	mkdir -p $(BENCH_PINS_BUILD)/runs
+	$(VERILATOR_BENCH) --Mdir $(BENCH_PINS_BUILD)/obj -o bench --top-module dsc_tb -I. \
+	  $(STATUS_SKEW_MODELS) $(addprefix $(BENCH_ROOT)/,$(XCHECK_RTL_FILES)) \
+	  tb/dsc_tb.sv >$(BENCH_PINS_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_PINS_BUILD)/build.log; exit 1; }
+	BENCH_ARGS=+sram_pin_check=off sh tests/status/run_bench.sh $(BENCH_PINS_BUILD)/obj/bench \
+	  $(BENCH_PINS_BUILD)/runs | tee $(BENCH_PINS_BUILD)/summary.txt
+	! grep -q -v '^BENCH_RUN PASS' $(BENCH_PINS_BUILD)/summary.txt
 
 #------------------------------------------------------------------------------
 # Bank write register reload spacing
