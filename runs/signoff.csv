@@ -18,19 +18,19 @@ dsc_partition,wire_length_um,884811
 dsc_top,bench_frame_cycles,480000
 dsc_top,bench_virus_end_ns,5.46414e+06
 dsc_top,bench_virus_start_ns,664145
-dsc_top,cell_area_um2,419718
+dsc_top,cell_area_um2,420309
 dsc_top,core_area_um2,1.61073e+07
 dsc_top,die_area_um2,1.6228e+07
-dsc_top,excepted_endpoints,7676
+dsc_top,excepted_endpoints,7642
 dsc_top,exceptions,23
-dsc_top,hold_slack_ns,0.082051
+dsc_top,hold_slack_ns,0.094052
 dsc_top,max_delays_ns,30
 dsc_top,period_ns,10
-dsc_top,power_mw,157.27
-dsc_top,setup_slack_ns,0.870189
-dsc_top,synth_cells,17479
-dsc_top,timed_endpoints,31434
-dsc_top,wire_length_um,2.46898e+06
+dsc_top,power_mw,157.398
+dsc_top,setup_slack_ns,0.894398
+dsc_top,synth_cells,17430
+dsc_top,timed_endpoints,31387
+dsc_top,wire_length_um,2.48246e+06
 dsc_top_background,bench_frame_cycles,480000
 dsc_top_background,bench_virus_end_ns,5.46414e+06
 dsc_top_background,bench_virus_start_ns,664145
