@@ -66,6 +66,8 @@ R35    partition    layout checks pass  +1.132    0         +0.409 / +0.081  0  
 R35    top          timing checks pass  +0.870    0         +0.268 / +0.082  0         n/a    16.23        r35_reset_crossings.rst
 R36    partition    SIGNOFF PASS        +1.132    0         +0.409 / +0.081  0         0      2.495        r36_release_1_4.rst
 R36    top          SIGNOFF PASS        +0.870    0         +0.267 / +0.082  0         0      16.23        r36_release_1_4.rst
+R37    partition    SIGNOFF PASS        +1.132    0         +0.409 / +0.081  0         0      2.495        r37_table_reads.rst
+R37    top          SIGNOFF PASS (c)    +0.894    0         +0.293 / +0.094  0         0      16.23        r37_table_reads.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -151,3 +153,9 @@ and the top's come from runs of the layout and timing checks alone
 R36 signs off R35's layouts as release 1.4. Its figures are the sign-off
 command's complete runs; the top's complete run failed its rtl check once
 (the same check passed alone), and the release runs give the verdicts.
+
+R37 lays out the top again with the kernel tables' read pins on registers
+without reset and without merged BIST registers, on R35's partition, and
+names release 1.5. Its figures are the sign-off command's complete runs
+(c: the top's complete run). The top's first release run failed its rtl
+check beside the complete run and was run again alone.

@@ -9,11 +9,11 @@ sixteen two-port bank SRAMs in four identical hardened partitions. The block
 is built in IHP SG13G2 with OpenROAD-flow-scripts, as two levels:
 `dsc_partition` (hardened once, placed four times) and `dsc_top`.
 
-![Top-level layout](doc/images/dsc_top_route_r35.png)
+![Top-level layout](doc/images/dsc_top_route_r37.png)
 
-The picture is the routed top of run R35, the layout of release 1.4, with
+The picture is the routed top of run R37, the layout of release 1.5, with
 the four partitions in a row along the north edge and the top strip below
-them (runs/r35_reset_crossings.rst).
+them (`make top-all` at commit ae2a621, runs/r37_table_reads.rst).
 
 ## Releases
 
@@ -27,63 +27,54 @@ run. The following table lists them.
 | 1.2 | a6ad761 | R29 | release 1.1 plus the background-level ECO of the top (`BACKGROUND`, ring address 0x15; specification, section 11): RTL, model and bench as patches in `eco/background/`, the ECO stage on release 1.1's routed top, its own sign-off configuration `signoff/dsc_top_background.toml` |
 | 1.3 | e248d7c | R30 | release 1.2's layouts (identical by SHA-1) with the bench that kills the survivors of release 1.2's draws, the specification corrected for short beams (sections 4.3 and 4.4, interface section 10), the pixel period as one setting of the constraints, the kit's extra DRC rules on both tops, every rule with a result or its time-out (R31, R33), and a placement trial at 110 MHz (R32) |
 | 1.4 | 55572de | R36 (layouts of R35, built at 65bf7a5; the top's release run at 87b779d) | the repair of the table-write verdict, the BIST result crossing, the configuration tag and the SRAM enables under reset; the background level in the RTL; per-interface shift-mode port budgets |
+| 1.5 | eed9d27 | R37 (top built at ae2a621, partition layout of R35; the partition's runs at 502c9a0) | the kernel tables' read pins from registers without reset; no merged registers without reset (BIST address and word of the FIFO and tables); the table model's check of reads; own checks `noreset` and `status-skew` |
 
-Release 1.4 repairs four faults of release 1.3 at the reset and status
-crossings and takes the background level into the RTL, in one new layout
-of both levels. The layouts were built from an empty build folder at
-commit 65bf7a5 (run R35, runs/r35_reset_crossings.rst), and run R36 signed
-them off (runs/r36_release_1_4.rst). The commits after 65bf7a5 touch only
-the bench, documents, pending list and records. The partition's release
-run ran at 55572de and the top's at 87b779d, which differs from 55572de
-only in a stricter power-up window of one top-bench check.
+Release 1.5 is the top laid out again for two repairs of release 1.4,
+with release 1.4's partition layout. Run R37 built the top from an empty
+top build folder at commit ae2a621 and signed off both levels
+(runs/r37_table_reads.rst). The commits after ae2a621 touch only the bench,
+own checks, documents and records. The partition's runs ran at 502c9a0 and
+the top's release run at eed9d27, which adds the renewed top rows of
+`runs/signoff.csv`.
 
-- A table write reports DONE exactly when the word is in the table. The
-  verdict is written one pixel edge after the acknowledge from the flops
-  that took the decision, and neither it nor the table write port has a
-  reset (interface specification, section 7.3; specification, section 5.3).
-- The BIST result crosses into `ring_clk` as two exclusive levels (passed,
-  failed), so no STATUS read shows `MBIST_DONE` without the `MBIST_FAIL`
-  of that run, and `IDLE` reads 0 while `PIX_RESET` reads 1.
-- The configuration tag has no reset, so a ring reset never changes a
-  value that the pixel side compares while it decides, and a transfer is
-  carried out whole or not at all.
-- No bank or table wrapper gates an enable with a reset, and the registers
-  that drive the bank pins, the kernel tables' write port and the BIST pins
-  have no asynchronous reset (specification, section 4.1).
-- The background level (`BACKGROUND`, ring address 0x15) is part of the RTL,
-  model and bench. The scripts and patches of its ECO stay in
-  `eco/background/` and `signoff/dsc_top_background.toml`, outside `make`
-  and CI; they run at commit e248d7c (release 1.3).
-- In shift mode the top's configuration holds every interface to its own
-  port budget (acquisition 9 ns, pixel and BIST 5 ns, ring 16 ns, scan 30%
-  of the period).
+- The kernel tables' read enable and read phases come from registers
+  without asynchronous reset (`dsc_scale`'s `out_read`, `out_range_phase`
+  and `out_beam_phase`), so no table or bank pin changes between its clock
+  edges under any reset (specification, section 4.1). The bench's table
+  model checks this for reads and writes, and fails on release 1.4's RTL.
+- The FIFO's and tables' BIST address and word come from the BIST
+  controller's operation registers. Release 1.4 loaded copies of them into
+  registers without reset, which synthesis merged, so its netlist matched
+  the RTL only from equal start states; R36's failing rtl check listed
+  those registers among others. `make noreset` checks that every
+  register bit without reset keeps its own flop (R37, section 1).
 
-R36 gave:
+R37 gave:
 
-- `SIGNOFF PASS` for `dsc_partition` in its complete run (29 passed) and
-  in its release run at 55572de (30 passed); its release run at 87b779d
-  failed gatesim on that power-up window (R36, section 3);
-- `SIGNOFF PASS` for `dsc_top` in its release run at 87b779d (31 passed,
-  the shift-mode port budgets among its slack items, and the record check
-  against `runs/signoff.csv`);
-- `SIGNOFF FAIL` for the top's complete run on its rtl check alone (29
-  passed), where 215 registers and 188 macro inputs found no match; the
-  same check alone on the same build and commit passed, as it did in the
-  first complete run, which the kernel stopped later for want of memory.
-  The cause is not traced (R36, section 2);
-- `make handoff` on the same build, with every flat verdict passing
-  (runs/handoff_reports_r36.txt);
-- every own check passing on the final netlists and sign-off extractions: flat timing and clock insertion in every mode and corner, scan shift, flat BIST, four-state, `ir-total` and `ir-untied`, and `make view-corners` on both levels' views.
+- `SIGNOFF PASS` for `dsc_partition` in its complete run (30 passed) and
+  its release run (30 passed), both at 502c9a0;
+- `SIGNOFF PASS` for `dsc_top` in its complete run at 502c9a0 (30
+  passed, rtl among them, with `--record`);
+- the top's release run at eed9d27, run again alone from 05:05 UTC: 27
+  checks passed, rtl and mutants among them, and its drc was still running
+  when this README was written (R37, section 4);
+- every own check passing on the final netlists and sign-off extractions
+  except the leaf window of `make clock-insertion` and the top's views in
+  `make view-corners` (see Still open): flat timing in every mode and
+  corner, insertion and skew, scan shift, flat BIST, four-state,
+  `noreset`, `status-skew`, `ir-total`, `ir-untied` and `m4d-top`.
 
-The bench checks each of the four faults and fails on the RTL of release
-1.3, where seven top runs stop first on the SRAM pin check, so the other
-three checks were not seen failing there on their own (R35, section 3).
-Its runs take about 85 s at the top and 50 s for the partition in place,
-over the 40 s after which the command notes that gatesim and mutants slow
-down. The partition's own bench now follows the repaired BIST registers
-and, with the top's bench, catches the mutants that the repair created,
-except two that are equivalent at the top (specification, section 9; R36,
-section 1).
+Release 1.4 repaired four faults of release 1.3 at the reset and status
+crossings (the table-write verdict, the BIST result crossing, the
+configuration tag, the SRAM enables under reset), took the background
+level into the RTL and gave the top per-interface shift-mode port budgets
+(runs R35 and R36). Each of the earlier faults' checks is now seen failing
+on release 1.3's RTL on its own, with the SRAM pin check printed but not
+counted (`make bench-pins-off`) and, for the BIST result crossing, with a
+check that the bench lacked until R37 (`make status-skew`; R37,
+section 2). The scripts and patches of the background-level ECO stay in
+`eco/background/` and `signoff/dsc_top_background.toml`, outside `make`
+and CI; they run at commit e248d7c (release 1.3).
 
 Release 1.3 is release 1.2's layouts with the stronger bench, the
 corrected specification and the kit's extra DRC rules run on both tops
@@ -119,7 +110,7 @@ early, which sets `ACQ_ERROR`: beams of 256 samples reload every bank
 exactly 8 acquisition cycles apart. The specification (sections 4.3 and
 4.4) and the interface specification (section 10) state what a pixel can
 read then, the review table lists it (V-1), and `make short-beam` measures
-the spacing. The RTL is unchanged.
+the spacing. No RTL interlock was added.
 
 The kit's extra DRC rules ran one by one on the merged GDS of both tops,
 the partitions' full layouts included, each with a time-out of at least an
@@ -151,75 +142,91 @@ R29 (`make eco-background-image` at commit e248d7c).
 
 Still open:
 
-- The top's complete run of R36 failed its rtl check alone, while the same
-  check passed alone and in the first complete run on the same layout
-  (R36, section 2). The cause is not traced.
-- Two SRAM drivers stay as released, since their modules are locked. The
-  output FIFO's wrapper still gates its enables with the pixel reset, which
-  empties the FIFO, so no such word is read. The kernel tables' read enable
-  and read address have an asynchronous reset, so a pixel reset can end a
-  table read between clock edges while the write enable stays low.
+- The pixel clock's leaf window (architecture plan: every sink 3.6 to
+  4.2 ns at slow before derate) is missed by 11 ps at two top flops behind
+  region tap 3 (3.589 ns), so `make clock-insertion` fails on release 1.5.
+  Insertion and skew meet the requirements. The trim stage's assumed
+  sign-off shift (+0.08 ns) was -0.04 ns on this layout; one more pad at the
+  trunk's centre needs a new top layout and new sign-off runs (R37,
+  section 5).
+- `make view-corners` fails on the top's views: the `acq_clk` falling-edge
+  minimum clock tree path is out of order (1.247, 1.168 and 1.727 ns fast,
+  typical and slow), as on release 1.3 (R33, section 6). No setup or hold
+  check reads it.
+- The top's rtl check failed twice, each time in a run beside another large
+  run (R36's complete run, R37's first release run), on the CORDIC's and
+  the pipeline's arithmetic registers, and passed in every other run on the
+  same layout and RTL. Why the command matched those registers differently
+  was not traced inside the command. Release 1.5's release run of the top
+  ran alone; its complete run ran beside the figures' run and the first
+  release run (R37, section 4).
+- The output FIFO's wrapper still gates its enables with the pixel reset,
+  since its module is locked. The same reset empties the FIFO, so no such
+  word is read.
 - With no reset on the SRAM enables, both clocks must run around a change
   of `mbist_mode` (integration notes, section 6.1).
 - The sign-off command's drc runs only the kit's main rules at the top
-  (`top-extra-rules`, 'tool:'). It was tried again with the extra rules on
-  the new top in R36 and stopped after two hours without a verdict, one of
-  its six rule runs ended with no marker. `make extra-rules`, which stands
-  in, ran on the tops of release 1.3 (R31, R33, R34) and not on the top of
-  release 1.4.
+  (`top-extra-rules`, 'tool:'). Neither it with the extra rules nor `make
+  extra-rules`, which stands in, ran on the tops of releases 1.4 and 1.5;
+  the stand-in ran on the tops of release 1.3 (R31, R33, R34).
 - The sign-off IR solver joins each partition's supply pins into one node
-  (`ir-partition-tie`, a fault of the command, tried again in R36 with the
-  same method). `make ir-untied` stands in and passes at 0.558% (VDD) and 0.495% (VSS) against the top's 1.1% share (R36).
+  (`ir-partition-tie`, a fault of the command, tried again in R37 with the
+  same method). `make ir-untied` stands in and passes at 0.559% (VDD) and 0.495% (VSS) against the top's 1.1% share (R37).
+- `make handoff` did not run on release 1.5's layout.
 - Short beams after an `ACQ_ERROR` beam (review V-1) have no RTL
-  interlock; the frozen RTL is unchanged.
+  interlock.
 - Partition mutants 2, 19 and 102 survive the top's bench in the release draw and are argued equivalent at the top (specification, section 9); the partition's own bench catches 2 and 102.
 - The bench's runs take over the 40 s after which the command notes that
   gatesim and mutants slow down. The partition bench presents no BIST read
   on the edges around a reset release and no BIST write in reset, and its
   random BIST inputs in functional mode do not follow the seed.
+- `make status-skew` delays only the synchroniser's first stage, one bit
+  and one edge at a time, models no unknown value, and reads the crossing's
+  outputs rather than STATUS frames; in its BIST run two of the five bits
+  never change, so those runs plant nothing.
 - The partition's flow SDC leaves the test inputs free, which breaks its
   repair at a pixel period that does not divide 20 ns (run R32).
 
-The lock holds the RTL as released except for the ten files of the
-repair (the configuration crossing, BIST controller, packing, SRAM
-wrappers, kernel table, partition, top, ring node and sum).
+The lock holds the RTL as released except for the eleven files of the
+repairs (the configuration crossing, BIST controller, packing, SRAM
+wrappers, kernel table, scaling stage, partition, top, ring node and sum).
 
 ## Targets and results
 
-The table gives the figures of release 1.4, the layouts that run R35
-built at commit 65bf7a5, signed off in run R36 (runs/r36_release_1_4.rst),
-unless a row names another run. Sign-off figures are the command's, from
-the complete runs of both levels at commit 26e0b36, which the release runs
-at 87b779d (top) and 55572de (partition) met within the record check's 2%.
-Flat figures are the own checks' on the sign-off extractions of both
-levels, at 87b779d (scan shift, flat BIST and four-state at 972f1d4). Commit afa3171 only merged repeated bench code after the
-release runs; the bench behaves as before. Release 1.3's figures are in
-runs/r30_release_1_3.rst and runs/r26_release_1_1.rst.
+The table gives the figures of release 1.5, the top that run R37 built at
+commit ae2a621 with release 1.4's partition (runs/r37_table_reads.rst).
+Sign-off figures are the command's, from the complete runs of both levels
+at commit 502c9a0. Flat figures are the own checks' on the sign-off
+extractions of both levels and on the final netlists, at 502c9a0 and
+later commits that change no input of them. Release 1.4's figures are in
+runs/r36_release_1_4.rst.
 
 | Target | Requirement | Measured |
 |---|---|---|
 | Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (`bench_frame_cycles`) |
 | Testbench on RTL | every run passes | every run passes at both levels, and the partition bench's six runs |
 | Coverage | 90% lines and branches | partition 100% lines, 100% branches; top 99.8% lines, 99.7% branches |
-| Mutants | 85% of all, 70% of control | complete runs: partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20; release draws: partition 28 of 30 and 19 of 20 by the top's bench alone, the three survivors equivalent at the top (specification, section 9), top 30 of 30 and 20 of 20 |
-| Setup, every mode | met | partition +1.132 ns; top +0.870 ns (func, slow), +1.522 ns (shift, slow) |
-| Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.409 ns slow, +0.081 ns fast; top +0.267 ns slow, +0.082 ns fast |
+| Mutants | 85% of all, 70% of control | complete runs: partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20; release draws: partition 28 of 30 and 19 of 20 by the top's bench alone, the three survivors equivalent at the top (specification, section 9), top's release draw passing both bars (R37) |
+| Setup, every mode | met | partition +1.132 ns; top +0.894 ns (func, slow), +1.709 ns (shift, slow) |
+| Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.409 ns slow, +0.081 ns fast; top +0.293 ns slow, +0.094 ns fast |
 | Port budgets in shift mode | acquisition 9 ns, pixel and BIST 5 ns, ring 16 ns, scan 30% of the period | met in the top's slack check |
-| Capacitance | under the limit, at most 90% (closure margin) | partition 49.7% (31.81 fF, `B_DOUT[25]`); top 79.2% (50.69 fF, range table `A_DOUT[28]`) |
-| Slew | under the limit, at most 90% (closure margin) | partition 80.1% (0.477 ns, `A_DIN[27]`); top 67.5% (0.402 ns, range table `A_DIN[31]`) |
+| Capacitance | under the limit, at most 90% (closure margin) | partition 49.7% (31.81 fF, `B_DOUT[25]`); top 77.9% (49.85 fF, range table `A_DOUT[55]`) |
+| Slew | under the limit, at most 90% (closure margin) | partition 80.1% (0.477 ns, `A_DIN[27]`); top 79.4% (0.472 ns, range table `A_DIN[31]`) |
 | Antennas | no violation | both levels clean |
-| Flat timing across the levels | met in every mode and corner | func, shift and bist pass at slow and fast: fast hold +0.052 ns, func slow setup +0.629 ns (`make flat-timing`) |
-| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.382 ns (flat, slow) |
-| Pixel clock skew | at most 0.8 ns | 0.500 ns slow, 0.274 ns fast (flat) |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | 3.697 to 4.173 ns over 7,718 sinks (`make clock-insertion`) |
-| Power at the virus load | figure for IR | partition 28.57 mW; top 157.27 mW with each partition charged its own run's 28.57 mW |
-| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.029% (VDD), 0.028% (VSS); top, partitions tied, 0.282% (VDD), 0.293% (VSS); untied 0.558% (VDD), 0.495% (VSS) (`make ir-untied`); both levels added up at 1.25 times 0.352% (VDD), 0.366% (VSS) (`make ir-total`) |
+| Flat timing across the levels | met in every mode and corner | func, shift and bist pass at slow and fast: fast hold +0.043 ns, func slow setup +0.776 ns (`make flat-timing`) |
+| Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.216 ns (flat, slow) |
+| Pixel clock skew | at most 0.8 ns | 0.447 ns slow, 0.217 ns fast (flat) |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | not met: 3.589 to 4.015 ns over 7,717 sinks, two top flops of region 3 below 3.6 ns (`make clock-insertion` fails; see Still open) |
+| Power at the virus load | figure for IR | partition 28.57 mW; top 157.40 mW with each partition charged its own run's 28.57 mW |
+| Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.029% (VDD), 0.028% (VSS); top, partitions tied, 0.286% (VDD), 0.287% (VSS); untied 0.559% (VDD), 0.495% (VSS) (`make ir-untied`); both levels added up at 1.25 times 0.357% (VDD), 0.359% (VSS) (`make ir-total`) |
 | Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist in 20,525 cycles (`make mbist-flat`) |
 | Scan | every chain shifts | 4 partition and 24 top chains, 0 mismatches (`make scan-shift`) |
 | Four-state check | no control output unknown after reset | pass on the final netlists (`make xcheck`) |
-| DRC and LVS | clean | partition clean with the extra rules (862 rules); top clean on the kit's main rules (590 rules); LVS clean at both levels; the kit's extra rules on the top not complete (see Still open) |
+| Registers without reset | each keeps its own flop (specification, section 4.1) | partition 235 of 235 bits, top 200 of 200 (`make noreset`) |
+| Status bits into `ring_clk` | with one bit a ring edge late, no `MBIST_DONE` without `MBIST_FAIL` and no `IDLE` with `PIX_RESET` | 7 of 7 runs pass (`make status-skew`) |
+| DRC and LVS | clean | partition clean with the extra rules (862 rules); top clean on the kit's main rules (590 rules); LVS clean at both levels; the kit's extra rules on the top not run on this layout (see Still open) |
 | Outline (goals at freeze) | partition at most 2,500,000 um2, top at most 16,250,000 um2 | partition 2,494,858 um2, top 16,227,957 um2 (sign-off goals pass) |
-| Cells placed | planned size as built (specification, section 8) | partition 20,430 without diodes; top 21,989 without diodes, of which the post-route and trim stages add 209 (and 108 diodes) (`make cell-count`) |
+| Cells placed | planned size as built (specification, section 8) | partition 20,430 without diodes; top 21,994 without diodes, of which the post-route stage adds 167 (and 121 diodes) (`make cell-count`) |
 | Partition utilisation | 54% at floorplan | 53.97% (`make partition-check-floorplan`) |
 
 ## Tools
@@ -255,6 +262,9 @@ runs `make ci`. The main targets are:
 | `make handoff-bad` | the collection must stop on a missing view (`tests/cases/handoff_missing`) |
 | `make flat-timing`, `make clock-insertion` | flat timing of both routed levels in every mode and corner, pixel-clock insertion, skew and leaf window, acquisition and ring tree insertion; the verdict is the aggregate target's, and a single `flat-timing-MODE-CORNER` only writes its report |
 | `make xcheck`, `make scan-shift`, `make mbist-flat` | the project's own checks |
+| `make noreset`, `make noreset-bad` | every register bit without reset keeps its own flop in each level's synthesised netlist; the bad case must fail (in `make ci`) |
+| `make status-skew`, `make status-skew-bad` | the status bits into `ring_clk` with one bit of the synchroniser's first stage made one edge late: no `MBIST_DONE` without `MBIST_FAIL`, no `IDLE` with `PIX_RESET`; the bad case puts back release 1.3's crossing and must fail (in `make ci`) |
+| `make bench-pins-off BENCH_ROOT=TREE` | the bench's runs on another tree's RTL with the SRAM pin check printed but not counted (not in CI) |
 | `make short-beam` | reload spacing of every bank's write register for full, short and long beams, against the specification (section 4.3), in `make ci` |
 | `make -j2 release-signoff` | the release bars (`--release`) of the partition and the top on a finished build, the partition's run beside the top's |
 | `make ir-pretap`, `make ir-maps IR_RUN=R26` | the sign-off command's power and IR checks on the top's filled route before the tap repair (`signoff/dsc_top_pretap.toml`); maps of both levels with colour bar in mV and per cent, die coordinates, partitions and taps, each top rail before and after the repair on one scale (`make ir-maps-bad` feeds a cut voltage file) |
