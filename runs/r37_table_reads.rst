@@ -184,7 +184,7 @@ top complete run ``--record``, 502c9a0         03:09     05:04     SIGNOFF PASS,
 top ``--only`` figures ``--record``, 502c9a0   03:09     03:35     PARTIAL, 8 passed
 top release run, eed9d27, first                03:36     04:44     rtl failed, stopped
 top ``--only rtl``, eed9d27                    04:45     04:49     PARTIAL, rtl passed
-top release run, eed9d27, second               05:05     running   27 passed by 07:12, drc running
+top release run, eed9d27, second               05:05     07:14     SIGNOFF PASS, 31 passed
 =============================================  ========  ========  =================================
 
 The complete runs ran with ``-j 8`` (top) and ``-j 4`` (partition). The
@@ -210,7 +210,16 @@ all CORDIC angle bits under ``[[retimed]]``), and so did the check alone
 at eed9d27 in 219 s. The step between the command's two readings of the
 RTL took 14 minutes in the passing complete run and 45 minutes in the
 failing release run; in R36 the failing run also ran beside other large
-runs. The release run was stopped and run again alone.
+runs. The release run was stopped and run again alone (``-j 10``). Its rtl
+check passed (7 of 7 items), with 17 minutes between the two readings, and
+the run ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2281 s      (30 of 30 and 20 of 20 caught)
+   PASS  drc          3 of 3 items passed, 7776 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dsc_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 5  Results
 ==========

@@ -55,9 +55,10 @@ R37 gave:
   its release run (30 passed), both at 502c9a0;
 - `SIGNOFF PASS` for `dsc_top` in its complete run at 502c9a0 (30
   passed, rtl among them, with `--record`);
-- the top's release run at eed9d27, run again alone from 05:05 UTC: 27
-  checks passed, rtl and mutants among them, and its drc was still running
-  when this README was written (R37, section 4);
+- `SIGNOFF PASS` for `dsc_top` in its release run at eed9d27 (31 passed,
+  rtl among them, with the record check against `runs/signoff.csv`), run
+  again alone after a first release run beside the complete run failed its
+  rtl check (R37, section 4);
 - every own check passing on the final netlists and sign-off extractions
   except the leaf window of `make clock-insertion` and the top's views in
   `make view-corners` (see Still open): flat timing in every mode and
@@ -206,7 +207,7 @@ runs/r36_release_1_4.rst.
 | Throughput | 1 pixel per cycle, frame in 480,000 cycles | 480,000 cycles (`bench_frame_cycles`) |
 | Testbench on RTL | every run passes | every run passes at both levels, and the partition bench's six runs |
 | Coverage | 90% lines and branches | partition 100% lines, 100% branches; top 99.8% lines, 99.7% branches |
-| Mutants | 85% of all, 70% of control | complete runs: partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20; release draws: partition 28 of 30 and 19 of 20 by the top's bench alone, the three survivors equivalent at the top (specification, section 9), top's release draw passing both bars (R37) |
+| Mutants | 85% of all, 70% of control | complete runs: partition 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20; release draws: partition 28 of 30 and 19 of 20 by the top's bench alone, the three survivors equivalent at the top (specification, section 9), top 30 of 30 and 20 of 20 |
 | Setup, every mode | met | partition +1.132 ns; top +0.894 ns (func, slow), +1.709 ns (shift, slow) |
 | Hold, slow and fast | met, at least +20 ps at fast (closure margin) | partition +0.409 ns slow, +0.081 ns fast; top +0.293 ns slow, +0.094 ns fast |
 | Port budgets in shift mode | acquisition 9 ns, pixel and BIST 5 ns, ring 16 ns, scan 30% of the period | met in the top's slack check |
