@@ -245,7 +245,8 @@ top cells placed, no diodes     21,994              21,989
 ==============================  ==================  ==================
 
 The own checks ran on the final netlists and the complete runs'
-extractions. All passed except the pixel clock's leaf window:
+extractions. All passed except the pixel clock's leaf window and
+``make view-corners`` on the top's views:
 
 .. code-block:: text
 
@@ -264,10 +265,12 @@ extractions. All passed except the pixel clock's leaf window:
    M4.d markers: 0 (expected 0)                                   (make m4d-top)
 
 Insertion (4.216 ns against 5.1 ns) and skew (0.447 ns against 0.8 ns)
-meet the requirements, but the plan's leaf window does not hold. Before
-derate the earliest sinks are top flops behind region tap 3
-(``u_request.req_range_coef[236]``, ``u_out_fifo.entry[22]``) at 3.589 ns,
-and the partitions' earliest at about 3.625 ns. The trim stage expected
+meet the requirements, but the plan's leaf window does not hold: the
+earliest sink arrives at 3.589 ns before derate. With derate the report's
+two earliest sinks are top flops (``u_request.req_range_coef[236]`` at
+3.769 ns, ``u_out_fifo.entry[22]`` at 3.779 ns), both behind region tap 3
+by their clock nets in the final database, and the partitions' earliest
+follow from 3.805 ns. The trim stage expected
 3.707 to 4.118 ns at sign-off, because it adds the sign-off extraction's
 shift of R22 (+0.08 ns); on this layout the sign-off extraction puts the
 window 0.038 ns (early end) and 0.023 ns (late end) before the flow's. One

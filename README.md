@@ -144,8 +144,9 @@ R29 (`make eco-background-image` at commit e248d7c).
 Still open:
 
 - The pixel clock's leaf window (architecture plan: every sink 3.6 to
-  4.2 ns at slow before derate) is missed by 11 ps at two top flops behind
-  region tap 3 (3.589 ns), so `make clock-insertion` fails on release 1.5.
+  4.2 ns at slow before derate) is missed by 11 ps (earliest sink 3.589 ns;
+  the earliest sinks with derate are top flops behind region tap 3), so
+  `make clock-insertion` fails on release 1.5.
   Insertion and skew meet the requirements. The trim stage's assumed
   sign-off shift (+0.08 ns) was -0.04 ns on this layout; one more pad at the
   trunk's centre needs a new top layout and new sign-off runs (R37,
@@ -217,7 +218,7 @@ runs/r36_release_1_4.rst.
 | Flat timing across the levels | met in every mode and corner | func, shift and bist pass at slow and fast: fast hold +0.043 ns, func slow setup +0.776 ns (`make flat-timing`) |
 | Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.216 ns (flat, slow) |
 | Pixel clock skew | at most 0.8 ns | 0.447 ns slow, 0.217 ns fast (flat) |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | not met: 3.589 to 4.015 ns over 7,717 sinks, two top flops of region 3 below 3.6 ns (`make clock-insertion` fails; see Still open) |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | not met: 3.589 to 4.015 ns over 7,717 sinks, the earliest with derate two top flops behind region tap 3 (`make clock-insertion` fails; see Still open) |
 | Power at the virus load | figure for IR | partition 28.57 mW; top 157.40 mW with each partition charged its own run's 28.57 mW |
 | Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.029% (VDD), 0.028% (VSS); top, partitions tied, 0.286% (VDD), 0.287% (VSS); untied 0.559% (VDD), 0.495% (VSS) (`make ir-untied`); both levels added up at 1.25 times 0.357% (VDD), 0.359% (VSS) (`make ir-total`) |
 | Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist in 20,525 cycles (`make mbist-flat`) |
