@@ -95,7 +95,8 @@ top_abstract = for corner in fast typ slow; do \
                done
 
 $(TOP_RESULTS)/dsc_top_slow.lib: $(TOP_RESULTS)/6_final_slow.spef \
-                                 flow/top/abstract.tcl flow/top/abstract.sdc
+                                 flow/top/abstract.tcl flow/top/abstract.sdc \
+                                 flow/top/clock_tree_paths.tcl
 	$(call top_abstract,$(TOP_ORFS))
 
 top-abstract: top-extract

@@ -29,6 +29,12 @@ set ::clock_tree_built 1
 read_sdc flow/top/abstract.sdc
 
 write_timing_model -library_name dsc_top_$corner $results/dsc_top_$corner.lib
+
+# The writer leaves the partitions' own clock trees out of the clock tree
+# paths wherever a partition pin is a clock's earliest or latest sink
+source flow/top/clock_tree_paths.tcl
+set changed [correct_clock_tree_paths $results/dsc_top_$corner.lib {acq_clk pix_clk ring_clk}]
+utl::info FLW 152 "$changed clock tree path values of the $corner view corrected"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/dsc_top.lef
 }

@@ -153,9 +153,13 @@ export PIX_PARTITION_LATE_ERROR = 0.22
 # The routed post-route stage is measured again and trimmed with pads of
 # this delay (ns, sg13g2_buf_2 in place at slow), centred on the window's
 # middle less the shift (ns) by which sign-off's extraction reads the
-# window later than the flow's (flow/top/window_trim.tcl).
+# window later than the flow's (flow/top/window_trim.tcl). That shift
+# follows the layout: +0.075 and +0.081 ns at the window's ends on run
+# R22's layout, -0.038 and -0.023 ns on run R37's, whose trim (then with a
+# shift of 0.08) added no pad and left the earliest sink at 3.589 ns. The
+# stage therefore centres the window on the flow's own extraction.
 export PIX_PAD_DELAY     = 0.11
-export PIX_SIGNOFF_SHIFT = 0.08
+export PIX_SIGNOFF_SHIFT = 0
 
 # Inputs whose nearest load lies farther than this (um) from the pin get a
 # buffer beside the pin (antenna rules), after global placement and again

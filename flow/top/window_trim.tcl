@@ -45,10 +45,10 @@ proc trim_window {bounds} {
 
 # PIX_PAD_DELAY is a sg13g2_buf_2 in front of a tap or trunk buffer, in
 # place at the slow corner with its wires (0.10 to 0.14 ns on the routed
-# layouts of runs R22 and R24). Sign-off's extraction puts both ends of the
-# window PIX_SIGNOFF_SHIFT later than the flow's (0.075 and 0.081 ns in the
-# flat check of R22's layout), so the window is centred on its middle less
-# that shift.
+# layouts of runs R22 and R24). The window is centred on its middle less
+# PIX_SIGNOFF_SHIFT, the shift by which sign-off's extraction is expected to
+# read the window later than the flow's (flow/top/config.mk gives the
+# shifts seen on earlier layouts).
 set delay  $::env(PIX_PAD_DELAY)
 set shift  $::env(PIX_SIGNOFF_SHIFT)
 set margin $::env(PIX_WINDOW_MARGIN)
