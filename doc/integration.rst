@@ -336,8 +336,12 @@ IR maps     both levels                      ``make ir-maps``, from the sign-off
 ==========  ===============================  =============================================
 
 The Liberty models carry the port timing of the interface specification,
-section 3. The netlist keeps the antenna diodes because the SPEF routes
-through their pins. The three SPEF files come from one extraction with the
+section 3. Each clock port's minimum and maximum clock tree paths are the
+earliest and latest sink's arrival at that corner without derate, a
+partition's own clock tree included; the timing-model writer leaves that
+tree out, and the top's view step puts it back
+(``flow/top/clock_tree_paths.tcl``). The netlist keeps the antenna
+diodes because the SPEF routes through their pins. The three SPEF files come from one extraction with the
 kit's nominal rules, with the capacitance scaled by 1.12 (slow), 1.00 (typ)
 and 0.88 (fast) and the resistance left nominal.
 

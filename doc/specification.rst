@@ -629,9 +629,10 @@ R24 its estimate of the window was 0.1 ns late. A trim stage
 stage, measures the sinks again without a late correction, puts
 ``sg13g2_buf_2`` cells in front of region taps whose earliest sink lies
 more than half a pad before the partitions' earliest sink, and centres the
-window on its middle less 0.08 ns, the amount by which the sign-off
-extraction put both ends of R22's window later than the flow's. It routes
-only the nets that it touched.
+window on its middle as the flow's extraction reads it, with pads in front
+of the trunk's centre buffer. The sign-off extraction read the window's
+ends 0.08 ns after the stage's estimate on R22's layout and 0.01 ns after
+it on R38's. It routes only the nets that it touched.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``dsc_clock_gate``, with the test
 enable driven by ``test_mode`` or ``scan_enable``. They gate the register
@@ -727,7 +728,7 @@ post-route routing               top        whole       touched nets only, rest 
 ``TOP_PARTITION_REACH``          top        none        300 um, partition outputs buffered at placement
 port buffers                     top        post-route  after global placement, same rules
 far clock pins                   top        post-route  after the tree, one buffer a group of up to 8
-leaf window trim                 top        none        on the routed post-route stage, 0.08 ns shift
+leaf window trim                 top        none        on the routed post-route stage, no shift
 ===============================  =========  ==========  ===============================================
 
 

@@ -68,6 +68,8 @@ R36    partition    SIGNOFF PASS        +1.132    0         +0.409 / +0.081  0  
 R36    top          SIGNOFF PASS        +0.870    0         +0.267 / +0.082  0         0      16.23        r36_release_1_4.rst
 R37    partition    SIGNOFF PASS        +1.132    0         +0.409 / +0.081  0         0      2.495        r37_table_reads.rst
 R37    top          SIGNOFF PASS        +0.894    0         +0.293 / +0.094  0         0      16.23        r37_table_reads.rst
+R38    partition    SIGNOFF PASS        +1.132    0         +0.409 / +0.081  0         0      2.495        r38_leaf_window_views.rst
+R38    top          no run ended        n/a       n/a       n/a              0         n/a    16.23        r38_leaf_window_views.rst
 =====  ===========  ==================  ========  ========  ===============  ========  =====  ===========  =========================
 
 R2 used a stand-in abstract of the partition and no scan, so its figures are
@@ -156,6 +158,15 @@ command's complete runs; the top's complete run failed its rtl check once
 
 R37 lays out the top again with the kernel tables' read pins on registers
 without reset and without merged BIST registers, on R35's partition, and
-signs off both levels as release 1.5. Its figures are the sign-off
-command's complete runs; the top's first release run failed its rtl check
-beside the complete run and passed when run again alone.
+gives SIGNOFF PASS at both levels for release 1.5. Its figures are the
+sign-off command's complete runs; the top's first release run failed its
+rtl check beside the complete run and passed when run again alone. Two
+own checks failed on its layout (the leaf window and the top's views), so
+release 1.5 is not signed off.
+
+R38 mends the two own checks that failed on release 1.5 (the trim stage's
+leaf window, the clock tree paths of the top's views) and runs the top's
+trim stage and later stages again on R37's post-route stage. The
+partition's complete and release runs pass; no top run ended: the rtl
+check failed in three of them on the same 214 registers, and the kernel
+stopped two for want of memory. Its own checks pass on the layout.

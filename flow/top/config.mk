@@ -154,10 +154,10 @@ export PIX_PARTITION_LATE_ERROR = 0.22
 # this delay (ns, sg13g2_buf_2 in place at slow), centred on the window's
 # middle less the shift (ns) by which sign-off's extraction reads the
 # window later than the flow's (flow/top/window_trim.tcl). That shift
-# follows the layout: +0.075 and +0.081 ns at the window's ends on run
-# R22's layout, -0.038 and -0.023 ns on run R37's, whose trim (then with a
-# shift of 0.08) added no pad and left the earliest sink at 3.589 ns. The
-# stage therefore centres the window on the flow's own extraction.
+# follows the layout: the flat check on the sign-off extraction read the
+# window's ends 0.075 and 0.081 ns after the stage's estimate on run R22's
+# layout, and 0.007 and 0.009 ns after it on run R38's. The stage
+# therefore centres the window on the flow's own extraction.
 export PIX_PAD_DELAY     = 0.11
 export PIX_SIGNOFF_SHIFT = 0
 

@@ -9,11 +9,11 @@ sixteen two-port bank SRAMs in four identical hardened partitions. The block
 is built in IHP SG13G2 with OpenROAD-flow-scripts, as two levels:
 `dsc_partition` (hardened once, placed four times) and `dsc_top`.
 
-![Top-level layout](doc/images/dsc_top_route_r37.png)
+![Top-level layout](doc/images/dsc_top_route_r38.png)
 
-The picture is the routed top of run R37, the layout of release 1.5, with
+The picture is the routed top of run R38, which is not signed off, with
 the four partitions in a row along the north edge and the top strip below
-them (`make top-all` at commit ae2a621, runs/r37_table_reads.rst).
+them (`make top-image-final` at commit ec3fbfb, runs/r38_leaf_window_views.rst).
 
 ## Releases
 
@@ -29,41 +29,67 @@ run. The following table lists them.
 | 1.4 | 55572de | R36 (layouts of R35, built at 65bf7a5; the top's release run at 87b779d) | the repair of the table-write verdict, the BIST result crossing, the configuration tag and the SRAM enables under reset; the background level in the RTL; per-interface shift-mode port budgets |
 | 1.5 | eed9d27 | R37 (top built at ae2a621, partition layout of R35; the partition's runs at 502c9a0) | the kernel tables' read pins from registers without reset; no merged registers without reset (BIST address and word of the FIFO and tables); the table model's check of reads; own checks `noreset` and `status-skew` |
 
-Release 1.5 is the top laid out again for two repairs of release 1.4,
-with release 1.4's partition layout. Run R37 built the top from an empty
-top build folder at commit ae2a621 and signed off both levels
-(runs/r37_table_reads.rst). The commits after ae2a621 touch only the bench,
-own checks, documents and records. The partition's runs ran at 502c9a0 and
-the top's release run at eed9d27, which adds the renewed top rows of
-`runs/signoff.csv`.
+A release is signed off when the sign-off command's complete and release
+runs give `SIGNOFF PASS` at both levels on its layout and every own check
+passes on that layout (the requirements). Releases 1.0, 1.1, 1.2 and 1.4
+met that with the own checks that existed then; `make view-corners` came
+with run R33, after release 1.3. Releases 1.3 and 1.5 are not signed off:
+`make view-corners` fails on the top's views of both (R33, section 6;
+R37, section 5), and on release 1.5 the leaf window of `make
+clock-insertion` fails as well. The layout of run R38, which mends both
+checks, is not a release yet (below).
 
-- The kernel tables' read enable and read phases come from registers
-  without asynchronous reset (`dsc_scale`'s `out_read`, `out_range_phase`
-  and `out_beam_phase`), so no table or bank pin changes between its clock
-  edges under any reset (specification, section 4.1). The bench's table
-  model checks this for reads and writes, and fails on release 1.4's RTL.
-- The FIFO's and tables' BIST address and word come from the BIST
-  controller's operation registers. Release 1.4 loaded copies of them into
-  registers without reset, which synthesis merged, so its netlist matched
-  the RTL only from equal start states; R36's failing rtl check listed
-  those registers among others. `make noreset` checks that every
-  register bit without reset keeps its own flop (R37, section 1).
+Run R38 lays out release 1.5's top again from its post-route stage, with
+one pad more at the pixel clock trunk's centre, and gives the top timing
+views whose clock tree paths count the partitions' own trees. It ran the
+trim stage and the stages after it at commit ec3fbfb on R37's post-route
+stage database, with R35's partition layout
+(runs/r38_leaf_window_views.rst). The commits after ec3fbfb touch only
+documents, records and one comment of the flow's settings.
 
-R37 gave:
+- The trim stage centres the leaf window on the flow's own extraction of
+  the routed post-route stage (specification, section 5.5). It had
+  assumed that the sign-off extraction reads the window 0.08 ns later, as
+  on R22's layout, so on R37's it put no pad in, and `make
+  clock-insertion` found the earliest sink at 3.589 ns (on the flow's
+  nominal extraction, R38, section 1). On R38 the window is 3.744 to
+  4.157 ns on the sign-off extraction, 0.01 ns after the stage's estimate.
+- The timer's model writer picks each clock's earliest and latest sink by
+  latency with a partition's own clock tree counted, but writes that
+  sink's arrival without it. Where a partition pin won, the top's views
+  gave a clock tree path up to 1.25 ns short, and on release 1.5 the
+  `acq_clk` falling edge out of corner order. The top's view step now
+  writes the values with the tree (`flow/top/clock_tree_paths.tcl`;
+  integration notes, section 9). The top's views of releases 1.4 and 1.5
+  have the short values (R38, section 2).
 
-- `SIGNOFF PASS` for `dsc_partition` in its complete run (30 passed) and
-  its release run (30 passed), both at 502c9a0;
-- `SIGNOFF PASS` for `dsc_top` in its complete run at 502c9a0 (30
-  passed, rtl among them, with `--record`);
-- `SIGNOFF PASS` for `dsc_top` in its release run at eed9d27 (31 passed,
-  rtl among them, with the record check against `runs/signoff.csv`), run
-  again alone after a first release run beside the complete run failed its
-  rtl check (R37, section 4);
-- every own check passing on the final netlists and sign-off extractions
-  except the leaf window of `make clock-insertion` and the top's views in
-  `make view-corners` (see Still open): flat timing in every mode and
-  corner, insertion and skew, scan shift, flat BIST, four-state,
-  `noreset`, `status-skew`, `ir-total`, `ir-untied` and `m4d-top`.
+R38's layout is not signed off, so it is no release:
+
+- `dsc_partition` (R35's layout): `SIGNOFF PASS` in its complete run (30
+  passed) and its release run (30 passed), both at ec3fbfb.
+- `dsc_top`: no sign-off run ended with a verdict. The rtl check failed
+  on the same 214 registers in two complete runs and one release run
+  (Still open), the kernel stopped two runs for want of memory when two
+  top runs reached drc side by side (one of them a release run whose rtl
+  check had passed), and a last release run, alone, had not ended when this was written (R38,
+  section 4). The complete run that the kernel stopped had passed 23 of
+  its checks, slack, clocks, electrical, power and IR among them.
+- Own checks on R38's layout, all passing: `make clock-insertion` and
+  `make flat-timing` on the sign-off extraction of that complete run
+  (leaf window 3.744 to 4.157 ns; insertion 4.365 ns, skew 0.433 ns slow
+  and 0.209 ns fast; flat setup +0.661 ns func slow, hold +0.051 ns fast),
+  `make view-corners` on both levels' views, scan shift, flat BIST,
+  four-state on the RTL and the final netlists, `noreset`, `status-skew`,
+  `m4d-top` (0 markers) and `ir-untied` (0.559% VDD, 0.495% VSS). `make ir-total` needs
+  a finished top sign-off run and did not run.
+
+Release 1.5 (R37) took the kernel tables' read enable and read phases from
+registers without asynchronous reset, so that no table or bank pin
+changes between its clock edges under any reset (specification, section
+4.1), and the FIFO's and tables' BIST address and word from the BIST
+controller's operation registers, so that synthesis merges no register
+without reset (`make noreset`). The bench's table model checks reads and
+writes. R38 keeps that RTL.
 
 Release 1.4 repaired four faults of release 1.3 at the reset and status
 crossings (the table-write verdict, the BIST result crossing, the
@@ -143,25 +169,24 @@ R29 (`make eco-background-image` at commit e248d7c).
 
 Still open:
 
-- The pixel clock's leaf window (architecture plan: every sink 3.6 to
-  4.2 ns at slow before derate) is missed by 11 ps (earliest sink 3.589 ns;
-  the earliest sinks with derate are top flops behind region tap 3), so
-  `make clock-insertion` fails on release 1.5.
-  Insertion and skew meet the requirements. The trim stage's assumed
-  sign-off shift (+0.08 ns) was -0.04 ns on this layout; one more pad at the
-  trunk's centre needs a new top layout and new sign-off runs (R37,
-  section 5).
-- `make view-corners` fails on the top's views: the `acq_clk` falling-edge
-  minimum clock tree path is out of order (1.247, 1.168 and 1.727 ns fast,
-  typical and slow), as on release 1.3 (R33, section 6). No setup or hold
-  check reads it.
-- The top's rtl check failed twice, each time in a run beside another large
-  run (R36's complete run, R37's first release run), on the CORDIC's and
-  the pipeline's arithmetic registers, and passed in every other run on the
-  same layout and RTL. Why the command matched those registers differently
-  was not traced inside the command. Release 1.5's release run of the top
-  ran alone; its complete run ran beside the figures' run and the first
-  release run (R37, section 4).
+- R38's layout needs a top complete run and a top release run that end
+  with `SIGNOFF PASS`, one after the other: two top runs side by side
+  exceed the machine's memory once both reach drc. Then `make ir-total`
+  and `make handoff` on it, and it can be named release 1.6.
+- `make view-corners` checks only the corner order of the views' clock
+  arcs, so it passed release 1.4's short clock tree paths; no check
+  compares the views' values with flat timing. The views of releases 1.0
+  to 1.3 were not read for that fault.
+- The top's rtl check gives different verdicts on the same netlist and
+  RTL. It failed on the same 214 registers in R36's complete run, R37's
+  first release run and R38's first two complete runs and its second
+  release run, and passed in the other runs, alone or beside others. Every failing register lies behind
+  the CORDIC's angle registers and the running flag that synthesis merges
+  with one of them, which `[[retimed]]` lists: the check settles what they
+  feed by its own random runs from reset, and its rounds differ between
+  two runs on the same inputs (R38, section 4). Synthesis that keeps those
+  registers might let the check pair every register without
+  `[[retimed]]`; it was not tried, since it needs a new top layout.
 - The output FIFO's wrapper still gates its enables with the pixel reset,
   since its module is locked. The same reset empties the FIFO, so no such
   word is read.
@@ -169,12 +194,13 @@ Still open:
   of `mbist_mode` (integration notes, section 6.1).
 - The sign-off command's drc runs only the kit's main rules at the top
   (`top-extra-rules`, 'tool:'). Neither it with the extra rules nor `make
-  extra-rules`, which stands in, ran on the tops of releases 1.4 and 1.5;
-  the stand-in ran on the tops of release 1.3 (R31, R33, R34).
+  extra-rules`, which stands in, ran on the tops of releases 1.4 and 1.5
+  or on R38's; the stand-in ran on the tops of release 1.3 (R31, R33,
+  R34).
 - The sign-off IR solver joins each partition's supply pins into one node
-  (`ir-partition-tie`, a fault of the command, tried again in R37 with the
-  same method). `make ir-untied` stands in and passes at 0.559% (VDD) and 0.495% (VSS) against the top's 1.1% share (R37).
-- `make handoff` did not run on release 1.5's layout.
+  (`ir-partition-tie`, a fault of the command, tried again in R38 with the
+  same method). `make ir-untied` stands in and passes at 0.559% (VDD) and 0.495% (VSS) against the top's 1.1% share (R38).
+- `make handoff` did not run on R38's layout.
 - Short beams after an `ACQ_ERROR` beam (review V-1) have no RTL
   interlock.
 - Partition mutants 2, 19 and 102 survive the top's bench in the release draw and are argued equivalent at the top (specification, section 9); the partition's own bench catches 2 and 102.
@@ -198,10 +224,13 @@ wrappers, kernel table, scaling stage, partition, top, ring node and sum).
 The table gives the figures of release 1.5, the top that run R37 built at
 commit ae2a621 with release 1.4's partition (runs/r37_table_reads.rst).
 Sign-off figures are the command's, from the complete runs of both levels
-at commit 502c9a0. Flat figures are the own checks' on the sign-off
-extractions of both levels and on the final netlists, at 502c9a0 and
-later commits that change no input of them. Release 1.4's figures are in
-runs/r36_release_1_4.rst.
+at commit 502c9a0. Flat figures are the own checks' on the final
+netlists, with the partition's sign-off extraction and the top's flow
+extraction at nominal RC: the checks ran before the top's complete run
+had ended, so they did not read its extraction (R38, section 1).
+Release 1.4's figures are in runs/r36_release_1_4.rst. R38's layout
+differs from release 1.5's by one pad buffer; what R38 measured on it is
+listed under Releases above, and no top sign-off run on it ended.
 
 | Target | Requirement | Measured |
 |---|---|---|
@@ -218,7 +247,7 @@ runs/r36_release_1_4.rst.
 | Flat timing across the levels | met in every mode and corner | func, shift and bist pass at slow and fast: fast hold +0.043 ns, func slow setup +0.776 ns (`make flat-timing`) |
 | Pixel clock insertion | at most 5.1 ns with 5% late derate | 4.216 ns (flat, slow) |
 | Pixel clock skew | at most 0.8 ns | 0.447 ns slow, 0.217 ns fast (flat) |
-| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | not met: 3.589 to 4.015 ns over 7,717 sinks, the earliest with derate two top flops behind region tap 3 (`make clock-insertion` fails; see Still open) |
+| Leaf window (plan) | every pix_clk sink 3.6 to 4.2 ns at slow, 20 ps inside (closure margin) | not met: 3.589 to 4.015 ns over 7,717 sinks, the earliest with derate two top flops behind region tap 3 (`make clock-insertion` fails); R38's layout: 3.744 to 4.157 ns on the sign-off extraction |
 | Power at the virus load | figure for IR | partition 28.57 mW; top 157.40 mW with each partition charged its own run's 28.57 mW |
 | Static IR drop | 2% per rail at 1.25 times the virus power, shared 0.5% partition and 1.1% top at the virus power | partition 0.029% (VDD), 0.028% (VSS); top, partitions tied, 0.286% (VDD), 0.287% (VSS); untied 0.559% (VDD), 0.495% (VSS) (`make ir-untied`); both levels added up at 1.25 times 0.357% (VDD), 0.359% (VSS) (`make ir-total`) |
 | Memory BIST | passes on every SRAM in final-netlist simulation | MBIST PASS on the flat final netlist in 20,525 cycles (`make mbist-flat`) |
