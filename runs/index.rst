@@ -168,5 +168,6 @@ R38 mends the two own checks that failed on release 1.5 (the trim stage's
 leaf window, the clock tree paths of the top's views) and runs the top's
 trim stage and later stages again on R37's post-route stage. The
 partition's complete and release runs pass; no top run ended: the rtl
-check failed in three of them on the same 214 registers, and the kernel
-stopped two for want of memory. Its own checks pass on the layout.
+check failed in four of the five that reached it, on the same 214
+registers, and the kernel stopped two for want of memory. Its own checks
+pass on the layout.

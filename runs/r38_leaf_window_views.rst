@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------
 .. r38_leaf_window_views.rst
-.. Leaf window trim and the top's clock tree paths, release 1.6
+.. Leaf window trim and the top's clock tree paths
 .. ----------------------------------------------------------------------
 
 ======================================================================
@@ -12,7 +12,10 @@ failed on its layout: the pixel clock's leaf window in ``make
 clock-insertion`` (earliest sink 3.589 ns against 3.6 ns) and ``make
 view-corners`` on the top's timing views. R38 mends the cause of each,
 runs the top's trim stage and the stages after it again on R37's
-post-route stage, and signs off both levels as release 1.6. The
+post-route stage, and runs sign-off and the own checks on the result.
+Both own checks pass, and so does every other own check that ran; the
+partition's complete and release runs pass, but no top sign-off run
+ended, so the layout is not signed off and is no release. The
 partition's layout is R35's.
 
 1  Leaf window
@@ -155,12 +158,12 @@ top release run (1), ec3fbfb                   10:06     10:56     rtl passed; e
 top complete runs (3) and (4), ec3fbfb         10:56     10:59     stopped at their start
 top complete run ``--record`` (5), ec3fbfb     10:59     11:45     23 passed; ended by the kernel
 top release run (2), ec3fbfb                   11:00     12:08     rtl failed, stopped
-top release run (3), ec3fbfb                   12:08     running   no verdict yet
+top release run (3), ec3fbfb                   12:08     12:50     rtl failed, stopped
 =============================================  ========  ========  =================================
 
 The partition's runs ran with ``-j 4`` and ``-j 3``, the top's with ``-j 8``
-(1), ``-j 7`` (2 and release 1), ``-j 5`` (3 and 4) and ``-j 6`` (5 and
-release 2).
+(1), ``-j 7`` (2 and release 1), ``-j 5`` (3 and 4), ``-j 6`` (5 and
+release 2) and ``-j 10`` (release 3).
 
 The top's rtl check failed in complete runs (1) and (2) as it had in R36's
 complete run and R37's first release run, on the same registers:
@@ -178,7 +181,7 @@ cycles, as in R37's passing runs).
 
 The check's list of unproved points (``rtl/points.txt``) takes one of two
 forms. The failing runs' lists (R37's first release run, R38's complete
-runs (1) and (2)) are identical to the byte, with 214 unmatched registers;
+runs (1) and (2) and release runs (2) and (3)) are identical to the byte, with 214 unmatched registers;
 the passing runs' lists (R37's second release run, R38's release run (1))
 are identical too, with three unmatched ``u_cordic.out_angle`` bits under
 ``[[retimed]]``. In every run the check read the RTL twice (as written,
@@ -186,19 +189,28 @@ then optimised), went through rounds of ABC problems in between, and ended
 on the same last ABC problem (24,695 bytes, 98,478 bytes of
 counterexamples). The rounds differ between runs on the same inputs:
 about 18 minutes into complete run (2) and release run (1), started
-together, the problems held 16,455 and 16,404 bytes. The time between the two readings
-was 37 and 34 minutes in those runs and under a minute in the check run
+together, the problems held 16,455 and 16,404 bytes. The time between
+the two readings was 37 and 34 minutes in those runs and under a minute in the check run
 alone (R37), and complete run (2) failed after rounds on the second
 reading as well, so the time taken does not decide the verdict.
 
-Every failing register lies behind the CORDIC's angle registers and the
-running flag that synthesis merges with one of them. ``[[retimed]]``
-lists those (``signoff/dsc_top.toml``), so the check settles what they
-feed by its own random runs from reset. Why those runs settle them in
-some runs and not in others lies inside the command and was not traced.
-Synthesis that keeps the registers might let the check pair every
-register without ``[[retimed]]``; it was not tried, since it needs a new
-top layout and new sign-off runs. Release run (1) was lost when complete
+Release run (3), alone with ``-j 10``, failed its rtl check on the same
+214 registers after 2,252 s; it was stopped there.
+
+The failing registers are the CORDIC's stage registers (``shifted_x``,
+``shifted_y``, ``stage_x``, ``stage_y``, ``out_angle``) and what they feed
+(the request's formed coefficients, the scaling stage's fixed-point
+registers, two marker flags and one BIST flag). The command's note says
+that no ``[[retimed]]`` register reaches them, so they must be proved.
+Synthesis removed or merged bits of the stage registers: the netlist
+holds ``u_cordic.g_iteration[2].shifted_y[2]`` to ``[16]`` and
+``g_iteration[0].shifted_y[4]`` to ``[16]``, and the failing runs list
+``g_iteration[2].shifted_y[17]`` and ``g_iteration[0].shifted_y[19]``
+among the 232 RTL registers without a partner. Why the check pairs the
+rest in some runs and not in others lies inside the command and was not
+traced. Synthesis that keeps the stage registers might let the check pair
+them by name; it was not tried, since it needs a new top layout and new
+sign-off runs. Release run (1) was lost when complete
 runs (3) and (4) were started beside it: the kernel stopped its main
 process for want of memory (12.8 GB resident) while its drc ran. Run (4)
 was then stopped to give memory back, and run (3) with it, since both had

@@ -68,11 +68,10 @@ R38's layout is not signed off, so it is no release:
 - `dsc_partition` (R35's layout): `SIGNOFF PASS` in its complete run (30
   passed) and its release run (30 passed), both at ec3fbfb.
 - `dsc_top`: no sign-off run ended with a verdict. The rtl check failed
-  on the same 214 registers in two complete runs and one release run
-  (Still open), the kernel stopped two runs for want of memory when two
-  top runs reached drc side by side (one of them a release run whose rtl
-  check had passed), and a last release run, alone, had not ended when this was written (R38,
-  section 4). The complete run that the kernel stopped had passed 23 of
+  on the same 214 registers in two complete runs and two release runs,
+  the last of them alone (Still open), and the kernel stopped two runs for
+  want of memory when two top runs reached drc side by side, one of them a
+  release run whose rtl check had passed (R38, section 4). The complete run that the kernel stopped had passed 23 of
   its checks, slack, clocks, electrical, power and IR among them.
 - Own checks on R38's layout, all passing: `make clock-insertion` and
   `make flat-timing` on the sign-off extraction of that complete run
@@ -179,14 +178,19 @@ Still open:
   to 1.3 were not read for that fault.
 - The top's rtl check gives different verdicts on the same netlist and
   RTL. It failed on the same 214 registers in R36's complete run, R37's
-  first release run and R38's first two complete runs and its second
-  release run, and passed in the other runs, alone or beside others. Every failing register lies behind
-  the CORDIC's angle registers and the running flag that synthesis merges
-  with one of them, which `[[retimed]]` lists: the check settles what they
-  feed by its own random runs from reset, and its rounds differ between
-  two runs on the same inputs (R38, section 4). Synthesis that keeps those
-  registers might let the check pair every register without
-  `[[retimed]]`; it was not tried, since it needs a new top layout.
+  first release run and four of R38's five top runs that reached it (the
+  last a release run alone), and passed in the others. The failing
+  registers are the CORDIC's stage registers and what they feed (the
+  request's coefficients, the scaling stage), which the command's note
+  says no `[[retimed]]` register reaches, so they must be proved. Synthesis
+  removed or merged bits of those stage registers (for example
+  `u_cordic.g_iteration[2].shifted_y[17]`, `[0]` and `[1]` are not in the
+  netlist), and in the failing runs 232 RTL and 191 netlist registers
+  have no partner. The check's rounds differ between two runs on the same
+  inputs (R38, section 4); why they pair those registers in some runs and
+  not in others lies inside the command and was not traced. Synthesis
+  that keeps the stage registers might let the check pair them by name;
+  it was not tried, since it needs a new top layout.
 - The output FIFO's wrapper still gates its enables with the pixel reset,
   since its module is locked. The same reset empties the FIFO, so no such
   word is read.
