@@ -210,7 +210,11 @@ among the 232 RTL registers without a partner. Why the check pairs the
 rest in some runs and not in others lies inside the command and was not
 traced. Synthesis that keeps the stage registers might let the check pair
 them by name; it was not tried, since it needs a new top layout and new
-sign-off runs. Release run (1) was lost when complete
+sign-off runs. ``signoff/pending`` now lists the check as a 'tool:' row
+(``dsc_top:rtl:registers``), since its verdict on the same inputs is not
+repeatable; no own check stands in for it yet. With the row, the top's
+early run (``--early`` on the synthesised netlist, as ``make ci`` runs it)
+still ends SIGNOFF PARTIAL with its four checks passed. Release run (1) was lost when complete
 runs (3) and (4) were started beside it: the kernel stopped its main
 process for want of memory (12.8 GB resident) while its drc ran. Run (4)
 was then stopped to give memory back, and run (3) with it, since both had

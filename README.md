@@ -190,7 +190,9 @@ Still open:
   inputs (R38, section 4); why they pair those registers in some runs and
   not in others lies inside the command and was not traced. Synthesis
   that keeps the stage registers might let the check pair them by name;
-  it was not tried, since it needs a new top layout.
+  it was not tried, since it needs a new top layout. `signoff/pending`
+  lists the check (`dsc_top:rtl:registers`, 'tool:'), and no own check
+  stands in for it yet.
 - The output FIFO's wrapper still gates its enables with the pixel reset,
   since its module is locked. The same reset empties the FIFO, so no such
   word is read.
