@@ -65,8 +65,8 @@ without the SDC's derate.
 On R37's views this gave the failing arc of ``make view-corners``: the
 ``acq_clk`` falling-edge minimum, 1.247 ns fast, 1.168 ns typical and
 1.727 ns slow. At the fast corner a top flop was the earliest sink and the
-value is right; at the typical and slow corners a partition pin won by a
-few picoseconds, and the view held its arrival without the partition's
+value is right; at the typical and slow corners a partition pin won (at
+typical by 7 ps), and the view held its arrival without the partition's
 0.623 ns and 0.952 ns. The same fault left the pixel clock's values short
 without breaking the order. The following table gives the slow views'
 values as written and with the sink's own tree (one corner a session,
@@ -114,7 +114,8 @@ post-route stage database (``5_4_eco.odb``), with R35's partition and
 eight threads. The commit changes no input of the stages before the trim:
 ``PIX_SIGNOFF_SHIFT`` is read only by the trim stage. The flow's make
 rules follow file dates, and the fresh checkout is newer than the build,
-so the stages ran by their own commands (``/var/cache`` logs of the run):
+so the stages ran by their own commands (logs kept outside the
+repository):
 
 .. code-block:: sh
 
@@ -226,15 +227,16 @@ size, structure, equiv, bench, crossings, antenna, placement, coverage,
 grid, gatesim, power, macros, parasitics, electrical, slack, corners,
 ir, clocks, constrained, exceptions and sdc. Release run (2) failed its
 rtl check on the same 214 registers. Release run (3) ran alone with
-``-j 10``. Two top runs side by side need more than the machine's 47 GB
-once both reach drc; R37's two runs had not reached it together.
+``-j 10``. Two top runs side by side can need more than the machine's
+47 GB once both reach drc; R37's two runs side by side had left 3.9 GB
+free at times.
 
 5  Results
 ==========
 
 The partition's figures are R37's: its layout and flow inputs are
-unchanged, and both runs recorded the same figures (setup +1.132 ns, hold
-+0.081 ns fast, 28.57 mW).
+unchanged, and both runs gave the same figures (setup +1.132 ns, hold
++0.081 ns fast, 28.57 mW), each passing the record check.
 
 No top sign-off run on R38's layout ended, so the top has no sign-off
 figures from the command. Complete run (5)'s IR logs give a static drop of
@@ -244,8 +246,11 @@ figures from the command. Complete run (5)'s IR logs give a static drop of
 The own checks ran on the final netlists and, for flat timing and clock
 insertion, on complete run (5)'s extraction of the top, named on the
 command line per corner, since the run wrote no report (``FLAT_TOP_NETLIST``
-and ``FLAT_TOP_SPEF``; the partition's sign-off extraction as usual). All
-passed:
+and ``FLAT_TOP_SPEF``; the partition's sign-off extraction as usual). The
+sessions ran one by one (``make flat-timing-MODE-CORNER`` and
+``clock-insertion-MODE-CORNER`` for the three modes at both corners), and
+each session's verdict and exit state were read; the aggregate targets
+did not run. All passed:
 
 .. code-block:: text
 
@@ -275,7 +280,7 @@ without diodes, one more than R37 (the trim pad).
 * The kit's extra DRC rules did not run on the new top, neither in the
   command's drc (``top-extra-rules``) nor in ``make extra-rules``. Either
   needs over 20 GB beside nothing else for several hours, which the top's
-  two sign-off runs, each about two hours, left no room for.
+  sign-off runs left no room for.
 * ``ir-partition-tie`` was tried again in complete run (5), with the same
   method and a tied result (section 5), and that run did not end.
 * ``make ir-total`` reads a finished top sign-off run and did not run.
