@@ -203,15 +203,22 @@ The failing registers are the CORDIC's stage registers (``shifted_x``,
 (the request's formed coefficients, the scaling stage's fixed-point
 registers, two marker flags and one BIST flag). The command's note says
 that no ``[[retimed]]`` register reaches them, so they must be proved.
-Synthesis removed or merged bits of the stage registers: the netlist
-holds ``u_cordic.g_iteration[2].shifted_y[2]`` to ``[16]`` and
-``g_iteration[0].shifted_y[4]`` to ``[16]``, and the failing runs list
+In ``rtl/dsc_cordic.sv``, ``shifted_x`` and ``shifted_y`` are wires: the
+stage registers ``stage_x[i]`` and ``stage_y[i]`` shifted right by the
+iteration's count. Synthesis named 348 of the stage flops after those
+wires (for example ``u_cordic.g_iteration[1].shifted_x[10]$_DFF_PN0_``)
+and only 87 after ``stage_x``, so one flop stands under a shifted bit
+index, and the top bits of a shifted value, copies of the sign, are one
+flop under several names. The netlist holds
+``u_cordic.g_iteration[2].shifted_y[2]`` to ``[16]`` and
+``g_iteration[0].shifted_y[4]`` to ``[16]``; the failing runs list
 ``g_iteration[2].shifted_y[17]`` and ``g_iteration[0].shifted_y[19]``
-among the 232 RTL registers without a partner. Why the check pairs the
-rest in some runs and not in others lies inside the command and was not
-traced. Synthesis that keeps the stage registers might let the check pair
-them by name; it was not tried, since it needs a new top layout and new
-sign-off runs. ``signoff/pending`` now lists the check as a 'tool:' row
+among the 232 RTL registers without a partner. So the check must pair
+these flops by their function rather than their names, and why it does so
+in some runs and not in others lies inside the command and was not
+traced. Synthesis that names each flop after its register (``stage_x``,
+``stage_y``) might let the check pair them by name; it was not tried,
+since it needs a new top layout and new sign-off runs. ``signoff/pending`` now lists the check as a 'tool:' row
 (``dsc_top:rtl:registers``), since its verdict on the same inputs is not
 repeatable; no own check stands in for it yet. With the row, the top's
 early run (``--early`` on the synthesised netlist, as ``make ci`` runs it)

@@ -182,15 +182,16 @@ Still open:
   last a release run alone), and passed in the others. The failing
   registers are the CORDIC's stage registers and what they feed (the
   request's coefficients, the scaling stage), which the command's note
-  says no `[[retimed]]` register reaches, so they must be proved. Synthesis
-  removed or merged bits of those stage registers (for example
-  `u_cordic.g_iteration[2].shifted_y[17]`, `[0]` and `[1]` are not in the
-  netlist), and in the failing runs 232 RTL and 191 netlist registers
+  says no `[[retimed]]` register reaches, so they must be proved.
+  Synthesis named most of the stage flops after the shifted copies of the
+  stage registers (`shifted_x`, `shifted_y`, wires in the RTL), so a flop
+  stands under a shifted bit index and the sign copies are one flop under
+  several names; in the failing runs 232 RTL and 191 netlist registers
   have no partner. The check's rounds differ between two runs on the same
-  inputs (R38, section 4); why they pair those registers in some runs and
-  not in others lies inside the command and was not traced. Synthesis
-  that keeps the stage registers might let the check pair them by name;
-  it was not tried, since it needs a new top layout. `signoff/pending`
+  inputs (R38, section 4); why they pair those flops in some runs and not
+  in others lies inside the command and was not traced. Synthesis that
+  names each flop after its register might let the check pair them by
+  name; it was not tried, since it needs a new top layout. `signoff/pending`
   lists the check (`dsc_top:rtl:registers`, 'tool:'), and no own check
   stands in for it yet.
 - The output FIFO's wrapper still gates its enables with the pixel reset,
