@@ -150,11 +150,13 @@ with the kit's extra rules on the ECO top, which was stopped after
 R35 repairs the reset and status crossings of release 1.3 and lays out both
 levels again with the background level in the RTL. Its partition figures
 and the top's come from runs of the layout and timing checks alone
-(``--only``); R36 signs them off.
+(``--only``); R36 runs sign-off on them.
 
-R36 signs off R35's layouts as release 1.4. Its figures are the sign-off
-command's complete runs; the top's complete run failed its rtl check once
-(the same check passed alone), and the release runs give the verdicts.
+R36 runs sign-off on R35's layouts as release 1.4. Its figures are the
+sign-off command's complete runs; the top's complete run failed its rtl
+check (the same check passed alone), and the release runs give the
+verdicts. With that failure release 1.4 is not signed off as the
+requirements define it.
 
 R37 lays out the top again with the kernel tables' read pins on registers
 without reset and without merged BIST registers, on R35's partition, and

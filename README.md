@@ -31,13 +31,14 @@ run. The following table lists them.
 
 A release is signed off when the sign-off command's complete and release
 runs give `SIGNOFF PASS` at both levels on its layout and every own check
-passes on that layout (the requirements). Releases 1.0, 1.1, 1.2 and 1.4
-met that with the own checks that existed then; `make view-corners` came
-with run R33, after release 1.3. Releases 1.3 and 1.5 are not signed off:
-`make view-corners` fails on the top's views of both (R33, section 6;
-R37, section 5), and on release 1.5 the leaf window of `make
-clock-insertion` fails as well. The layout of run R38, which mends both
-checks, is not a release yet (below).
+passes on that layout (the requirements). Releases 1.0, 1.1 and 1.2 met
+that with the own checks that existed then; `make view-corners` came with
+run R33, after release 1.3. Releases 1.3, 1.4 and 1.5 are not signed off:
+`make view-corners` fails on the top's views of 1.3 and 1.5 (R33, section
+6; R37, section 5), the top's complete run of 1.4 failed its rtl check
+(R36, section 2), and on 1.5 the leaf window of `make clock-insertion`
+fails as well. Run R38's layout, on which both own checks pass, is not a
+release yet (below).
 
 Run R38 lays out release 1.5's top again from its post-route stage, with
 one pad more at the pixel clock trunk's centre, and gives the top timing
