@@ -341,9 +341,10 @@ earliest and latest sink's arrival at that corner without derate, a
 partition's own clock tree included; the timing-model writer leaves that
 tree out, and the top's view step puts it back
 (``flow/top/clock_tree_paths.tcl``). The netlist keeps the antenna
-diodes because the SPEF routes through their pins. The three SPEF files come from one extraction with the
-kit's nominal rules, with the capacitance scaled by 1.12 (slow), 1.00 (typ)
-and 0.88 (fast) and the resistance left nominal.
+diodes because the SPEF routes through their pins. The three SPEF files
+come from one extraction with the kit's nominal rules, with the
+capacitance scaled by 1.12 (slow), 1.00 (typ) and 0.88 (fast) and the
+resistance left nominal.
 
 Each SDC is written by the timer from the project's constraints of that mode
 on the routed level, so it stands alone. It holds the mode's static inputs as

@@ -171,5 +171,5 @@ leaf window, the clock tree paths of the top's views) and runs the top's
 trim stage and later stages again on R37's post-route stage. The
 partition's complete and release runs pass; no top run ended: the rtl
 check failed in four of the five that reached it, on the same 214
-registers, and the kernel stopped two for want of memory. Its own checks
+registers, and the kernel stopped three for want of memory. Its own checks
 pass on the layout.

@@ -154,8 +154,8 @@ Run                                            Start     End       Verdict
 partition complete run, ec3fbfb                08:45     09:25     SIGNOFF PASS, 30 passed
 top complete run ``--record`` (1), ec3fbfb     09:17     10:05     rtl failed, stopped
 partition release run, ec3fbfb                 09:26     09:55     SIGNOFF PASS, 30 passed
-top complete run ``--record`` (2), ec3fbfb     10:06     10:55     rtl failed, stopped
-top release run (1), ec3fbfb                   10:06     10:56     rtl passed; ended by the kernel
+top complete run ``--record`` (2), ec3fbfb     10:06     10:54     rtl failed; ended by the kernel
+top release run (1), ec3fbfb                   10:06     10:58     rtl passed; ended by the kernel
 top complete runs (3) and (4), ec3fbfb         10:56     10:59     stopped at their start
 top complete run ``--record`` (5), ec3fbfb     10:59     11:45     23 passed; ended by the kernel
 top release run (2), ec3fbfb                   11:00     12:08     rtl failed, stopped
@@ -222,9 +222,14 @@ since it needs a new top layout and new sign-off runs. ``signoff/pending`` now l
 (``dsc_top:rtl:registers``), since its verdict on the same inputs is not
 repeatable; no own check stands in for it yet. With the row, the top's
 early run (``--early`` on the synthesised netlist, as ``make ci`` runs it)
-still ends SIGNOFF PARTIAL with its four checks passed. Release run (1) was lost when complete
-runs (3) and (4) were started beside it: the kernel stopped its main
-process for want of memory (12.8 GB resident) while its drc ran. Run (4)
+still ends SIGNOFF PARTIAL with its four checks passed.
+
+The kernel stopped complete run (2)'s main process for want of memory
+(12.9 GB resident) at 10:54, seconds after its rtl check had failed,
+while it and release run (1) ran side by side. Release run (1) was lost
+at 10:58, after complete runs (3) and (4) had been started beside it: the
+kernel stopped its main process for want of memory (12.8 GB resident)
+while its drc ran. Run (4)
 was then stopped to give memory back, and run (3) with it, since both had
 been started from one shell and shared a process group. Complete run (5)
 and release run (2) then started side by side, with nothing else

@@ -70,18 +70,19 @@ R38's layout is not signed off, so it is no release:
   passed) and its release run (30 passed), both at ec3fbfb.
 - `dsc_top`: no sign-off run ended with a verdict. The rtl check failed
   on the same 214 registers in two complete runs and two release runs,
-  the last of them alone (Still open), and the kernel stopped two runs for
-  want of memory when two top runs reached drc side by side, one of them a
-  release run whose rtl check had passed (R38, section 4). The complete run that the kernel stopped had passed 23 of
-  its checks, slack, clocks, electrical, power and IR among them.
+  the last of them alone (Still open), and the kernel stopped three runs
+  for want of memory when two or three top runs ran side by side, one of
+  them a release run whose rtl check had passed (R38, section 4). The
+  last complete run that the kernel stopped had passed 23 of its checks,
+  slack, clocks, electrical, power and IR among them.
 - Own checks on R38's layout, all passing: `make clock-insertion` and
   `make flat-timing` on the sign-off extraction of that complete run
   (leaf window 3.744 to 4.157 ns; insertion 4.365 ns, skew 0.433 ns slow
   and 0.209 ns fast; flat setup +0.661 ns func slow, hold +0.051 ns fast),
   `make view-corners` on both levels' views, scan shift, flat BIST,
   four-state on the RTL and the final netlists, `noreset`, `status-skew`,
-  `m4d-top` (0 markers) and `ir-untied` (0.559% VDD, 0.495% VSS). `make ir-total` needs
-  a finished top sign-off run and did not run.
+  `m4d-top` (0 markers) and `ir-untied` (0.559% VDD, 0.495% VSS). `make
+  ir-total` needs a finished top sign-off run and did not run.
 
 Release 1.5 (R37) took the kernel tables' read enable and read phases from
 registers without asynchronous reset, so that no table or bank pin
